@@ -1,0 +1,490 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and behaviour seen at the pins
+.. ===========================================================================
+
+=====================================
+idabel-cfe interface specification
+=====================================
+
+The client front end (CFE) of the 400G muxponder takes 16 client lanes,
+finds 64b/66b block lock on each, descrambles, identifies the protocol,
+rate-adapts the stream and stores it in a 256-block buffer per port. Eight
+read channels on the mapper side drain the buffers at one block per cycle
+each. This document gives everything that is seen at the ports of ``cfe_top``
+and of the partition ``cfe_part``, with the outcome wherever two requests can
+meet on one resource. It is written to be verified from.
+
+1. Conventions
+==============
+
+1.1 Clocks, resets and cycles
+-----------------------------
+
+Two clocks enter the design. They are asynchronous to each other.
+
+======================  ============  =========================================
+Clock                   Frequency     Domain
+======================  ============  =========================================
+``core_clk``            1.35 GHz      data path, buffers, registers, mapper side
+``apb_pclk``            100 MHz       APB4 slave protocol side
+======================  ============  =========================================
+
+A cycle of ``core_clk`` is called a cycle. "Edge n" is the rising edge of
+``core_clk`` that ends cycle n - 1. A value "on the pins in cycle n" is stable
+between edge n and edge n + 1 and is sampled by the receiver at edge n + 1.
+
+Both resets are active low and may be asserted at any time. Each is asserted
+asynchronously at its synchronizer and released synchronously, then passes two
+further register stages, so that every register of its domain sees a
+synchronous reset that both asserts and releases on a clock edge.
+
+1.2 Bit order
+-------------
+
+Bit 0 of each 32-bit client word is the first bit received on the line. A
+66-bit block is held with bit 0 as the first bit of the sync header. The sync
+header is bits 1:0 and the payload bits 65:2. For a control block the block
+type is bits 9:2, with bit 2 as its least significant bit.
+
+=================  ===============  ============================================
+Sync header        Bits 1:0         Meaning
+=================  ===============  ============================================
+data block         ``2'b10``        bit 0 = 0, bit 1 = 1
+control block      ``2'b01``        bit 0 = 1, bit 1 = 0
+invalid            ``2'b00``, ``2'b11``   not a legal header
+=================  ===============  ============================================
+
+Buses that carry one field per port or channel hold port or channel i at bits
+``[W*i + W-1 : W*i]``.
+
+2. Ports of cfe_top
+===================
+
+The ports of the top level are listed by interface in the table below. All
+ports except the APB interface are in the ``core_clk`` domain.
+
+==================  =====  ======  ====================================================
+Port                Dir    Width   Description
+==================  =====  ======  ====================================================
+``core_clk``        in     1       core clock
+``core_rst_n``      in     1       core reset, active low
+``client_data``     in     512     16 x 32-bit client words, port i at [32i+31:32i]
+``client_valid``    in     16      word valid per port
+``map_req_valid``   in     8       read request per channel
+``map_req_port``    in     8       0: port 2k, 1: port 2k+1 of channel k
+``map_blk_data``    out    528     8 x 66-bit blocks, channel k at [66k+65:66k]
+``map_blk_valid``   out    8       block valid per channel
+``map_blk_port``    out    8       port of the block, as in the request
+``map_fill``        out    128     16 x 8-bit fill level, saturated at 255
+``map_proto``       out    32      16 x 2-bit protocol
+``apb_pclk``        in     1       APB clock
+``apb_presetn``     in     1       APB reset, active low
+``apb_psel``        in     1       APB4 select
+``apb_penable``     in     1       APB4 enable
+``apb_pwrite``      in     1       APB4 write
+``apb_paddr``       in     12      byte address
+``apb_pwdata``      in     32      write data
+``apb_pstrb``       in     4       byte strobes
+``apb_pprot``       in     3       protection, accepted and ignored
+``apb_prdata``      out    32      read data
+``apb_pready``      out    1       transfer end
+``apb_pslverr``     out    1       transfer error
+``scan_en``         in     1       scan shift enable
+``scan_mode``       in     1       scan mode, 0 in functional use
+``scan_in``         in     20      scan chain inputs
+``scan_out``        out    20      scan chain outputs
+==================  =====  ======  ====================================================
+
+The protocol code on ``map_proto`` is given below.
+
+=======  ===========
+Code     Protocol
+=======  ===========
+0        unknown
+1        10GBASE-R
+2        16GFC
+3        32GFC
+=======  ===========
+
+In functional use ``scan_en`` and ``scan_mode`` are 0 and every ``scan_out``
+bit is 0. Chains 0 to 15 run through the partitions (chain 2k and 2k + 1 in
+partition k), chains 16 to 18 through the top's ``core_clk`` registers and
+chain 19 through its ``apb_pclk`` registers.
+
+3. Client interface
+===================
+
+3.1 Words and the gearbox
+-------------------------
+
+A port takes one 32-bit word in each cycle in which its ``client_valid`` bit
+is 1. There is no backpressure. The words of a port form one bit stream, bit 0
+of each word first, and the gearbox cuts it into 66-bit blocks at the current
+alignment. A port takes words only while its ``ENABLE`` bit is 1 and the core
+is out of reset. Words seen while the port is disabled or the core is in reset
+are discarded.
+
+3.2 Block lock
+--------------
+
+The block-lock searcher tests ``P`` (the package constant ``SEARCH_OFFSETS``,
+22 in this design) bit offsets at once. A search window is 64 blocks. In each
+window the searcher counts, for each of the offsets ``base`` to
+``base + P - 1`` (modulo 66), the blocks whose sync header is valid at that
+offset. At the end of the window the lowest offset with 64 valid headers wins
+and lock is declared at it. Otherwise ``base`` advances by ``P`` modulo 66 and
+a new window starts. ``base`` is 0 after reset, after a port is enabled and
+after lock is lost.
+
+On a clean stream lock is declared at the end of window ``ceil(66/P)`` at the
+latest, which is 192 blocks of the stream at P = 22.
+
+Once locked, the searcher counts invalid headers at the locked offset over
+windows of 64 blocks. When 16 invalid headers are seen within one window, lock
+is lost at that block, a lock loss event is counted, and the search restarts
+at ``base`` = 0 with the next block.
+
+3.3 Descrambling and what is stored
+-----------------------------------
+
+Each block at the locked offset is descrambled with the self-synchronizing
+polynomial x^58 + x^39 + 1 over its 64 payload bits, bit 2 first. The sync
+header is not scrambled. The first block after lock is declared loads the
+descrambler and is not stored. Every later block is passed to the classifier
+and the rate adapter in arrival order.
+
+A block whose sync header is invalid while locked (including the block that
+makes lock lost) is replaced by the error block. While not locked, no block
+is stored.
+
+The blocks named in this document are listed in the table below. Payload
+characters are 7 bits each, character 0 in bits 16:10 and character 7 in bits
+65:59.
+
+=============  ==========  ====================================================
+Block          Type        Content
+=============  ==========  ====================================================
+idle           ``0x1E``    control, all eight characters ``0x00`` (/I/)
+error          ``0x1E``    control, all eight characters ``0x1E`` (/E/)
+start          ``0x78``    control, start in lane 0, seven data bytes follow
+start lane 4   ``0x33``    control, four characters, then start in lane 4
+ordered set    ``0x4B``    control, three data bytes D1..D3 in bits 33:10,
+                           O code in bits 37:34
+terminate Tk   see below   control, k data bytes, /T/, then 7 - k idles
+=============  ==========  ====================================================
+
+The terminate types are ``0x87`` (T0), ``0x99`` (T1), ``0xAA`` (T2), ``0xB4``
+(T3), ``0xCC`` (T4), ``0xD2`` (T5), ``0xE1`` (T6) and ``0xFF`` (T7). Types
+``0x2D``, ``0x55`` and ``0x66`` are carried like any other control block;
+``0x66`` also counts as a start.
+
+3.4 Protocol classifier
+-----------------------
+
+The classifier decides first the family (Ethernet or Fibre Channel) from the
+codes, then, for Fibre Channel, the rate from the word count. The evidence
+that it reads is listed in the table below.
+
+===========================================================  ==========
+Block after descrambling                                     Evidence
+===========================================================  ==========
+start ``0x78`` with data bytes ``55 55 55 55 55 55 D5``      Ethernet
+start ``0x78`` with any other data bytes                     FC
+ordered set ``0x4B`` with O code ``0x0`` (sequence)          Ethernet
+ordered set ``0x4B`` with O code ``0xF`` (signal, Fsig)      FC
+===========================================================  ==========
+
+The family changes (from unknown or from the other family) after ``HYST``
+pieces of evidence in a row for the new family, with no evidence for the
+current one between them. ``HYST`` is the port's ``HYSTERESIS`` field, 4 by
+default; a value of 0 acts as 1.
+
+The rate counts the port's ``client_valid`` words over fixed windows of 1024
+cycles, counted from the end of the core reset. A window with 499 words or
+more reads as 32GFC, one with fewer as 16GFC (10GBASE-R gives about 244 words,
+16GFC about 332 and 32GFC about 665). The first completed window sets the
+rate. After that the rate changes only when two windows in a row read the
+other rate.
+
+``map_proto`` shows 1 for the Ethernet family. For the FC family it shows 2 or
+3 from the rate, and 0 until the first window has completed. The decision is
+kept through lock loss. It returns to unknown on core reset and while the port
+is disabled. When ``FORCE`` is 1, ``map_proto`` shows ``FORCE_PROTO`` and the
+rate adapter uses it.
+
+3.5 Rate adapter
+----------------
+
+The rate adapter writes each block into the port's buffer, deletes idle
+blocks when the fill is high and inserts idle blocks when it is low. Both
+families use the idle block: Fibre Channel fill words arrive as /I/
+characters after transcoding, so one idle block is two fill words.
+
+A port is between frames from the block after a terminate block until the
+next start block (``0x78``, ``0x33`` or ``0x66``), and from the first stored
+block after lock until the first start or data block. A data block, a start
+and lock loss end the gap. For each gap the adapter counts the kept idle
+characters: the /T/ and the idles that follow it in the terminate block, plus
+eight for each idle block written in the gap.
+
+An arriving idle block is deleted when all of these hold in the cycle of its
+arrival:
+
+- ``ADAPT`` is 1 and the protocol is known (1, 2 or 3);
+- the fill is at or above ``HIGH``;
+- the port is between frames;
+- for 10GBASE-R, the gap already keeps at least 4 characters (the /T/ and
+  three idles); for 16GFC and 32GFC, at least one idle block was already
+  written in the gap.
+
+Deletion therefore never leaves an Ethernet gap shorter than four characters
+plus the idles of the next start block, nor an FC gap without one fill block.
+At line rate with back-to-back 64-byte frames and a 12-byte gap, every second
+gap ends in a T4 block followed by one idle block, and that idle block can be
+deleted, so the buffer holds a client 200 ppm faster than the mapper.
+
+An idle block is inserted when ``ADAPT`` is 1, the protocol is known, the fill
+is at or below ``LOW``, the port is between frames, and no block arrives in
+that cycle. It is written after the last stored block. Blocks arrive at most
+every second cycle, so a free slot comes within two cycles.
+
+The delete-or-keep decision, the write and the write pointer update take
+place in one cycle, from the pointers as they stand in that cycle.
+
+3.6 Buffer, fill and overflow
+-----------------------------
+
+Each port has 256 entries in two banks of 128, interleaved by entry address
+(bank = address bit 0). The write and read pointers are 9 bits, and the fill
+is their difference, 0 to 256. A block written at edge t can be read by a read
+launched at edge t + 1 or later. A read and a write never address the same
+entry in one cycle, because a read is launched only when the fill is above
+zero and a write only when it is below 256.
+
+When a block arrives at a fill of 256, it is dropped and an overflow event is
+counted. The next block stored after that is the error block in place of the
+block that arrives then, so that the mapper sees the loss. No stored block is
+ever overwritten.
+
+``map_fill`` for port i shows ``min(fill, 255)``. It follows a pointer change
+at edge t from edge t + 3: the fill register at edge t + 1, a spine station at
+edge t + 2 and the landing register at edge t + 3.
+
+4. Mapper read channel
+======================
+
+4.1 Requests and blocks
+-----------------------
+
+Channel k serves ports 2k and 2k + 1. It takes one request per cycle. A
+request in cycle n (``map_req_valid[k]`` = 1 and ``map_req_port[k]``) returns
+exactly one block on ``map_blk_*`` in cycle n + 8, with ``map_blk_valid[k]``
+= 1 and ``map_blk_port[k]`` equal to the requested port. Blocks come back in
+request order. When ``map_blk_valid[k]`` is 0, ``map_blk_data`` and
+``map_blk_port`` of channel k are 0.
+
+A request to a port whose fill is above 0 returns the oldest stored block and
+removes it. Its sync header is rebuilt from the stored control flag. A request
+to an empty port returns the idle block, leaves the pointer, and counts an
+underflow. This holds for every protocol code, because both families use the
+idle block as fill.
+
+4.2 Read latency
+----------------
+
+The latency is counted at the pins, from the cycle in which a request is on
+``map_req_*`` to the cycle in which its block is on ``map_blk_*``. It is 8
+cycles on every port, by construction, because every channel has the same
+registers, listed in the table below. The limit is 10, so 2 cycles are held
+in reserve for stations that the layout may need. A station is always added
+to all eight channels together.
+
+=====  ============================  ==========  =====================================
+Edge   Register                      Level       Function
+=====  ============================  ==========  =====================================
+1      request landing               top         samples ``map_req_*`` at the pins
+2      request station               top         spine station
+3      partition input               partition   ``rd_req_*`` at the partition edge
+4      SRAM read launch              partition   bank address, flag and pointer update
+5      SRAM capture                  partition   bank data out of the macro
+6      partition output              partition   block assembled, ``rd_blk_*``
+7      block station                 top         spine station
+8      block landing                 top         drives ``map_blk_*``
+=====  ============================  ==========  =====================================
+
+4.3 Fill loop
+-------------
+
+A mapper that decides from ``map_fill`` sees the buffer late. A pointer
+change at edge t shows on the pins from edge t + 3. If the mapper's decision
+takes m cycles, its request is on the pins in cycle t + 3 + m, is in the
+partition input register at edge t + 6 + m, moves the pointer at edge
+t + 7 + m and shows in the fill register at edge t + 8 + m. The buffer can
+therefore be read up to 8 + m blocks beyond what ``map_fill`` showed, at one
+block per cycle.
+
+A mapper that stops requesting a port when the ``map_fill`` it sees is at or
+below ``LOW`` never underflows that port if ``LOW`` >= 8 + m. A client that
+fills the buffer up to ``HIGH`` can write up to 8 + m further blocks at 0.5
+block per cycle before the mapper's reaction to that fill arrives, so
+``HIGH`` <= 255 - (8 + m) keeps the same headroom above it. The defaults
+(``LOW`` = 32, ``HIGH`` = 224) cover m up to 23.
+
+5. Register interface
+=====================
+
+5.1 APB4 transfers
+------------------
+
+The slave follows the APB4 protocol. ``apb_pprot`` is ignored. ``apb_pstrb``
+selects the bytes written to a read-write register; for a write to a counter
+any strobe clears it. Every transfer crosses into the core domain, so it takes
+at least 6 cycles of ``apb_pclk`` with ``apb_pready`` low.
+
+A transfer ends with ``apb_pslverr`` = 1, and no effect, when:
+
+- the address is outside the register map, or not 4-byte aligned;
+- it is a write to a read-only register;
+- the core is in reset, or was reset while the transfer was in flight.
+
+A transfer that ends with ``apb_pslverr`` = 1 because of a core reset ends
+within 8 cycles of ``apb_pclk`` of the later of its setup phase and the
+core reset's assertion. A read that ends with an error returns 0.
+
+5.2 Register map
+----------------
+
+The register map holds 64 bytes per port, port p at ``0x40 * p``, and the
+global registers from ``0x400``. The per-port registers are listed in the
+table below.
+
+========  ====================  ====  =======  =======================================
+Offset    Name                  Type  Reset    Fields
+========  ====================  ====  =======  =======================================
+0x00      ``CONFIG``            RW    0x3      [0] ``ENABLE``, [1] ``ADAPT``
+0x04      ``THRESHOLD``         RW    0xE020   [7:0] ``LOW``, [15:8] ``HIGH``
+0x08      ``CLASSIFIER``        RW    0x4      [3:0] ``HYSTERESIS``, [4] ``FORCE``,
+                                               [6:5] ``FORCE_PROTO``
+0x10      ``STATUS``            RO    0x0      [0] ``LOCK``, [2:1] ``PROTO``,
+                                               [15:8] ``FILL``
+0x14      ``LOCK_LOSS_COUNT``   RC    0x0      [15:0] lock losses
+0x18      ``DELETE_COUNT``      RC    0x0      [15:0] deleted idle blocks
+0x1C      ``INSERT_COUNT``      RC    0x0      [15:0] inserted idle blocks
+0x20      ``OVERFLOW_COUNT``    RC    0x0      [15:0] dropped blocks
+0x24      ``UNDERFLOW_COUNT``   RC    0x0      [15:0] reads of an empty buffer
+========  ====================  ====  =======  =======================================
+
+RW bits that the table does not name read 0 and ignore writes. RC counters
+count events, saturate at 0xFFFF and are cleared by any write. When a write
+clears a counter in the same cycle as an event of that counter, the counter
+reads 0 after it (the event is lost). Other offsets in a port's 64 bytes are
+outside the map.
+
+The global registers are listed in the table below.
+
+========  ===========  ====  ============  ==================================
+Address   Name         Type  Reset         Fields
+========  ===========  ====  ============  ==================================
+0x400     ``ID``       RO    0xCFE00016    design code and port count
+0x404     ``SCRATCH``  RW    0x0           [31:0] free for software
+========  ===========  ====  ============  ==================================
+
+Configuration written over APB reaches the partition within 8 cycles of the
+core-side write. A configuration write during traffic takes effect at a block
+boundary of the port's stream and never splits a block's decision: a block is
+judged wholly by the old or wholly by the new thresholds. Which of the two
+applies to the blocks within those 8 cycles is free. Writing ``ENABLE`` to 0
+clears the port's lock, gearbox, classifier and rate adapter state. The
+buffer's stored blocks and its pointers are kept and can still be read.
+
+``STATUS.FILL`` shows the same saturated fill as ``map_fill``, and
+``STATUS.PROTO`` the same code as ``map_proto``, each a few cycles later.
+
+6. Resets
+=========
+
+6.1 Core reset alone
+--------------------
+
+While ``core_rst_n`` is low, and for the cycles that its synchronizer takes,
+no client word and no mapper request is accepted. Every ``map_blk_valid``,
+``map_fill`` and ``map_proto`` bit is 0. Requests that were in flight when the
+reset reached their register are lost, and their blocks never appear. After
+the reset every port is unlocked, every buffer empty, every protocol unknown,
+and every register at its reset value.
+
+An APB transfer during a core reset, or one that a core reset cuts, ends with
+``apb_pslverr`` = 1 and has no effect. The APB side learns of every core
+reset, however short, because the core holds a reset notice from its reset
+until the APB side has acknowledged it. Until then no transfer completes
+without error. A transfer that starts in the first ``apb_pclk`` cycle after
+the notice has been acknowledged completes normally.
+
+6.2 APB reset alone
+-------------------
+
+``apb_presetn`` resets only the APB side of the crossing. Traffic, buffers and
+all registers are untouched, because they are in the core domain. A transfer
+in flight is abandoned by the APB side. If the core had not yet acted on it,
+it never acts; if it had, the write took effect or the read was made, with no
+completion seen on APB. No transfer is started by the reset itself. A
+transfer in the first cycle after the reset ends is accepted and completes
+normally.
+
+6.3 Handshake across the crossing
+---------------------------------
+
+A transfer crosses with a four-phase level handshake. The APB side raises its
+request only when it sees the core's acknowledge low, with address, data and
+direction held stable while the request is high. The core acts once on each
+rising request, and only after it has seen the request low since its own
+reset, so that a request that stays high through a core reset is not taken
+twice. The core raises its acknowledge, with the read data held stable, and
+lowers it after the request falls. Both levels reset to 0. Each crossing
+signal passes a two-register synchronizer.
+
+7. Partition cfe_part
+=====================
+
+The partition holds two ports (its ports 0 and 1 are top-level ports 2k and
+2k + 1 for instance ``u_partk``) and the read channel. Its ports are listed
+in the table below. All are in the ``core_clk`` domain and lie on its south
+edge.
+
+=====================  =====  =====  ==============================================
+Port                   Dir    Width  Description
+=====================  =====  =====  ==============================================
+``core_clk``           in     1      core clock
+``core_rst_n``         in     1      synchronous reset, active low, synchronized
+``client_data``        in     64     two client words
+``client_valid``       in     2      word valids
+``rd_req_valid``       in     1      read request
+``rd_req_port``        in     1      requested port
+``rd_blk_data``        out    66     block
+``rd_blk_valid``       out    1      block valid
+``rd_blk_port``        out    1      block's port
+``fill``               out    16     two 8-bit saturated fills
+``proto``              out    4      two 2-bit protocol codes
+``cfg_enable``         in     2      ``ENABLE`` per port
+``cfg_adapt``          in     2      ``ADAPT`` per port
+``cfg_low``            in     16     ``LOW`` per port
+``cfg_high``           in     16     ``HIGH`` per port
+``cfg_hysteresis``     in     8      ``HYSTERESIS`` per port
+``cfg_force``          in     2      ``FORCE`` per port
+``cfg_force_proto``    in     4      ``FORCE_PROTO`` per port
+``sts_lock``           out    2      lock state
+``sts_lock_loss``      out    2      one-cycle pulse per lock loss
+``sts_delete``         out    2      one-cycle pulse per deleted block
+``sts_insert``         out    2      one-cycle pulse per inserted block
+``sts_overflow``       out    2      one-cycle pulse per dropped block
+``sts_underflow``      out    2      one-cycle pulse per empty read
+``scan_en``            in     1      scan shift enable
+``scan_mode``          in     1      scan mode
+``scan_in``            in     2      scan chain inputs
+``scan_out``           out    2      scan chain outputs, 0 when ``scan_mode`` is 0
+=====================  =====  =====  ==============================================
+
+A request on ``rd_req_*`` in cycle n gives its block on ``rd_blk_*`` in
+cycle n + 4 (the partition input register at edge n + 1 is edge 3 of the read
+channel). The partition's ``fill`` output follows a pointer change by one
+edge. The ``sts_*`` pulses come from registers.
