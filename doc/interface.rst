@@ -406,12 +406,26 @@ buffer's stored blocks and its pointers are kept and can still be read.
 6.1 Core reset alone
 --------------------
 
-While ``core_rst_n`` is low, and for the cycles that its synchronizer takes,
-no client word and no mapper request is accepted. Every ``map_blk_valid``,
-``map_fill`` and ``map_proto`` bit is 0. Requests that were in flight when the
-reset reached their register are lost, and their blocks never appear. After
-the reset every port is unlocked, every buffer empty, every protocol unknown,
-and every register at its reset value.
+The core reset reaches the registers through its synchronizer, two further
+register stages and, for the partitions, two spine stages, so it acts some
+cycles after the pin. The bounds are given in the table below.
+
+=============================================  ==============================
+Event                                          Bound
+=============================================  ==============================
+every ``map_blk_valid``, ``map_fill`` and      0 from 8 cycles after
+``map_proto`` bit                              ``core_rst_n`` falls until the
+                                               reset ends
+reset ends                                     8 cycles after ``core_rst_n``
+                                               rises
+=============================================  ==============================
+
+No client word and no mapper request made while ``core_rst_n`` is low, or
+before the reset ends, is accepted. A request in the first cycle after the
+reset ends is served normally. Requests in flight when the reset reached
+their register are lost, and their blocks never appear. After the reset every
+port is unlocked, every buffer empty, every protocol unknown, and every
+register at its reset value.
 
 An APB transfer during a core reset, or one that a core reset cuts, ends with
 ``apb_pslverr`` = 1 and has no effect. The APB side learns of every core
