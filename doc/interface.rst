@@ -420,10 +420,12 @@ reset ends                                     8 cycles after ``core_rst_n``
                                                rises
 =============================================  ==============================
 
-No client word and no mapper request made while ``core_rst_n`` is low, or
-before the reset ends, is accepted. A request in the first cycle after the
-reset ends is served normally. Requests in flight when the reset reached
-their register are lost, and their blocks never appear. After the reset every
+No client word and no mapper request made from 4 cycles after
+``core_rst_n`` falls until the reset ends is accepted, and no block answers
+such a request. A request made in the first 4 cycles of the reset, or in
+flight when the reset reached its register, is lost or answered; which of the
+two is free, and an answered block's content is then free too. A request in
+the first cycle after the reset ends is served normally. After the reset every
 port is unlocked, every buffer empty, every protocol unknown, and every
 register at its reset value.
 
