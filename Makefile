@@ -1,0 +1,58 @@
+# =============================================================================
+# Makefile : idabel-cfe build entry
+# =============================================================================
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP_SYNTH_DIR     := build/synth_top
+TOP_SYNTH_NETLIST := build/cfe_top/1_synth.v
+TOP_SYNTH_SDC     := constraints/cfe_top_func.sdc
+TOP_RTL           := rtl/cfe_pkg.sv $(filter-out rtl/cfe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+include tools/tools.mk
+include flow/common/common.mk
+include flow/cfe_part/rules.mk
+-include flow/cfe_top/rules.mk
+
+# -----------------------------------------------------------------------------
+# cfe_top synthesis, with cfe_part as a black box
+# -----------------------------------------------------------------------------
+
+$(TOP_SYNTH_DIR)/inputs.md5: $(TOP_RTL) $(wildcard $(TOP_SYNTH_SDC)) $(SYNTH_SCRIPT) FORCE
+	$(content_stamp)
+
+$(TOP_SYNTH_NETLIST): $(TOP_SYNTH_DIR)/inputs.md5
+	@mkdir -p $(@D) $(TOP_SYNTH_DIR)
+	$(call synthesize,cfe_top,$(TOP_RTL),$(wildcard $(TOP_SYNTH_SDC)),$@,$(TOP_SYNTH_DIR),cfe_part) \
+	  > $(TOP_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(TOP_SYNTH_DIR)/synth.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Goals
+# -----------------------------------------------------------------------------
+.PHONY: help synth synth-part synth-top part top check-floorplan-part early-part
+
+help:
+	@echo "make synth                 synthesis of cfe_part and cfe_top"
+	@echo "make part                  cfe_part through placement, abstract and timing views"
+	@echo "make top                   cfe_top flow (flow/cfe_top/rules.mk)"
+	@echo "make check-floorplan-part  placed cfe_part against the floorplan and scan targets"
+	@echo "make eqcheck               equivalence of each level's last netlist with the RTL"
+	@echo "make early-part            early sign-off of the placed cfe_part"
+
+synth: synth-part synth-top
+synth-part: $(PART_DIR)/1_synth.v
+synth-top: $(TOP_SYNTH_NETLIST)
+
+# flow/cfe_top/rules.mk adds its last stage as a prerequisite of top.
+top: synth-top
+	@test -f flow/cfe_top/rules.mk || { echo "top: flow/cfe_top/rules.mk is missing" >&2; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Early sign-off of the placed partition
+# -----------------------------------------------------------------------------
+early-part: $(PART_DIR)/5_place.def
+	@test -f signoff/cfe_part.toml || { echo "early-part: signoff/cfe_part.toml is missing" >&2; exit 1; }
+	signoff run signoff/cfe_part.toml --early $(PART_DIR)/5_place.def

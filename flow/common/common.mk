@@ -1,0 +1,55 @@
+# =============================================================================
+# common.mk : kit files and content stamps for both levels
+# =============================================================================
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# -----------------------------------------------------------------------------
+# Liberty by corner
+# -----------------------------------------------------------------------------
+# LVT comes first so that flops, ties and clock buffers take it.
+VT_LIST := LVT SLVT
+std_libs = $(foreach vt,$(VT_LIST), \
+             $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+
+# The SRAM has a typical view only, used at every corner under its own derate.
+MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
+MACRO_LEFS := $(LEF_DIR)/fakeregfile_128x64.lef
+
+export LIBS_SS := $(strip $(call std_libs,SS) $(MACRO_LIBS))
+export LIBS_FF := $(strip $(call std_libs,FF) $(MACRO_LIBS))
+export LIBS_TT := $(strip $(call std_libs,TT) $(MACRO_LIBS))
+LIBS_SS_SYNTH  := $(LIBS_SS)
+
+export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export SC_LEFS  := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+export MACRO_LEFS
+
+# -----------------------------------------------------------------------------
+# Cells barred from synthesis and repair
+# -----------------------------------------------------------------------------
+# DFFHQx4 has no scan twin, and the platform bars *x1p*, *xp* and ICG from
+# inference. Instantiated ICGs stay because they are kept cells.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SYNTH_DONT_USE := $(DONT_USE_CELLS)
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# A stamp is rewritten only when the md5 of its inputs changes, so a stage
+# waits on new content and never on a new date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
