@@ -1,0 +1,39 @@
+# =============================================================================
+# tools.mk : tool commands for synthesis, layout and checks
+# =============================================================================
+
+THREADS ?= 8
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+# $(call synthesize,TOP,RTL,SDC,NETLIST,WORKDIR,BLACKBOXES)
+SYNTH        := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+synthesize    = $(SYNTH) $(SYNTH_SCRIPT) -top $(1) -rtl "$(2)" -sdc "$(3)" \
+                -out $(4) -work $(5) -blackbox "$(6)" -threads $(THREADS) \
+                -libs "$(LIBS_SS_SYNTH)" -dont_use "$(SYNTH_DONT_USE)"
+
+# -----------------------------------------------------------------------------
+# Place and route
+# -----------------------------------------------------------------------------
+# $(call pnr,SCRIPT,LOG)
+PNR          := laypnr
+pnr           = $(PNR) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)
+
+# Flow scripts source tools/hooks/NAME.tcl at their hook points.
+export FLOW_HOOK_DIR := $(CURDIR)/tools/hooks
+export FLOW_THREADS  := $(THREADS)
+
+# -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+SIM          := poppy
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+EQUIV        := eqcheck
+EQUIV_BUDGET_S ?= 1800
+
+-include tools/eqcheck.mk
