@@ -1,0 +1,493 @@
+.. ===========================================================================
+.. specification.rst : design specification, floorplan and clocking
+.. ===========================================================================
+
+=================================
+idabel-cfe design specification
+=================================
+
+The client front end (CFE) of the 400G muxponder is built as one top level,
+``cfe_top``, that holds eight placements of one hardened partition,
+``cfe_part``. Each partition serves two of the 16 client ports and one of the
+eight read channels of the mapper. The top holds the landing registers at the
+pins, the spine that carries the buses between the pins and the partitions,
+and the hub with the register block, the APB4 slave and the clock and reset
+roots. The design is taken to layout in the ASAP7 PDK at 1.35 GHz. What is
+seen at the ports and registers is given in the interface specification,
+which governs wherever the two documents differ.
+
+1. Levels, clocks and modes
+===========================
+
+1.1 Levels
+----------
+
+The two levels are listed in the table below.
+
+===========  ============  ========================  ==========================================
+Level        Module        Instances                 Content
+===========  ============  ========================  ==========================================
+top          ``cfe_top``   1                         strips, spine, hub, about 30,000 own cells
+partition    ``cfe_part``  8, ``u_part0`` to         two ports, one read channel, four SRAM
+                           ``u_part7``               macros, about 35,000 cells
+===========  ============  ========================  ==========================================
+
+Instance ``u_partk`` serves ports 2k and 2k + 1 and read channel k. The
+partition is instantiated with no parameter override, so one master holds
+for all eight placements and a change inside it appears in all eight.
+
+1.2 Clocks and modes
+--------------------
+
+The design has the two clocks listed in the table below, with their periods
+in the two modes. The clocks are asynchronous to each other.
+
+==============  =================  =========  ==========================================
+Clock           ``func``           ``shift``  Domain
+==============  =================  =========  ==========================================
+``core_clk``    740 ps (1.35 GHz)  10 ns      data path, buffers, registers, mapper side
+``apb_pclk``    10 ns (100 MHz)    10 ns      APB4 slave and its landing registers
+==============  =================  =========  ==========================================
+
+In ``func`` mode ``scan_en`` and ``scan_mode`` are 0, and in ``shift`` mode
+both are 1.
+
+1.3 Corners and margins
+-----------------------
+
+The corners and margins of sign-off are listed in the table below. They apply
+in both modes and at both levels.
+
+=======  ====================  =====  ===========
+Check    Corner                OCV    Uncertainty
+=======  ====================  =====  ===========
+setup    SS, 0.63 V, 100 C     5%     22 ps
+hold     SS and FF             5%     8 ps
+=======  ====================  =====  ===========
+
+The SRAM macro has a typical view only. Its arcs therefore carry a 10%
+derate toward the pessimistic side at each corner, and every figure that
+rests on them is an estimate.
+
+2. Data path
+============
+
+2.1 Units of a port
+-------------------
+
+Each port runs the units below in order, at up to one 32-bit word per cycle,
+so a 66-bit block arrives at most every second cycle. The units are listed
+in the table below with the section of the interface specification that
+gives their rules.
+
+=====================  ======================  =======  ===============================================
+Unit                   Module                  Section  Function
+=====================  ======================  =======  ===============================================
+gearbox                ``cfe_gearbox``         3.1      66-bit blocks, window of 66 + P - 1 bits
+block-lock searcher    ``cfe_lock``            3.2      P offsets at once, 64-block windows
+descrambler            ``cfe_descrambler``     3.3      x^58 + x^39 + 1, one block per cycle
+classifier             ``cfe_classifier``      3.4      family from codes, FC rate from word count
+rate adapter           ``cfe_rate_adapter``    3.5      write side, idle deletion and insertion
+block buffer           ``cfe_block_buffer``    3.6      two SRAM banks and a 256-bit flag array
+read port              ``cfe_read_port``       4.1      read pointer, idle block when empty
+=====================  ======================  =======  ===============================================
+
+The delete-or-keep decision of the rate adapter, the write and the write
+pointer update close in one cycle. Both pointers are 9 bits, so a full buffer
+and an empty one differ.
+
+2.2 Sizing parameter
+--------------------
+
+The number of offsets searched at once, P, is the package constant
+``SEARCH_OFFSETS``. It is planned at 22, and any value from 3 to 33 is
+accepted. P sets the width of the gearbox window and the number of header
+counters in the searcher. On a clean stream lock comes within ceil(66/P)
+windows of 64 blocks, which is 192 blocks at P = 22, 128 at 33 and 1,408
+at 3.
+
+2.3 Memories
+------------
+
+The 256-block buffer of a port is two ``fakeregfile_128x64`` banks (1R1W,
+128 words of 64 bits) behind the wrapper ``cfe_sram_128x64``, interleaved by
+entry address (bank = address bit 0). The SRAM holds the 64 payload bits of
+each block. The control flag of each entry is held in a 256-bit flop array
+beside the banks, and the sync header is rebuilt from it on read.
+
+The macro measures 8.36 x 33.6 um (280.9 um2), with its pins on the left edge
+on M4. A partition holds four macros, 1,124 um2 of SRAM, and the design holds
+32.
+
+3. Top level
+============
+
+3.1 Units
+---------
+
+The units of the top level are listed in the table below.
+
+=====================  ==========================  ==================================================
+Unit                   Place                       Function
+=====================  ==========================  ==================================================
+client landing         left strip                  one register per client bit, beside its pin
+spine stations         spine                       ``cfe_station`` slices on the buses of section 3.2
+mapper landing         bottom strip                request, block, fill and protocol registers
+register block         hub                         configuration, status and event counters
+APB slave              hub, top strip              APB4 protocol and crossing (section 3.3)
+reset synchronizers    hub                         one per reset, two plain stages after it
+=====================  ==========================  ==================================================
+
+Clock gates sit behind the wrapper ``cfe_clock_gate`` and synchronizers
+behind ``cfe_sync`` (two registers) at both levels. The mapper landing
+registers of channel k lie under the column of ``u_partk``.
+
+3.2 Spine stations
+------------------
+
+Stations are named ``u_st_<bus>_p<k>_<hop>``, where ``<bus>`` is a bus of the
+table below, ``k`` the partition and ``<hop>`` the stage along the bus. Each
+partition gets the same number of stations on a bus, whatever its distance
+from the source, so all eight see one boundary timing and all ports one
+latency. The buses and their stations per partition are listed in the table
+below.
+
+=========  =====  ====================  ====================  ========  ======
+Bus        Width  From                  To                    Stations  Layers
+=========  =====  ====================  ====================  ========  ======
+client     66     client landing        partition             2         M6
+cfg        50     register block        partition             2         M6
+sts        12     partition             register block        2         M6
+req        2      mapper landing        partition             1         M7
+blk        68     partition             mapper landing        1         M7
+stat       20     partition             mapper landing        1         M7
+rst        1      reset stages          partition             2         M6
+=========  =====  ====================  ====================  ========  ======
+
+A partition therefore has 11 stations with 348 register bits, 2,784 bits for
+the eight. The stat bus carries ``fill`` and ``proto``. The scan signals pass
+no station, because they run at 100 MHz in ``shift`` mode, and ``scan_en``
+reaches the partitions through a buffer tree.
+
+3.3 Register crossing
+---------------------
+
+The register block and all configuration and status are in the core domain,
+and only the APB slave is in the ``apb_pclk`` domain, so an APB reset alone
+leaves traffic and registers untouched. A transfer crosses with a four-phase
+level handshake, with request and acknowledge reset low and each passed
+through a ``cfe_sync``. The core acts once on a rising request, and only
+after it has seen the request low since its own reset. The APB side raises a
+request only while it sees the acknowledge low.
+
+A core reset of any length also sets a reset notice in the core domain, which
+holds until the APB side acknowledges it through a synchronizer. Until then
+no transfer completes without error. The full rules are given in the
+interface specification, sections 5.1 and 6.
+
+4. Read channel
+===============
+
+4.1 Registers and latency
+-------------------------
+
+Every channel holds the same eight registers from pin to pin, so the read
+latency is 8 cycles on all 16 ports by construction. The limit is 10, and the
+2 cycles in reserve are kept for stations that the layout may need. A station
+is added to all eight channels together or not at all. The registers are
+listed in the table below, with edges counted as in the interface
+specification, section 4.2.
+
+=====  =====================  ==========  ==========================================
+Edge   Register               Level       Placed
+=====  =====================  ==========  ==========================================
+1      request landing        top         bottom strip, under the partition's column
+2      request station        top         spine, at the partition's pin edge
+3      partition input        partition   near the pin edge
+4      SRAM read launch       partition   between the banks of the port
+5      SRAM capture           partition   beside the banks
+6      partition output       partition   near the pin edge
+7      block station          top         spine, at the partition's pin edge
+8      block landing          top         bottom strip, under the partition's column
+=====  =====================  ==========  ==========================================
+
+The long hop of each channel runs on M7 between the spine and the bottom
+strip, straight down the partition's column. For a partition below the spine
+it spans one partition height, and for one in the upper leg the spine height
+more, so near and far channels see nearly the same wire.
+
+4.2 Fill loop
+-------------
+
+A pointer change at edge t reaches the ``map_fill`` pins at edge t + 3,
+through the fill register, the stat station and the landing register. A
+request that the mapper decides from it in m cycles moves the pointer at edge
+t + 7 + m, and the fill register shows it at edge t + 8 + m. The buffer can
+therefore be read up to 8 + m blocks beyond what ``map_fill`` showed. A
+station added on the req or stat bus lengthens this loop by one cycle, while
+one added on the blk bus lengthens only the latency. The threshold rules
+that follow are given in the interface specification, section 4.3.
+
+5. Floorplan
+============
+
+5.1 Outline
+-----------
+
+The outline is an L. Its bounding box is W = 2H wide and H tall, and its
+upper-right quarter is notched out for the line-side FEC encoder. Nothing of
+this block lies in the notch on any layer, and no pin is placed on a notch
+edge. The LEF abstract of ``cfe_top`` carries the L as an OVERLAP shape.
+
+The left leg is H wide and holds two rows of three partition columns. The
+lower leg is H/2 tall and spans the full width. The spine is a horizontal
+band of top-level rows whose upper edge lies on y = H/2. It runs from the
+left strip to the right end of the lower leg, so none of it enters the notch.
+Strips of top-level rows about 10 um wide run along the left edge, the bottom
+edge and the top edge of the left leg. Plain channels between neighbouring
+partitions are at most 12 um wide. The spine is not a plain channel, because
+its height is set by the stations and repeaters that it holds.
+
+5.2 Sizes
+---------
+
+The sizes follow from the partition's area at 62% utilization, and the
+partition's shape is chosen so that both legs give the same H. The lower leg
+sets the height, H/2 = 10 + h + 24, with the bottom strip, the partition
+height h and the spine. The left leg sets the width, H = 10 + 3w + 2 x 12 + 2,
+with the left strip, three partition widths w, two channels and a 2 um margin
+to the notch. With w x h = 8,750 um2 the two give h = 107 um and w = 82 um.
+
+The figures are listed in the table below. They rest on the cell estimate
+and are planning figures until the run at RTL freeze measures the cell area.
+The outline is then computed from the measured area and fixed.
+
+=====================  ============  ===============================  ========
+Quantity               Planning      Basis                            Measured
+=====================  ============  ===============================  ========
+cells per partition    35,000        estimate                         pending
+standard-cell area     4,300 um2     estimate                         pending
+SRAM area              1,124 um2     4 x 280.9 um2                    1,124 um2
+partition area         8,750 um2     (4,300 + 1,124) / 0.62           pending
+spine height           24 um         stations and repeaters           pending
+partition (w x h)      82 x 107 um   both legs give the same H        pending
+H                      282 um        2 x (10 + 107 + 24)              pending
+W                      564 um        2H                               pending
+top strip              34 um         H - 141 - 107                    pending
+hub column             about 90 um   282 - 2 x 82 - 2 x 12 - 2        pending
+=====================  ============  ===============================  ========
+
+The top strip is the spine height plus 10 um, because the upper-leg row is
+the corner row mirrored about the centre line of the spine. Of the
+119,300 um2 outline the partitions take 70,200 um2. The top's 30,000 own
+cells take about 3,700 um2 of the remaining 49,000 um2, and the rest is room
+for repeaters and the wiring of the buses.
+
+5.3 Partition placement
+-----------------------
+
+Every partition has its pin edge on the spine. The placements are listed in
+the table below.
+
+============  ======  =====================  ===========  =============================
+Instance      Column  Row                    Orientation  Mirrored pair
+============  ======  =====================  ===========  =============================
+``u_part0``   0       upper leg              R0           with ``u_part1``, about spine
+``u_part1``   0       corner quarter         MX           with ``u_part0``
+``u_part2``   1       upper leg              R0           with ``u_part3``, about spine
+``u_part3``   1       corner quarter         MX           with ``u_part2``
+``u_part4``   2       upper leg              R0           with ``u_part5``, about spine
+``u_part5``   2       corner quarter         MX           with ``u_part4``
+hub           3       lower leg, near end                 register block, APB slave,
+                                                          clock and reset roots
+``u_part6``   4       lower leg              MX           with ``u_part7``, about their
+                                                          common edge
+``u_part7``   5       lower leg, far end     R180         with ``u_part6``
+============  ======  =====================  ===========  =============================
+
+5.4 Layers and routing
+----------------------
+
+Partitions route on M1 to M5. The top routes on M1 to M7 and crosses the
+partitions only on M6 (horizontal) and M7 (vertical), so no partition carries
+a feedthrough. This matters because one master serves all eight placements,
+and a feedthrough cut for one instance would exist in all eight. M8 and M9
+carry only power.
+
+The client, cfg, sts and rst buses run along the spine. Between columns 0
+and 1 about 650 of their signals run side by side (396 client bits and the
+cfg, sts and rst bits of four partitions). The 24 um spine holds about 375
+M6 tracks at the 64 nm pitch, so the buses spread onto M6 over the partition
+rows beside it, which hold about 1,670 tracks each. Each read channel carries
+90 signals down its column on M7. Columns 0 to 2 carry two channels each,
+180 signals against about 1,280 M7 tracks across a partition.
+
+5.5 Pins
+--------
+
+The pins of ``cfe_top`` are placed by interface, as listed in the table
+below.
+
+=======================  ====  =========================  ==============================
+Interface                Pins  Edge                       Order
+=======================  ====  =========================  ==============================
+client                   528   left                       upper-leg row on the upper half,
+                                                          in column order
+mapper                   720   bottom                     channel k under the column of
+                                                          ``u_partk``, 90 pins a channel
+core clock and reset     2     bottom, under the hub
+APB                      90    top edge of the left leg
+scan                     42    top edge of the left leg
+=======================  ====  =========================  ==============================
+
+The 226 ports of ``cfe_part`` all lie on its
+south edge in master coordinates, about 0.36 um apart, and that edge faces
+the spine in every placement.
+
+5.6 Inside the partition
+------------------------
+
+The four banks are placed along the edge away from the pins, in two mirrored
+pairs, one per port, with the pin edges of each pair facing each other. The
+write pipeline of the port and its one-cycle fill compare sit between the
+banks of the pair, so the decision, the write and the pointer update close
+within a short reach of both banks. The ingress pipeline runs from the pin
+edge toward the banks, and the port registers are placed near the pin edge.
+
+6. Clocking
+===========
+
+``core_clk`` enters on the bottom edge under the hub, and the root is placed
+at the hub. The trunk runs along the spine, which the clock pin of every
+partition touches, and branches from the spine feed the strips. The top's
+tree is balanced to the partitions' insertion delay as flat timing of both
+levels with extracted parasitics measures it.
+
+The partition's timing views are written from the routed partition, one
+corner per session, from an SDC without ``set_driving_cell``. The driving
+cell of the clock port adds about 25 ps to every arc, and a session with
+several corners loaded gives every view the slow clock-to-output. Either
+would make hold at the boundary look about 25 ps better than flat timing.
+
+``apb_pclk`` feeds the APB slave in the hub and the APB landing in the top
+strip. Paths between the two clocks pass only through ``cfe_sync``
+synchronizers and the held data of the handshake. Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``cfe_clock_gate``,
+with ``scan_en`` on the test enable (SE) so that gated registers shift.
+
+7. Reset
+========
+
+Both resets are active low. Each is asserted asynchronously at its
+synchronizer and released synchronously, and two further plain register
+stages follow. All synchronous resets of the domain are taken from the last
+stage, so assertion reaches the registers on a clock edge too. Taken
+straight from the synchronizer, a reset asserted near an edge could reset
+some flops a cycle late or leave one metastable.
+
+All registers use synchronous resets, except the synchronizers' own flops,
+because the scan flops of ASAP7 have no asynchronous reset. The core reset
+reaches each partition through two rst stations, the same count for all
+eight. The synchronizers are bypassed when ``scan_mode`` is 1. The bounds
+that follow at the pins are given in the interface specification, section 6.
+
+8. Power
+========
+
+The partition has M1 rails and straps on M2 to M5, with its supply pins on
+M5. The top carries an M8 and M9 mesh with vias down to the partitions' M5
+pins, and its own rows are fed from the same mesh. Both levels use one supply
+pair, ``VDD`` and ``VSS``.
+
+The drops of the two levels add, so the 3% static IR-drop limit per rail is
+shared out as 2.5% at the top and 0.5% in the partition. The top takes the
+larger share because it carries the whole current over the longest
+distances. For analysis the top's sources are points on the M9 straps under
+the bump pads, not the whole straps. The SRAM macros have no power model, so each counts
+2.5 mW at full rate (10 mW a partition, 80 mW in all). IR results are
+estimates.
+
+9. Test
+=======
+
+The design has full scan. Every flop except the synchronizers' is on a chain,
+and chains are stitched by location after the first global placement, one
+clock domain per chain. The chains are listed in the table below.
+
+=========  =========  ==============  ==================================
+Chains     Level      Clock           Place
+=========  =========  ==============  ==================================
+0 to 15    partition  ``core_clk``    chains 2k and 2k + 1 in ``u_partk``
+16 to 18   top        ``core_clk``    strips, spine and hub
+19         top        ``apb_pclk``    hub and top strip
+=========  =========  ==============  ==================================
+
+The scan flops of ASAP7 have only an inverted output (QN), so every stage of
+a chain inverts. Each scan output leaves through an AND with ``scan_mode`` in
+the RTL, so RTL and netlist both drive 0 in ``func`` mode and equivalence
+holds. The scan ports are listed as inserted.
+
+10. Budgets
+===========
+
+10.1 Ports of the top
+---------------------
+
+The port budgets of ``cfe_top`` are fixed limits, in ``func`` mode against
+the mean clock arrival at the port registers. They are listed in the table
+below.
+
+=================================  ===========  ============  ========  ======
+Ports                              Input delay  Output delay  Driver    Load
+=================================  ===========  ============  ========  ======
+``client_*``                       260 ps                     BUFx2     4 fF
+``map_req_*``                      335 ps                     BUFx2     4 fF
+``map_blk_*``                                   335 ps        BUFx2     4 fF
+``map_fill``, ``map_proto``                     335 ps        BUFx2     4 fF
+``apb_*``                          5 ns         5 ns          BUFx2     10 fF
+=================================  ===========  ============  ========  ======
+
+Each landing register sits beside its pin, so the client inputs keep 458 ps
+and the mapper ports 383 ps, after the 22 ps uncertainty, for one buffer and
+a short wire.
+
+10.2 Ports of the partition
+---------------------------
+
+Every port of the partition is registered near its pin, and its partner on
+the top side is a spine station at the pin edge. Both halves of a boundary
+path are short, so the period is split evenly. All partition inputs get an
+input delay of 370 ps and all outputs an output delay of 370 ps, in ``func``
+mode against the ideal clock, with a BUFx2 driver and a 4 fF load. The
+budgets are recorded per partition in the hand-off.
+
+Boundary registers on both sides keep 25 ps of hold slack in hand until flat
+timing closes, because the partition's views can still differ from flat
+timing by that much (section 6).
+
+11. Targets
+===========
+
+The targets of the design are listed in the table below, with the check that
+holds each.
+
+=====================  ==============================================  ===================================
+Target                 Value                                           Checked by
+=====================  ==============================================  ===================================
+frequency              ``core_clk`` 1.35 GHz (740 ps) at SS 0.63 V     sign-off timing, each level and flat
+                       100 C
+setup                  SS, 5% OCV, 22 ps uncertainty                   sign-off timing
+hold                   SS and FF, 5% OCV, 8 ps uncertainty             sign-off timing
+SLVT                   at most 32% of cells at each level (LVT is      final netlists
+                       unrestricted)
+utilization            partition 62% at RTL freeze                     ``make check-floorplan-part``
+channels               at most 12 um between partitions                ``make check-floorplan-top``
+static IR drop         3% per rail, 2.5% top and 0.5% partition        sign-off IR, an estimate
+read latency           at most 10 cycles and identical on all 16       testbench, RTL and routed netlist
+                       ports (8 planned)
+read throughput        one block per cycle per channel                 testbench, ``+test=workload``
+rate adapter           decision, write and pointer update in one       sign-off timing
+                       cycle
+lock time              within ceil(66/P) windows of 64 blocks          testbench, ``+test=lock``
+size                   about 310,000 cells (8 x 35,000 + 30,000),      synthesis
+                       32 SRAM macros
+=====================  ==============================================  ===================================
