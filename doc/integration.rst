@@ -1,0 +1,188 @@
+.. ===========================================================================
+.. integration.rst : notes for placing cfe_top in the chip
+.. ===========================================================================
+
+==============================
+idabel-cfe integration notes
+==============================
+
+``cfe_top`` is delivered to chip integration as a routed hard block in the
+ASAP7 PDK. It is an L-shaped outline that holds eight placements of the
+partition ``cfe_part`` about a central spine, with all pins on its outer
+edges. Its ports and registers are given in the interface specification, and
+its floorplan, clocking and budgets in the design specification.
+
+1. Deliverables
+===============
+
+The hand-off views are listed in the table below. They will be built by
+``make handoff``. That target is planned and not yet written, so no view is
+delivered until it and the routed design at both levels exist.
+
+=====================  ============  ==================================================
+View                   Level         Content
+=====================  ============  ==================================================
+GDS                    ``cfe_top``   routed layout, partitions and SRAM macros merged
+LEF abstract           ``cfe_top``   L outline as an OVERLAP shape, pins, obstructions
+LEF abstract           ``cfe_part``  outline, pins on the south edge, obstructions
+Liberty                ``cfe_top``   timing at SS and FF, one file per corner
+Liberty                ``cfe_part``  timing at SS and FF, one file per corner
+netlist                both          routed netlists with scan chains stitched
+SPEF                   both          extracted parasitics per corner
+SDC                    both          one file per mode, ``func`` and ``shift``
+partition budgets      ``cfe_part``  port budgets, recorded per partition
+bus plan table         ``cfe_top``   stations, layers, feedthroughs and per-hop slack
+                                     from flat timing, for every spine bus
+=====================  ============  ==================================================
+
+Liberty figures rest on the SRAM's typical-only view, derated by 10%, and
+are estimates.
+
+2. Outline and keep-out
+=======================
+
+The bounding box is W = 2H wide and H tall. Its upper-right quarter, W/2 by
+H/2, is a notch left free for the line-side FEC encoder. The block has no
+shape in the notch on any layer and no pin on a notch edge. Inside its
+outline the block uses M1 to M7 for signals and M8 and M9 for its power mesh,
+so chip signals must be routed around it.
+
+The planning figures are H = 282 um and W = 564 um, which makes the notch
+282 x 141 um. They follow from the estimated partition area and will be
+replaced by the outline computed at RTL freeze from the measured area, which
+is then fixed. The LEF abstract of the frozen outline is the reference for
+placement.
+
+3. Pins
+=======
+
+Pins are placed by interface, as listed in the table below.
+
+================================  =====  ========================  =====================================
+Interface                         Pins   Edge                      Notes
+================================  =====  ========================  =====================================
+``client_*``                      528    left                      SerDes macros abut this edge
+``map_*``                         720    bottom                    channel k under column of ``u_partk``
+``core_clk``, ``core_rst_n``      2      bottom, under the hub
+``apb_*``                         90     top edge of the left leg
+``scan_*``                        42     top edge of the left leg
+notch edges                       0
+================================  =====  ========================  =====================================
+
+Client pins of ports 0, 1, 4, 5, 8 and 9 (the upper-leg partitions) lie on
+the upper half of the left edge and the others on the lower half, in column
+order. Each mapper channel has 90 pins, and the columns of the left leg carry
+two channels each.
+
+4. Clocks and resets
+====================
+
+The clocks are listed in the table below. They are asynchronous, and the
+chip need not relate their phases.
+
+==============  =========  ===========  =======================================
+Clock           ``func``   ``shift``    Enters
+==============  =========  ===========  =======================================
+``core_clk``    1.35 GHz   100 MHz      bottom edge, under the hub
+``apb_pclk``    100 MHz    100 MHz      top edge of the left leg
+==============  =========  ===========  =======================================
+
+The clock tree of ``core_clk`` inside the block starts at the hub and runs
+along the spine. Its insertion delay from the pin is carried in the Liberty
+view of ``cfe_top``, and the chip tree must be balanced to it.
+
+``core_rst_n`` and ``apb_presetn`` are active low. Each may be asserted at
+any time and is synchronized inside the block, so no timing relation to
+either clock is required at the pins. Each passes a synchronizer and two
+further register stages, and the core reset passes two more stages on its
+way to the partitions. The bounds at the pins are given in the interface
+specification, section 6. An APB reset alone leaves traffic and registers
+untouched. In functional use ``scan_en`` and ``scan_mode`` must be held at
+0.
+
+5. Timing at the boundary
+=========================
+
+The port budgets are listed in the table below. They apply in ``func`` mode
+against the mean arrival of the clock at the port registers, with a BUFx2
+driver on each input. The chip's paths must fit within them.
+
+==================================  ===========  ============  ======
+Ports                               Input delay  Output delay  Load
+==================================  ===========  ============  ======
+``client_*``                        260 ps                     4 fF
+``map_req_*``                       335 ps                     4 fF
+``map_blk_*``                                    335 ps        4 fF
+``map_fill``, ``map_proto``                      335 ps        4 fF
+``apb_*``                           5 ns         5 ns          10 fF
+==================================  ===========  ============  ======
+
+Each port is registered next to its pin, so the block keeps most of the
+period for its side of each path.
+
+6. Registers
+============
+
+The register map is given in the interface specification, section 5. It
+takes 12 address bits (``apb_paddr``), and the chip's bus decoder drives
+``apb_psel``. Transfers are slow, because each crosses into the core domain,
+and they end with an error while the core is in reset (section 5.1 of the
+same document). The ``ID`` register at 0x400 reads 0xCFE00016 and can
+confirm the connection.
+
+7. Mapper
+=========
+
+Read channel k serves ports 2k and 2k + 1. A request returns its block 8
+cycles later on all 16 ports, as given in the interface specification,
+section 4.2. The mapper can rely on one block per cycle per channel.
+
+A mapper that decides from ``map_fill`` sees the buffer late. A pointer
+change reaches the pins 3 cycles later. A request that the mapper makes from
+it in m cycles moves the pointer 4 cycles after it is on the pins, and the
+fill register shows the move one cycle later, so the buffer can be read up
+to 8 + m blocks beyond what ``map_fill`` showed. A mapper that
+stops reading a port at or below ``LOW`` never underflows it if
+``LOW`` >= 8 + m, and ``HIGH`` <= 255 - (8 + m) keeps the same headroom
+above the high threshold. The defaults (``LOW`` = 32, ``HIGH`` = 224) cover
+m up to 23. A mapper with a longer decision must have both thresholds
+written accordingly.
+
+If the layout needs a station on the read channel, it is added to all eight
+channels, the latency becomes 9 or 10, and the hand-off states the figure.
+A station on the request or fill path also adds one to 8 + m.
+
+8. Scan
+=======
+
+The block has 20 scan chains, listed in the table below. Their ports are on
+the top edge of the left leg.
+
+=========  =========  ==============  ==================================
+Chains     Level      Clock           Place
+=========  =========  ==============  ==================================
+0 to 15    partition  ``core_clk``    chains 2k and 2k + 1 in ``u_partk``
+16 to 18   top        ``core_clk``    strips, spine and hub
+19         top        ``apb_pclk``    hub and top strip
+=========  =========  ==============  ==================================
+
+The chains invert, because the scan flops of ASAP7 have only an inverted
+output (QN). Each stage inverts, so the polarity at ``scan_out`` depends on
+the length of the chain, which is given by the hand-off netlist. Shift runs
+at 100 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1. Clock
+gates pass the clock while ``scan_en`` is 1. When ``scan_mode`` is 0 all
+``scan_out`` bits are 0. The synchronizer flops are not on a chain.
+
+9. Power
+========
+
+The block has one supply pair, ``VDD`` and ``VSS``, and no power domains.
+Its mesh is on M8 and M9, and the chip connects to it at the M9 straps under
+the bump pads.
+
+The static IR-drop limit of 3% per rail is shared out as 2.5% in the top's
+grid and 0.5% inside the partitions. It is counted from points on the M9
+straps under the bump pads, so the drop in the bumps, the package and the
+chip's grid above M9 is outside this budget. The SRAM macros have no power
+model and count 2.5 mW each at full rate, so IR results are estimates. IR
+analysis is a sign-off run that is planned and has not been run.
