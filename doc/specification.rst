@@ -66,7 +66,7 @@ hold     SS and FF             5%     8 ps
 =======  ====================  =====  ===========
 
 The SRAM macro has a typical view only. Its arcs therefore carry a 10%
-derate toward the pessimistic side at each corner, and every figure that
+derate toward the pessimistic side at each corner, and any figure that
 rests on them is an estimate.
 
 2. Data path
@@ -191,7 +191,7 @@ interface specification, sections 5.1 and 6.
 4.1 Registers and latency
 -------------------------
 
-Every channel holds the same eight registers from pin to pin, so the read
+Each channel holds the same eight registers from pin to pin, so the read
 latency is 8 cycles on all 16 ports by construction. The limit is 10, and the
 2 cycles in reserve are kept for stations that the layout may need. A station
 is added to all eight channels together or not at all. The registers are
@@ -279,14 +279,14 @@ hub column             about 90 um   282 - 2 x 82 - 2 x 12 - 2        pending
 
 The top strip is the spine height plus 10 um, because the upper-leg row is
 the corner row mirrored about the centre line of the spine. Of the
-119,300 um2 outline the partitions take 70,200 um2. The top's 30,000 own
+119,300 um2 outline the partitions take 70,200 um2. The top's 30,000
 cells take about 3,700 um2 of the remaining 49,000 um2, and the rest is room
 for repeaters and the wiring of the buses.
 
 5.3 Partition placement
 -----------------------
 
-Every partition has its pin edge on the spine. The placements are listed in
+All partitions have their pin edge on the spine. The placements are listed in
 the table below.
 
 ============  ======  =====================  ===========  =============================
@@ -342,7 +342,7 @@ scan                     42    top edge of the left leg
 
 The 226 ports of ``cfe_part`` all lie on its
 south edge in master coordinates, about 0.36 um apart, and that edge faces
-the spine in every placement.
+the spine in all placements.
 
 5.6 Inside the partition
 ------------------------
@@ -358,7 +358,7 @@ edge toward the banks, and the port registers are placed near the pin edge.
 ===========
 
 ``core_clk`` enters on the bottom edge under the hub, and the root is placed
-at the hub. The trunk runs along the spine, which the clock pin of every
+at the hub. The trunk runs along the spine, which the clock pin of each
 partition touches, and branches from the spine feed the strips. The top's
 tree is balanced to the partitions' insertion delay as flat timing of both
 levels with extracted parasitics measures it.
@@ -366,7 +366,7 @@ levels with extracted parasitics measures it.
 The partition's timing views are written from the routed partition, one
 corner per session, from an SDC without ``set_driving_cell``. The driving
 cell of the clock port adds about 25 ps to every arc, and a session with
-several corners loaded gives every view the slow clock-to-output. Either
+several corners loaded gives all views the slow clock-to-output. Either
 would make hold at the boundary look about 25 ps better than flat timing.
 
 ``apb_pclk`` feeds the APB slave in the hub and the APB landing in the top
@@ -395,7 +395,7 @@ that follow at the pins are given in the interface specification, section 6.
 
 The partition has M1 rails and straps on M2 to M5, with its supply pins on
 M5. The top carries an M8 and M9 mesh with vias down to the partitions' M5
-pins, and its own rows are fed from the same mesh. Both levels use one supply
+pins, and the top-level rows are fed from the same mesh. Both levels use one supply
 pair, ``VDD`` and ``VSS``.
 
 The drops of the two levels add, so the 3% static IR-drop limit per rail is
@@ -409,7 +409,7 @@ estimates.
 9. Test
 =======
 
-The design has full scan. Every flop except the synchronizers' is on a chain,
+The design has full scan. All flops except the synchronizers' is on a chain,
 and chains are stitched by location after the first global placement, one
 clock domain per chain. The chains are listed in the table below.
 
@@ -421,7 +421,7 @@ Chains     Level      Clock           Place
 19         top        ``apb_pclk``    hub and top strip
 =========  =========  ==============  ==================================
 
-The scan flops of ASAP7 have only an inverted output (QN), so every stage of
+The scan flops of ASAP7 have only an inverted output (QN), so each stage of
 a chain inverts. Each scan output leaves through an AND with ``scan_mode`` in
 the RTL, so RTL and netlist both drive 0 in ``func`` mode and equivalence
 holds. The scan ports are listed as inserted.
@@ -453,7 +453,7 @@ a short wire.
 10.2 Ports of the partition
 ---------------------------
 
-Every port of the partition is registered near its pin, and its partner on
+Each port of the partition is registered near its pin, and its partner on
 the top side is a spine station at the pin edge. Both halves of a boundary
 path are short, so the period is split evenly. All partition inputs get an
 input delay of 370 ps and all outputs an output delay of 370 ps, in ``func``
