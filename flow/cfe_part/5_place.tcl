@@ -1,0 +1,57 @@
+# =============================================================================
+# 5_place.tcl : cfe_part placement, chain stitching and repair
+# =============================================================================
+
+source flow/common/flow.tcl
+source flow/common/scan.tcl
+source $::env(PART_SETTINGS)
+set out $::env(PART_DIR)
+set reports $out/reports
+
+load_stage $out/4_scan.odb $::env(PART_SDC_FUNC)
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+run_hook pre_place
+
+# =============================================================================
+# First global placement
+# =============================================================================
+global_placement -timing_driven -density $place_density
+
+# =============================================================================
+# Scan chains by location
+# =============================================================================
+set mode_net [[$block findBTerm scan_mode] getNet]
+set heads {}
+set tails {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend heads [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    lappend tails [scan_tail_pin [lindex $scan_out_cells $chain] $mode_net]
+}
+set lengths [stitch_scan_chains [scan_flops] 5.0 $heads $tails]
+puts "scan: chain lengths $lengths"
+
+# =============================================================================
+# Placement again, repair and legalization
+# =============================================================================
+global_placement -incremental -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+run_hook post_repair_design
+detailed_placement
+check_placement -verbose
+
+# =============================================================================
+# Reports at SS with derates, ideal clocks
+# =============================================================================
+estimate_parasitics -placement
+report_worst_slack -max                          > $reports/5_place_wns.rpt
+report_tns                                      >> $reports/5_place_wns.rpt
+report_worst_slack -min                         >> $reports/5_place_wns.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/5_place_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/5_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_place_drv.rpt
+report_design_area                               > $reports/5_place_area.rpt
+run_hook post_place_report
+
+save_stage $out/5_place def verilog

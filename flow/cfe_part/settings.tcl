@@ -1,0 +1,79 @@
+# =============================================================================
+# settings.tcl : cfe_part layout settings by stage
+# =============================================================================
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+set design_top          cfe_part
+set core_utilization    0.62
+set core_aspect         [expr {107.0 / 82.0}]
+set core_margin         1.08
+set place_site          asap7sc7p5t
+set tap_master          TAPCELL_ASAP7_75t_L
+set tap_distance        25
+
+# SRAM banks along the north edge, one mirrored pair for each port. The left
+# bank of a pair is flipped (MY) so that both pin edges face the channel that
+# holds the port's write pipeline.
+set sram_master         fakeregfile_128x64
+set sram_count          4
+set sram_channel        12.96
+set sram_halo           1.08
+set sram_orientations   {MY R0}
+
+# =============================================================================
+# Pins
+# =============================================================================
+# All pins sit on the south edge, west to east in this order. core_clk and
+# core_rst_n are placed at the middle of the edge first.
+set pin_side            bottom
+set pin_layer           M5
+set pin_centre          {core_clk core_rst_n}
+set pin_groups {
+    client  {client_data* client_valid*}
+    read    {rd_req_valid rd_req_port rd_blk_data* rd_blk_valid rd_blk_port}
+    status  {fill* proto*}
+    config  {cfg_*}
+    events  {sts_*}
+    scan    {scan_en scan_mode scan_in* scan_out*}
+}
+
+# =============================================================================
+# Power grid
+# =============================================================================
+set supply_pin_layer    M5
+set rail_width          0.018
+set rail_pitch          0.54
+# layer  width  spacing  pitch  offset
+set pdn_straps {
+    M3   0.090  0.090   10.80  2.70
+    M4   0.120  0.072   10.80  2.70
+    M5   0.120  0.072    5.40  1.35
+}
+
+# =============================================================================
+# Routing
+# =============================================================================
+set min_routing_layer   M2
+set max_routing_layer   M5
+
+# =============================================================================
+# Scan
+# =============================================================================
+set scan_chains         2
+set scan_flop_pattern   {^DFFHQNx([123])_ASAP7_75t_(L|SL)$}
+set scan_flop_target    SDFHx%s_ASAP7_75t_L
+set scan_out_cells      {u_scan_out0 u_scan_out1}
+# Synchronizer first stages would go here to keep them out of the chains.
+# The partition has one clock domain and none.
+set scan_exclude        {}
+set clock_gate_swap     {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L}
+
+# =============================================================================
+# Placement
+# =============================================================================
+set place_density       0.70
+set setup_margin        0
+set hold_margin         0
+set placed_wns_limit    -37
