@@ -1,0 +1,32 @@
+# =============================================================================
+# views.tcl : cfe_part abstract LEF and timing view of one corner
+# =============================================================================
+
+source flow/common/flow.tcl
+source $::env(PART_SETTINGS)
+set out    $::env(PART_DIR)
+set corner $::env(VIEW_CORNER)
+set stage  [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "5_place"}]
+
+# The driving cell of the clock port would be counted into every arc of the
+# model (about 25 ps), so the views are timed from a copy without it.
+file mkdir $out/views
+set view_sdc $out/views/cfe_part_func_$corner.sdc
+set source_channel [open $::env(PART_SDC_FUNC)]
+set target_channel [open $view_sdc w]
+foreach line [split [read $source_channel] \n] {
+    if {![regexp {^\s*set_driving_cell\M} $line]} { puts $target_channel $line }
+}
+close $source_channel
+close $target_channel
+
+load_stage $out/$stage.odb $view_sdc $corner
+if {[llength [[ord::get_db_block] getNets]] > 0 && $stage ne "5_place"} {
+    set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+
+write_timing_model -library_name cfe_part_$corner $out/cfe_part_$corner.lib
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $out/cfe_part.lef
+}
