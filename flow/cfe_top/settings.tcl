@@ -1,0 +1,129 @@
+# =============================================================================
+# settings.tcl : cfe_top layout settings by stage
+# =============================================================================
+
+source [file join [file dirname [info script]] .. common flow.tcl]
+
+set top_dir      $::env(TOP_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set part_master  cfe_part
+
+# =============================================================================
+# Views
+# =============================================================================
+proc read_top_physical {} {
+    read_physical
+    read_lef $::env(PART_LEF)
+}
+
+proc read_top_libraries {corner} {
+    read_libraries $corner
+    read_liberty $::env(PART_LIB_[string toupper $corner])
+}
+
+proc load_top_stage {odb {corner ss}} {
+    read_top_libraries $corner
+    read_db $odb
+    read_sdc $::env(TOP_SDC_FUNC)
+    set_layer_parasitics
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+set site_name      asap7sc7p5t
+set row_height     0.270
+set site_width     0.054
+set tap_master     TAPCELL_ASAP7_75t_L
+
+# Partition corners stay on a grid of whole sites and M5 tracks (0.432 um)
+# in x and of whole rows in y, so mirrored copies keep their pins on track.
+set macro_grid_x   0.432
+set macro_grid_y   0.270
+
+# Strips of top-level rows hold the port buffers and landing registers.
+set strip_left     10.0
+set strip_bottom   10.0
+
+# Plain channels between neighbouring partitions, in both rows of the left
+# leg and between u_part6 and u_part7.
+set channel        8.0
+set channel_limit  12.0
+
+# The spine holds the client, request, block, fill, configuration and status
+# stations, one or two rows of flops per bus, and their repeaters. Its least
+# height is set here and the rest of the outline takes up the remainder.
+set spine_least    20.0
+set spine_limit    30.0
+
+# Space between the right edge of column 2 and the notch.
+set notch_margin_least 8.0
+
+set macro_halo     1.08
+
+# Partitions by column and row: {instance column row orientation}.
+# Row "upper" sits on the spine from above, "corner" and "lower" from below.
+set partitions {
+    u_part0 0 upper  R0
+    u_part1 0 corner MX
+    u_part2 1 upper  R0
+    u_part3 1 corner MX
+    u_part4 2 upper  R0
+    u_part5 2 corner MX
+    u_part6 4 lower  MX
+    u_part7 5 lower  R180
+}
+
+# =============================================================================
+# Pins
+# =============================================================================
+# Left and right edges take horizontal layers, top and bottom edges vertical
+# ones (ASAP7: M4 and M6 horizontal, M5 and M7 vertical).
+set pin_layer_side M4
+set pin_layer_end  M5
+set pin_corner_keep 2.0
+
+# Client ports whose partition sits in the upper leg.
+set client_upper_ports {0 1 4 5 8 9}
+set client_lower_ports {2 3 6 7 10 11 12 13 14 15}
+
+# =============================================================================
+# Power grid
+# =============================================================================
+set pdn_m5_width   0.12
+set pdn_m5_pitch   10.8
+set pdn_m6_width   0.288
+set pdn_m6_pitch   10.8
+set pdn_m7_width   0.544
+set pdn_m7_pitch   21.6
+set pdn_m89_width  1.6
+set pdn_m89_pitch  21.6
+
+# Cut pitches that keep pdngen's via arrays within the V6 and V8 spacing.
+set pdn_v6_cut_pitch 0.078
+set pdn_v8_cut_pitch 0.114
+
+# =============================================================================
+# Routing layers
+# =============================================================================
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+set supply_only_layers {M8 M9}
+
+# =============================================================================
+# Placement
+# =============================================================================
+set place_density  0.55
+set tap_distance   25
+
+# =============================================================================
+# Parasitics
+# =============================================================================
+proc set_layer_parasitics {} {
+    source $::platform_dir/setRC.tcl
+    # The platform gives M8 and M9 no resistance, so a drop analysis would
+    # stop. The values are the kit's extraction rules.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
