@@ -67,10 +67,19 @@ set sram_height [expr {double([[[lindex $srams 0] getMaster] getHeight]) / $dbu}
 set sram_y      [expr {$core_margin + $core_height - $sram_height}]
 set sram_y      [expr {floor($sram_y / $row_height) * $row_height}]
 
+# The channel narrows from its preferred width where the core is small, so
+# that pairs keep a gap between each other and to the core edge.
+set channel [expr {min($sram_channel, $core_width / 2 - 2 * $sram_width - $sram_gap)}]
+set channel [expr {floor($channel / $site_width) * $site_width}]
+if {$channel < $sram_channel_min} {
+    error "floorplan: write channel of $channel um is below $sram_channel_min um"
+}
+puts [format "floorplan: write channel %.2f um" $channel]
+
 foreach {first second} $srams pair {0 1} {
     set centre [expr {$core_margin + $core_width * (0.25 + 0.5 * $pair)}]
-    set left   [expr {$centre - $sram_channel / 2 - $sram_width}]
-    set right  [expr {$centre + $sram_channel / 2}]
+    set left   [expr {$centre - $channel / 2 - $sram_width}]
+    set right  [expr {$centre + $channel / 2}]
     set left   [expr {round($left / $site_width) * $site_width}]
     set right  [expr {round($right / $site_width) * $site_width}]
     foreach inst [list $first $second] x [list $left $right] orient $sram_orientations {

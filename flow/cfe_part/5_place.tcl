@@ -26,7 +26,8 @@ set heads {}
 set tails {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend heads [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    lappend tails [scan_tail_pin [lindex $scan_out_cells $chain] $mode_net]
+    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    lappend tails [scan_tail_pin [lindex $scan_out_cells $chain] $mode_net $out_net $scan_out_gate]
 }
 set lengths [stitch_scan_chains [scan_flops] 5.0 $heads $tails]
 puts "scan: chain lengths $lengths"

@@ -19,6 +19,8 @@ set tap_distance        25
 set sram_master         fakeregfile_128x64
 set sram_count          4
 set sram_channel        12.96
+set sram_channel_min    4.32
+set sram_gap            1.08
 set sram_halo           1.08
 set sram_orientations   {MY R0}
 
@@ -65,6 +67,7 @@ set scan_chains         2
 set scan_flop_pattern   {^DFFHQNx([123])_ASAP7_75t_(L|SL)$}
 set scan_flop_target    SDFHx%s_ASAP7_75t_L
 set scan_out_cells      {u_scan_out0 u_scan_out1}
+set scan_out_gate       AND2x2_ASAP7_75t_L
 # Synchronizer first stages would go here to keep them out of the chains.
 # The partition has one clock domain and none.
 set scan_exclude        {}

@@ -92,14 +92,52 @@ proc stitch_scan_chains {flops band heads tails} {
 }
 
 # The input pin of the scan output gate that is not scan_mode, found under
-# the gate's instance path.
-proc scan_tail_pin {prefix mode_net} {
-    foreach inst [[ord::get_db_block] getInsts] {
+# the gate's instance path. Where synthesis folded the gate into a constant
+# (the RTL ties the tail low until layout), a gate of the given master is
+# built under that path in place of the constant's driver.
+proc scan_tail_pin {prefix mode_net out_net master} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
         if {![string match "${prefix}*" [$inst getName]]} continue
         foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[$iterm getNet] ne $mode_net} { return $iterm }
+            if {[$iterm isInputSignal] && [$iterm getNet] ne $mode_net} { return $iterm }
         }
     }
-    error "scan: no chain tail pin under $prefix"
+
+    foreach iterm [$out_net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        $iterm disconnect
+        drop_if_unloaded $driver
+    }
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${prefix}.chain_gate"]
+    [$gate findITerm B] connect $mode_net
+    [$gate findITerm Y] connect $out_net
+
+    set bterm [lindex [$out_net getBTerms] 0]
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$core yMin]
+    $gate setPlacementStatus PLACED
+    return [$gate findITerm A]
+}
+
+# Remove a cell that drives nothing any more, and then its own drivers that
+# are left without loads (the buffer and tie cell of a folded constant).
+proc drop_if_unloaded {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { return }
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $inputs {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { drop_if_unloaded [$iterm getInst] }
+        }
+    }
 }
