@@ -70,10 +70,19 @@ set_output_delay {*}$apb -min 0    $apb_outputs
 # =============================================================================
 # Scan ports
 # =============================================================================
-# The chains do not shift here, and every scan_out bit is held at 0 by
-# scan_mode, so these delays only give the ports a clock.
-set_input_delay  {*}$core 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core 0 [get_ports {scan_out[*]}]
+# The chains do not shift here and scan_mode holds every scan_out bit at 0,
+# so these delays only give the ports the clock of their chain (19 is on
+# apb_pclk, the others on core_clk).
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+    lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay  {*}$core 0 $core_scan_in
+set_output_delay {*}$core 0 $core_scan_out
+set_input_delay  {*}$apb  0 [get_ports {scan_in[19]}]
+set_output_delay {*}$apb  0 [get_ports {scan_out[19]}]
 
 # =============================================================================
 # Resets
@@ -94,16 +103,31 @@ set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]
 # =============================================================================
 # APB crossing
 # =============================================================================
-# The request toggle, the held address and write data cross into core_clk.
-# The toggle passes a two-register synchronizer and the held data is sampled
-# only after it, so one core period bounds both and keeps the data ahead of
-# the toggle.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
-# Hold across the crossing is covered by the handshake, not by the clocks.
-set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+set core_sync_first [get_cells {u_apb_core.u_sync_*.meta*}]
+set apb_sync_first  [get_cells {u_apb_slave.u_sync_*.meta*}]
+set apb_held        [get_cells {u_apb_slave.hold_*}]
+set core_held       [get_cells {u_apb_core.response_*}]
 
-# The acknowledge toggle, the status word and the held read data cross into
-# apb_pclk under the same handshake, bounded by the same core period.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
-# Hold across the crossing is covered by the handshake, not by the clocks.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+# The request and notice acknowledge levels enter two-register synchronizers
+# in core_clk. One core period leaves each first stage a full cycle to settle.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_pclk] -to $core_sync_first
+# Hold into a synchronizer means nothing, its two stages resolve it.
+set_false_path -hold -from [get_clocks apb_pclk] -to $core_sync_first
+
+# The acknowledge and notice levels enter the synchronizers in apb_pclk under
+# the same bound.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $apb_sync_first
+# Hold into a synchronizer means nothing, its two stages resolve it.
+set_false_path -hold -from [get_clocks core_clk] -to $apb_sync_first
+
+# Address, write data and strobes are held while the request crosses and are
+# sampled two core edges after it, so one core period keeps them ahead.
+set_max_delay $core_period -ignore_clock_latency -from $apb_held -to [get_clocks core_clk]
+# Held data is stable when it is sampled, so it has no hold check.
+set_false_path -hold -from $apb_held -to [get_clocks core_clk]
+
+# Read data and error are held while the acknowledge crosses, under the same
+# bound.
+set_max_delay $core_period -ignore_clock_latency -from $core_held -to [get_clocks apb_pclk]
+# Held data is stable when it is sampled, so it has no hold check.
+set_false_path -hold -from $core_held -to [get_clocks apb_pclk]

@@ -43,14 +43,12 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set apb  [at_mean_arrival apb_pclk]
 
-set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
-                             scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
-                             scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17]
-                             scan_in[18]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
-                             scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
-                             scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17]
-                             scan_out[18]}]
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+    lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay  {*}$core -max 3000 $core_scan_in
 set_input_delay  {*}$core -min 0    $core_scan_in
 set_output_delay {*}$core -max 3000 $core_scan_out
@@ -106,12 +104,32 @@ set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]
 # APB crossing
 # =============================================================================
 # The synchronizers are on no chain and keep sampling the other domain while
-# the chains shift, so the crossing keeps its functional bound.
-set_max_delay 740 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
-# Hold across the crossing is covered by the handshake, not by the clocks.
-set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+# the chains shift, so the crossing keeps its functional bounds.
+set core_sync_first [get_cells {u_apb_core.u_sync_*.meta*}]
+set apb_sync_first  [get_cells {u_apb_slave.u_sync_*.meta*}]
+set apb_held        [get_cells {u_apb_slave.hold_*}]
+set core_held       [get_cells {u_apb_core.response_*}]
 
-# The same bound holds in the other direction.
-set_max_delay 740 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
-# Hold across the crossing is covered by the handshake, not by the clocks.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+# The request and notice acknowledge levels enter two-register synchronizers
+# in core_clk. One core period leaves each first stage a full cycle to settle.
+set_max_delay 740 -ignore_clock_latency -from [get_clocks apb_pclk] -to $core_sync_first
+# Hold into a synchronizer means nothing, its two stages resolve it.
+set_false_path -hold -from [get_clocks apb_pclk] -to $core_sync_first
+
+# The acknowledge and notice levels enter the synchronizers in apb_pclk under
+# the same bound.
+set_max_delay 740 -ignore_clock_latency -from [get_clocks core_clk] -to $apb_sync_first
+# Hold into a synchronizer means nothing, its two stages resolve it.
+set_false_path -hold -from [get_clocks core_clk] -to $apb_sync_first
+
+# Address, write data and strobes are held while the request crosses and are
+# sampled two core edges after it, so one core period keeps them ahead.
+set_max_delay 740 -ignore_clock_latency -from $apb_held -to [get_clocks core_clk]
+# Held data is stable when it is sampled, so it has no hold check.
+set_false_path -hold -from $apb_held -to [get_clocks core_clk]
+
+# Read data and error are held while the acknowledge crosses, under the same
+# bound.
+set_max_delay 740 -ignore_clock_latency -from $core_held -to [get_clocks apb_pclk]
+# Held data is stable when it is sampled, so it has no hold check.
+set_false_path -hold -from $core_held -to [get_clocks apb_pclk]
