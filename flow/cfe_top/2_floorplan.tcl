@@ -31,12 +31,23 @@ set left   [snap_up $strip_left $macro_grid_x]
 set bottom [snap_up $strip_bottom $macro_grid_y]
 set gap    [snap_up $channel $macro_grid_x]
 
+# The spine must hold the station registers at the placement density, over
+# about the length of the spine, and never less than its wires need.
+set full_from_left [expr {$left + 3 * $part_w + 2 * $gap + $notch_margin_least}]
+set station_area 0.0
+foreach inst [$block getInsts] {
+    if {![string match u_st_* [$inst getName]]} continue
+    set cell [$inst getMaster]
+    set station_area [expr {$station_area + [$cell getWidth] * double([$cell getHeight]) / $dbu / $dbu}]
+}
+set spine_for_stations [expr {$station_area / $place_density / (2 * $full_from_left - $left) + 2 * $macro_halo}]
+set spine_need [expr {max($spine_least, $spine_for_stations)}]
+
 # The lower leg sets the height and the left leg the width of the box. H is
 # the larger of the two, on a grid that keeps W - w, W/2 and H/2 on whole
 # sites, rows and tracks, and the spine and the margin to the notch take up
 # what is left.
-set half_from_lower [expr {$bottom + $part_h + $spine_least}]
-set full_from_left  [expr {$left + 3 * $part_w + 2 * $gap + $notch_margin_least}]
+set half_from_lower [expr {$bottom + $part_h + $spine_need}]
 set H [snap_up [expr {max(2 * $half_from_lower, $full_from_left)}] 1.08]
 set W [expr {2 * $H}]
 set half [expr {$H / 2}]
@@ -44,7 +55,6 @@ set half [expr {$H / 2}]
 set spine_bottom [expr {$bottom + $part_h}]
 set spine        [expr {$half - $spine_bottom}]
 set strip_top    [expr {$H - $half - $part_h}]
-set notch_margin [expr {$H - $full_from_left + $notch_margin_least}]
 
 # Partition columns: 0 to 2 in the left leg, 4 and 5 at the far end of the
 # lower leg. Column 3 is the hub, between column 2 and u_part6.
@@ -55,6 +65,7 @@ set column_x(5) [snap_down [expr {$W - $part_w}] $macro_grid_x]
 set column_x(4) [snap_down [expr {$column_x(5) - $gap - $part_w}] $macro_grid_x]
 set hub_left  [expr {$column_x(2) + $part_w}]
 set hub_right $column_x(4)
+set notch_margin [expr {$H - $hub_left}]
 
 set row_y(upper)  $half
 set row_y(corner) $bottom
@@ -62,6 +73,7 @@ set row_y(lower)  $bottom
 
 puts [format "floorplan: partition w %.3f h %.3f um" $part_w $part_h]
 puts [format "floorplan: strips left %.3f bottom %.3f top %.3f um" $left $bottom $strip_top]
+puts [format "floorplan: stations %.0f um2, spine needs %.3f um, least %.1f um" $station_area $spine_for_stations $spine_least]
 puts [format "floorplan: spine %.3f um (y %.3f to %.3f)" $spine $spine_bottom $half]
 puts [format "floorplan: channels %.3f um, margin to notch %.3f um" $gap $notch_margin]
 puts [format "floorplan: hub x %.3f to %.3f (%.3f um)" $hub_left $hub_right [expr {$hub_right - $hub_left}]]
@@ -128,25 +140,32 @@ foreach inst [$block getInsts] {
 if {$found != $placed} { error "floorplan: $found instances of $part_master, $placed placed" }
 
 # =============================================================================
-# Plain channels
-# =============================================================================
-# Channels carry wires only. Their rows would be a few um wide with no room
-# for taps, so placement is blocked there.
-foreach {left right} {0 1 1 2 4 5} {
-    set x1 [expr {$column_x($left) + $part_w}]
-    set x2 $column_x($right)
-    if {$left == 4} {
-        odb::dbBlockage_create $block [um $x1] [um $bottom] [um $x2] [um $spine_bottom]
-    } else {
-        odb::dbBlockage_create $block [um $x1] [um $bottom] [um $x2] [um $spine_bottom]
-        odb::dbBlockage_create $block [um $x1] [um $half] [um $x2] [um [expr {$half + $part_h}]]
-    }
-}
-
-# =============================================================================
 # Rows and taps
 # =============================================================================
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Plain channels carry wires only. Their rows would be a few um wide with no
+# room for taps, so they are removed.
+set channels {}
+foreach {one two} {0 1 1 2 4 5} {
+    set x1 [um [expr {$column_x($one) + $part_w}]]
+    set x2 [um $column_x($two)]
+    lappend channels [list $x1 [um $bottom] $x2 [um $spine_bottom]]
+    if {$two <= 2} { lappend channels [list $x1 [um $half] $x2 [um [expr {$half + $part_h}]]] }
+}
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach channel $channels {
+        lassign $channel x1 y1 x2 y2
+        if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+            odb::dbRow_destroy $row
+            incr removed
+            break
+        }
+    }
+}
+puts "floorplan: $removed row pieces removed from the channels"
 
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
 

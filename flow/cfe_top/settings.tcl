@@ -51,9 +51,10 @@ set strip_bottom   10.0
 set channel        8.0
 set channel_limit  12.0
 
-# The spine holds the client, request, block, fill, configuration and status
-# stations, one or two rows of flops per bus, and their repeaters. Its least
-# height is set here and the rest of the outline takes up the remainder.
+# The spine holds the station registers and carries the client,
+# configuration and status buses along the legs. At half use, 20 um of M4
+# and M6 tracks hold about 360 of those wires, the rest cross the partitions
+# on M6. The floorplan raises the height if the stations need more.
 set spine_least    20.0
 set spine_limit    30.0
 
@@ -110,6 +111,22 @@ set pdn_v8_cut_pitch 0.114
 set signal_layers  M2-M7
 set clock_layers   M4-M7
 set supply_only_layers {M8 M9}
+
+# =============================================================================
+# Scan
+# =============================================================================
+set scan_flop_pattern {^DFFHQNx([123])_ASAP7_75t_(L|SL)$}
+set scan_flop_target  SDFHx%s_ASAP7_75t_L
+set clock_gate_swap   {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L}
+
+# The synchronizers stay off the chains, so no chain ends on a first stage.
+set scan_exclude      {*u_sync*}
+
+# Chains 16 to 18 take the core_clk flops, chain 19 the apb_pclk flops.
+set scan_chains       {core_clk {16 17 18} apb_pclk {19}}
+set scan_out_cell     u_scan_out%d
+set scan_out_master   AND2x2_ASAP7_75t_L
+set scan_band         5.0
 
 # =============================================================================
 # Placement
