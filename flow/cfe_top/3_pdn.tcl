@@ -51,6 +51,8 @@ define_pdn_grid -name partition -macro -cells $part_master -halo {0 0 0 0} \
 add_pdn_connect -grid partition -layers {M5 M6}
 
 pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # =============================================================================
 # Save
