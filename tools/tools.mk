@@ -36,4 +36,3 @@ SIM          := poppy
 EQUIV        := eqcheck
 EQUIV_BUDGET_S ?= 1800
 
--include tools/eqcheck.mk

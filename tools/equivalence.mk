@@ -1,0 +1,46 @@
+# =============================================================================
+# equivalence.mk : equivalence of each level's last netlist with its RTL
+# =============================================================================
+
+EQ_DIR := build/eqcheck
+
+# The last netlist that exists, or the placed one to be built.
+EQ_PART_NETLIST ?= $(or $(lastword $(wildcard build/cfe_part/5_place.v build/cfe_part/8_final.v)),build/cfe_part/5_place.v)
+EQ_TOP_NETLIST  ?= $(lastword $(TOP_SYNTH_NETLIST) $(wildcard build/cfe_top/5_place.v build/cfe_top/8_final.v))
+
+EQ_PART_STAGES := $(PART_DIR)/synth/stages
+EQ_TOP_STAGES  := $(TOP_SYNTH_DIR)/stages
+
+.PHONY: eqcheck eqcheck-part eqcheck-top
+eqcheck: eqcheck-part eqcheck-top
+eqcheck-part: $(EQ_DIR)/cfe_part/pass
+eqcheck-top: $(EQ_DIR)/cfe_top/pass
+
+# $(call equivalence,TOP,RTL,NETLIST,STAGES,BLACKBOXES)
+# eqcheck refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs in in/.
+define equivalence
+	rm -rf $(EQ_DIR)/$(1)
+	mkdir -p $(EQ_DIR)/$(1)/in
+	gatesyn ref --top $(1) $(addprefix --lib ,$(LIBS_SS)) $(addprefix --blackbox ,$(5)) \
+	  --remove-port scan_out --findings $(EQ_DIR)/$(1)/ref.findings \
+	  -o $(EQ_DIR)/$(1)/in/ref.v $(2) > $(EQ_DIR)/$(1)/ref.log 2>&1 \
+	  || { tail -20 $(EQ_DIR)/$(1)/ref.log; exit 1; }
+	python3 tools/eqcheck/remove_ports.py $(1) scan_out < $(3) > $(EQ_DIR)/$(1)/in/net.v
+	cp -r $(4) $(EQ_DIR)/$(1)/in/stages
+	sed -e "s|@LIBS@|'$(subst $(space),'$(comma) ',$(LIBS_SS))'|" -e 's|@THREADS@|$(THREADS)|' \
+	    -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' tools/eqcheck/$(1).yaml > $(EQ_DIR)/$(1)/job.yaml
+	cd $$(realpath $(EQ_DIR)/$(1)) && $(EQUIV) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck $(1): exit $$status, not a pass" >&2; exit 1; fi
+	touch $(EQ_DIR)/$(1)/pass
+endef
+
+space := $(subst ,, )
+comma := ,
+
+$(EQ_DIR)/cfe_part/pass: $(EQ_PART_NETLIST) $(PART_RTL) tools/eqcheck/cfe_part.yaml tools/eqcheck/remove_ports.py
+	$(call equivalence,cfe_part,$(PART_RTL),$(EQ_PART_NETLIST),$(EQ_PART_STAGES),)
+
+$(EQ_DIR)/cfe_top/pass: $(EQ_TOP_NETLIST) $(TOP_RTL) tools/eqcheck/cfe_top.yaml tools/eqcheck/remove_ports.py
+	$(call equivalence,cfe_top,$(TOP_RTL),$(EQ_TOP_NETLIST),$(EQ_TOP_STAGES),cfe_part)
