@@ -16,6 +16,7 @@ include tools/tools.mk
 include flow/common/common.mk
 include flow/cfe_part/rules.mk
 -include flow/cfe_top/rules.mk
+include tools/equivalence.mk
 
 # -----------------------------------------------------------------------------
 # cfe_top synthesis, with cfe_part as a black box
