@@ -53,6 +53,7 @@ report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -di
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/5_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_place_drv.rpt
 report_design_area                               > $reports/5_place_area.rpt
+report_cell_mix $reports/5_place_cells.rpt
 run_hook post_place_report
 
 save_stage $out/5_place def verilog
