@@ -56,3 +56,19 @@ report_cell_usage -flat          > $work/cell_usage.rpt
 report_design_area               > $work/area.rpt
 report_checks -path_count 20     > $work/timing.rpt
 report_estimate                  > $work/estimate.rpt
+
+# Buffers and ties aside for the logic count, as sign-off counts it.
+set cells 0
+set aside 0
+set usage [open $work/cell_usage.rpt]
+foreach line [split [read $usage] \n] {
+    if {![regexp {^\s+(\d+)\s+[0-9.]+\s+(\S+_ASAP7_75t_\S+)$} $line -> number cell]} continue
+    incr cells $number
+    if {[regexp {^(BUF|HB|TIE)} $cell]} { incr aside $number }
+}
+close $usage
+set summary [open $work/cell_counts.rpt w]
+puts $summary [format "%-16s %8d" synth_cells $cells]
+puts $summary [format "%-16s %8d" logic_cells [expr {$cells - $aside}]]
+puts $summary [format "%-16s %8d" buffers_ties $aside]
+close $summary
