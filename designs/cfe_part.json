@@ -1,0 +1,73 @@
+{
+  "top": "cfe_part",
+  "files": [
+    "rtl/cfe_pkg.sv",
+    "rtl/cfe_clock_gate.sv",
+    "rtl/cfe_scan_out.sv",
+    "rtl/cfe_sram_128x64.sv",
+    "rtl/cfe_gearbox.sv",
+    "rtl/cfe_lock.sv",
+    "rtl/cfe_descrambler.sv",
+    "rtl/cfe_classifier.sv",
+    "rtl/cfe_rate_adapter.sv",
+    "rtl/cfe_block_buffer.sv",
+    "rtl/cfe_read_port.sv",
+    "rtl/cfe_port.sv",
+    "rtl/cfe_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "cfe_tb",
+    "files": [
+      "rtl/cfe_sync.sv",
+      "rtl/cfe_reset_sync.sv",
+      "rtl/cfe_station.sv",
+      "rtl/cfe_apb_slave.sv",
+      "rtl/cfe_apb_core.sv",
+      "rtl/cfe_regs.sv",
+      "rtl/cfe_top.sv",
+      "tb/cfe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/cfe_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/cfe_part_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# ============================================================================
+# check.sh : landing checks, run by make check
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/check
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" >"$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+        tail -n 25 "$logs/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# Function (a run exits 0 on PASS, OPEN and PARTIAL)
+step lock           signoff lock
+step bench_top      signoff run signoff/cfe_top.toml  --only lock,design,bench,mutants --out build/signoff/check_top_function
+step bench_part     signoff run signoff/cfe_part.toml --only lock,design,bench --out build/signoff/check_part_function
+
+# Flow at full size, as far as it goes
+step synth          make synth
+step part_place     make part
+step part_floorplan make check-floorplan-part
+step part_early     make early-part
+step top_place      make top-place
+step top_floorplan  make check-floorplan-top
+step top_early      make early-top
+step eqcheck        make eqcheck
+
+echo
+[ -n "$failures" ] && echo "failed steps:$failures"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
