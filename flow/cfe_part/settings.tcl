@@ -80,3 +80,21 @@ set place_density       0.70
 set setup_margin        0
 set hold_margin         0
 set placed_wns_limit    -37
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+set cts_corners         {ss ff}
+set cts_root_buffer     BUFx12_ASAP7_75t_L
+set cts_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_max_skew        25
+set cts_clock_layer     M5
+# Hold repair leaves this much on top of the SDC's own margin, in ps.
+set cts_hold_margin     5
+
+# =============================================================================
+# Routing and fill
+# =============================================================================
+set route_min_layer     M2
+set route_max_layer     M5
+set fill_cells          {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

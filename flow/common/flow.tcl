@@ -9,13 +9,21 @@ proc read_physical {} {
     foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
 }
 
-proc read_libraries {corner} {
-    foreach lib $::env(LIBS_[string toupper $corner]) { read_liberty $lib }
+# One corner, or several with each library read for its own corner.
+proc read_libraries {corners} {
+    if {[llength $corners] == 1} {
+        foreach lib $::env(LIBS_[string toupper $corners]) { read_liberty $lib }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib $::env(LIBS_[string toupper $corner]) { read_liberty -corner $corner $lib }
+    }
 }
 
 # Liberty first, then the stage's database, constraints and wire values.
-proc load_stage {odb sdc {corner ss}} {
-    read_libraries $corner
+proc load_stage {odb sdc {corners ss}} {
+    read_libraries $corners
     read_db $odb
     read_sdc $sdc
     source $::env(PLATFORM_DIR)/setRC.tcl
