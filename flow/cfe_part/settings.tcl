@@ -90,11 +90,16 @@ set cts_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_max_skew        25
 set cts_clock_layer     M5
 # Hold repair leaves this much on top of the SDC's own margin, in ps.
-set cts_hold_margin     5
+set cts_hold_margin     10
 
 # =============================================================================
 # Routing and fill
 # =============================================================================
 set route_min_layer     M2
 set route_max_layer     M5
-set fill_cells          {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set fill_cells          {}
+foreach vt {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}

@@ -30,9 +30,11 @@ proc load_stage {odb sdc {corners ss}} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Hooks run in the caller's frame, where the stage's variables live.
 proc run_hook {name} {
+    if {![info exists ::env(FLOW_HOOK_DIR)]} return
     set hook [file join $::env(FLOW_HOOK_DIR) $name.tcl]
-    if {[file exists $hook]} { source $hook }
+    if {[file exists $hook]} { uplevel 1 [list source $hook] }
 }
 
 proc save_stage {path args} {
@@ -43,11 +45,12 @@ proc save_stage {path args} {
 
 # Cells by kind and threshold voltage, as the placement report gives them.
 proc report_cell_mix {file} {
-    array set count {all 0 macro 0 buffer 0 tie 0 tap 0 flop 0 gate 0 LVT 0 SLVT 0 RVT 0}
+    array set count {all 0 macro 0 buffer 0 tie 0 tap 0 fill 0 flop 0 gate 0 LVT 0 SLVT 0 RVT 0}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [[$inst getMaster] getName]
         if {[[$inst getMaster] isBlock]} { incr count(macro); continue }
         if {[string match TAPCELL* $name]} { incr count(tap); continue }
+        if {[regexp {^(FILLER|DECAP)} $name]} { incr count(fill); continue }
         incr count(all)
         switch -glob $name {
             BUF* - HB* { incr count(buffer) }
@@ -70,6 +73,7 @@ proc report_cell_mix {file} {
     puts $channel [format "%-22s %8d" "flops" $count(flop)]
     puts $channel [format "%-22s %8d" "clock gates" $count(gate)]
     puts $channel [format "%-22s %8d" "taps and endcaps" $count(tap)]
+    puts $channel [format "%-22s %8d" "fill and decap" $count(fill)]
     puts $channel [format "%-22s %8d" "macros" $count(macro)]
     foreach vt {LVT SLVT RVT} {
         puts $channel [format "%-22s %8d %6.1f %%" $vt $count($vt) [expr {100.0 * $count($vt) / max(1, $count(all))}]]
