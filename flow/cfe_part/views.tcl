@@ -20,10 +20,12 @@ foreach line [split [read $source_channel] \n] {
 close $source_channel
 close $target_channel
 
+# Views of a stage after the tree carry its latency and count port budgets
+# from the tree's mean arrival.
+set built [expr {$stage ne "5_place"}]
+if {$built} { set ::clock_tree_built 1 }
 load_stage $out/$stage.odb $view_sdc $corner
-if {[llength [[ord::get_db_block] getNets]] > 0 && $stage ne "5_place"} {
-    set_propagated_clock [all_clocks]
-}
+if {$built} { set_propagated_clock [all_clocks] }
 estimate_parasitics -placement
 
 write_timing_model -library_name cfe_part_$corner $out/cfe_part_$corner.lib
