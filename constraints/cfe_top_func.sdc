@@ -71,18 +71,23 @@ set_output_delay {*}$apb -min 0    $apb_outputs
 # Scan ports
 # =============================================================================
 # The chains do not shift here and scan_mode holds every scan_out bit at 0,
-# so these delays only give the ports the clock of their chain (19 is on
-# apb_pclk, the others on core_clk).
+# so these delays give the ports the clock of their chain (19 is on
+# apb_pclk, the others on core_clk) and 30% of a core period outside.
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 19} {incr chain} {
     lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay  {*}$core 0 $core_scan_in
-set_output_delay {*}$core 0 $core_scan_out
-set_input_delay  {*}$apb  0 [get_ports {scan_in[19]}]
-set_output_delay {*}$apb  0 [get_ports {scan_out[19]}]
+set scan_budget [expr {0.3 * $core_period}]
+set_input_delay  {*}$core -max $scan_budget $core_scan_in
+set_input_delay  {*}$core -min 0            $core_scan_in
+set_output_delay {*}$core -max $scan_budget $core_scan_out
+set_output_delay {*}$core -min 0            $core_scan_out
+set_input_delay  {*}$apb  -max $scan_budget [get_ports {scan_in[19]}]
+set_input_delay  {*}$apb  -min 0            [get_ports {scan_in[19]}]
+set_output_delay {*}$apb  -max $scan_budget [get_ports {scan_out[19]}]
+set_output_delay {*}$apb  -min 0            [get_ports {scan_out[19]}]
 
 # =============================================================================
 # Resets

@@ -28,7 +28,7 @@ model = ["tb/sram/fakeregfile_128x64.sv"]
 name = "cfe_part"
 lef  = "build/cfe_part/cfe_part.lef"
 gds  = "build/cfe_part/8_final.gds"
-lib  = { slow = "build/cfe_part/cfe_part_ss.lib", fast = "build/cfe_part/cfe_part_ff.lib" }
+lib  = { slow = "build/cfe_part/cfe_part_ss.lib", typical = "build/cfe_part/cfe_part_tt.lib", fast = "build/cfe_part/cfe_part_ff.lib" }
 
 # Scan
 [[inserted]]
@@ -43,3 +43,42 @@ scheme = "reset"
 from   = ["core_rst_n", "apb_presetn"]
 modes  = ["func"]
 reason = "outside resets, asserted asynchronously and released through two-flop synchronizers"
+
+# Clocks and port budgets that the locked limits leave open
+[[timing.clock]]
+name           = "apb_pclk"
+modes          = ["func"]
+uncertainty_ns = [0.008, 0.022]
+
+# In func mode scan_mode holds every scan_out bit at 0, and the scan ports
+# get 30% of a core period outside.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.222]
+output_ns = [0.0, 0.222]
+
+# Shift mode keeps the functional budgets on the functional ports.
+[[timing.port]]
+name      = "client_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.260]
+
+[[timing.port]]
+name      = "map_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.335]
+output_ns = [0.0, 0.335]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Scan ports in shift mode get 30% of the 10 ns shift period on each side.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]

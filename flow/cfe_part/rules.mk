@@ -20,7 +20,7 @@ export PART_SDC_SHIFT := constraints/cfe_part_shift.sdc
 .PHONY: part part-views part-cts part-route part-final
 
 part: $(PART_DIR)/5_place.odb part-views
-part-views: $(PART_DIR)/cfe_part.lef $(PART_DIR)/cfe_part_ss.lib $(PART_DIR)/cfe_part_ff.lib
+part-views: $(PART_DIR)/cfe_part.lef $(PART_DIR)/cfe_part_ss.lib $(PART_DIR)/cfe_part_tt.lib $(PART_DIR)/cfe_part_ff.lib
 part-cts: $(PART_DIR)/6_cts.odb
 part-route: $(PART_DIR)/7_route.odb
 part-final: $(PART_DIR)/8_final.odb
@@ -71,6 +71,10 @@ $(PART_DIR)/cfe_part.lef $(PART_DIR)/cfe_part_ss.lib &: $(PART_DIR)/stamps/views
 $(PART_DIR)/cfe_part_ff.lib: $(PART_DIR)/stamps/views.md5
 	VIEW_CORNER=ff $(call pnr,$(PART_FLOW)/views.tcl,$(PART_DIR)/logs/views_ff.log) > /dev/null \
 	  || { tail -30 $(PART_DIR)/logs/views_ff.log; exit 1; }
+
+$(PART_DIR)/cfe_part_tt.lib: $(PART_DIR)/stamps/views.md5
+	VIEW_CORNER=tt $(call pnr,$(PART_FLOW)/views.tcl,$(PART_DIR)/logs/views_tt.log) > /dev/null \
+	  || { tail -30 $(PART_DIR)/logs/views_tt.log; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan check
