@@ -16,6 +16,7 @@ include tools/tools.mk
 include flow/common/common.mk
 include flow/cfe_part/rules.mk
 -include flow/cfe_top/rules.mk
+-include checks/checks.mk
 include tools/equivalence.mk
 
 # -----------------------------------------------------------------------------
@@ -33,15 +34,17 @@ $(TOP_SYNTH_NETLIST): $(TOP_SYNTH_DIR)/inputs.md5
 # -----------------------------------------------------------------------------
 # Goals
 # -----------------------------------------------------------------------------
-.PHONY: help synth synth-part synth-top part top check-floorplan-part early-part
+.PHONY: help check synth synth-part synth-top part top check-floorplan-part early-part early-top
 
 help:
+	@echo "make check                 landing checks: bench, flow as far as it goes, equivalence, early sign-off"
 	@echo "make synth                 synthesis of cfe_part and cfe_top"
 	@echo "make part                  cfe_part through placement, abstract and timing views"
 	@echo "make top                   cfe_top flow (flow/cfe_top/rules.mk)"
 	@echo "make check-floorplan-part  placed cfe_part against the floorplan and scan targets"
 	@echo "make eqcheck               equivalence of each level's last netlist with the RTL"
 	@echo "make early-part            early sign-off of the placed cfe_part"
+	@echo "make early-top             early sign-off of the placed cfe_top"
 
 synth: synth-part synth-top
 synth-part: $(PART_DIR)/1_synth.v
@@ -57,3 +60,15 @@ top: synth-top
 early-part: $(PART_DIR)/5_place.def
 	@test -f signoff/cfe_part.toml || { echo "early-part: signoff/cfe_part.toml is missing" >&2; exit 1; }
 	signoff run signoff/cfe_part.toml --early $(PART_DIR)/5_place.def
+
+# -----------------------------------------------------------------------------
+# Early sign-off of the placed top
+# -----------------------------------------------------------------------------
+early-top: build/cfe_top/5_place.def
+	signoff run signoff/cfe_top.toml --early build/cfe_top/5_place.def
+
+# -----------------------------------------------------------------------------
+# Landing checks
+# -----------------------------------------------------------------------------
+check:
+	scripts/check.sh
