@@ -133,14 +133,17 @@ window the searcher counts, for each of the offsets ``base`` to
 ``base + P - 1`` (modulo 66), the blocks whose sync header is valid at that
 offset. At the end of the window the lowest offset with 64 valid headers wins
 and lock is declared at it. Otherwise ``base`` advances by ``P`` modulo 66 and
-a new window starts. ``base`` is 0 after reset, after a port is enabled and
-after lock is lost.
+a new window starts. Offsets count from the gearbox's current cut, which moves
+by the winning offset at lock and by ``P`` after a failed window. ``base`` is 0
+after reset and after a port is enabled. After lock is lost the search starts
+again at offset 0 of the cut where the port was locked.
 
 On a clean stream lock is declared at the end of window ``ceil(66/P)`` at the
 latest, which is 192 blocks of the stream at P = 22.
 
 Once locked, the searcher counts invalid headers at the locked offset over
-windows of 64 blocks. When 16 invalid headers are seen within one window, lock
+fixed windows of 64 blocks, the first of which starts with the first block
+after lock. When 16 invalid headers are seen within one window, lock
 is lost at that block, a lock loss event is counted, and the search restarts
 at ``base`` = 0 with the next block.
 
@@ -195,22 +198,23 @@ ordered set ``0x4B`` with O code ``0xF`` (signal, Fsig)      FC
 ===========================================================  ==========
 
 The family changes (from unknown or from the other family) after ``HYST``
-pieces of evidence in a row for the new family, with no evidence for the
-current one between them. ``HYST`` is the port's ``HYSTERESIS`` field, 4 by
+pieces of evidence in a row for the new family. Evidence for any other family
+starts the count again. ``HYST`` is the port's ``HYSTERESIS`` field, 4 by
 default; a value of 0 acts as 1.
 
 The rate counts the port's ``client_valid`` words over fixed windows of 1024
 cycles, counted from the end of the core reset. A window with 499 words or
 more reads as 32GFC, one with fewer as 16GFC (10GBASE-R gives about 244 words,
-16GFC about 332 and 32GFC about 665). The first completed window sets the
-rate. After that the rate changes only when two windows in a row read the
+16GFC about 332 and 32GFC about 665). Only words seen while the port is
+enabled count. The first completed window after reset or after the port is
+enabled sets the rate, even when the port was enabled part way through it. After that the rate changes only when two windows in a row read the
 other rate.
 
 ``map_proto`` shows 1 for the Ethernet family. For the FC family it shows 2 or
 3 from the rate, and 0 until the first window has completed. The decision is
 kept through lock loss. It returns to unknown on core reset and while the port
 is disabled. When ``FORCE`` is 1, ``map_proto`` shows ``FORCE_PROTO`` and the
-rate adapter uses it.
+rate adapter uses it, also while the port is disabled.
 
 3.5 Rate adapter
 ----------------
@@ -223,9 +227,11 @@ characters after transcoding, so one idle block is two fill words.
 A port is between frames from the block after a terminate block until the
 next start block (``0x78``, ``0x33`` or ``0x66``), and from the first stored
 block after lock until the first start or data block. A data block, a start
-and lock loss end the gap. For each gap the adapter counts the kept idle
-characters: the /T/ and the idles that follow it in the terminate block, plus
-eight for each idle block written in the gap.
+and lock loss end the gap. Ordered sets, error blocks and the types ``0x2D``
+and ``0x55`` leave the gap as it is. For each gap the adapter counts the kept
+idle characters: 8 - k for a terminate block Tk (the /T/ and the idles that
+follow it), plus eight for each idle block written in the gap, inserted ones
+included.
 
 An arriving idle block is deleted when all of these hold in the cycle of its
 arrival:
@@ -234,8 +240,8 @@ arrival:
 - the fill is at or above ``HIGH``;
 - the port is between frames;
 - for 10GBASE-R, the gap already keeps at least 4 characters (the /T/ and
-  three idles); for 16GFC and 32GFC, at least one idle block was already
-  written in the gap.
+  three idles); for 16GFC and 32GFC, at least one idle block, arriving or
+  inserted, was already written in the gap.
 
 Deletion therefore never leaves an Ethernet gap shorter than four characters
 plus the idles of the next start block, nor an FC gap without one fill block.
@@ -243,9 +249,9 @@ At line rate with back-to-back 64-byte frames and a 12-byte gap, every second
 gap ends in a T4 block followed by one idle block, and that idle block can be
 deleted, so the buffer holds a client 200 ppm faster than the mapper.
 
-An idle block is inserted when ``ADAPT`` is 1, the protocol is known, the fill
-is at or below ``LOW``, the port is between frames, and no block arrives in
-that cycle. It is written after the last stored block. Blocks arrive at most
+An idle block is inserted in every cycle in which ``ADAPT`` is 1, the protocol
+is known, the fill is at or below ``LOW``, the port is between frames, and no
+block arrives. It is written after the last stored block. Blocks arrive at most
 every second cycle, so a free slot comes within two cycles.
 
 The delete-or-keep decision, the write and the write pointer update take
@@ -262,8 +268,11 @@ entry in one cycle, because a read is launched only when the fill is above
 zero and a write only when it is below 256.
 
 When a block arrives at a fill of 256, it is dropped and an overflow event is
-counted. The next block stored after that is the error block in place of the
-block that arrives then, so that the mapper sees the loss. No stored block is
+counted, unless it is an idle block that meets the deletion rule, which is
+deleted and counted as a deletion. The next arriving block that is stored
+after a drop is replaced by the error block, so that the mapper sees the loss.
+Inserted and deleted idle blocks leave the error block pending. A dropped
+block still opens or closes a gap. No stored block is
 ever overwritten.
 
 ``map_fill`` for port i shows ``min(fill, 255)``. It follows a pointer change
@@ -337,8 +346,9 @@ block per cycle before the mapper's reaction to that fill arrives, so
 ------------------
 
 The slave follows the APB4 protocol. ``apb_pprot`` is ignored. ``apb_pstrb``
-selects the bytes written to a read-write register; for a write to a counter
-any strobe clears it. Every transfer crosses into the core domain, so it takes
+selects the bytes written to a read-write register, and a write with no
+strobe set has no effect there. Any write to a counter clears it, whatever the
+strobes. Every transfer crosses into the core domain, so it takes
 at least 6 cycles of ``apb_pclk`` with ``apb_pready`` low.
 
 A transfer ends with ``apb_pslverr`` = 1, and no effect, when:
@@ -349,7 +359,13 @@ A transfer ends with ``apb_pslverr`` = 1, and no effect, when:
 
 A transfer that ends with ``apb_pslverr`` = 1 because of a core reset ends
 within 8 cycles of ``apb_pclk`` of the later of its setup phase and the
-core reset's assertion. A read that ends with an error returns 0.
+core reset's assertion. ``apb_prdata`` is 0 except in the last cycle of a
+read that ends without error.
+
+A core reset asserted less than about two ``apb_pclk`` cycles before the last
+cycle of a transfer can come after the core has completed it. That transfer
+ends without error, its write took effect before the reset, and the reset
+then returns the register to its reset value like every other.
 
 5.2 Register map
 ----------------
@@ -394,8 +410,9 @@ core-side write. A configuration write during traffic takes effect at a block
 boundary of the port's stream and never splits a block's decision: a block is
 judged wholly by the old or wholly by the new thresholds. Which of the two
 applies to the blocks within those 8 cycles is free. Writing ``ENABLE`` to 0
-clears the port's lock, gearbox, classifier and rate adapter state. The
-buffer's stored blocks and its pointers are kept and can still be read.
+clears the port's lock, gearbox, classifier and rate adapter state, without
+a lock loss event. The buffer's stored blocks and its pointers are kept and
+can still be read.
 
 ``STATUS.FILL`` shows the same saturated fill as ``map_fill``, and
 ``STATUS.PROTO`` the same code as ``map_proto``, each a few cycles later.
@@ -441,8 +458,11 @@ the notice has been acknowledged completes normally.
 
 ``apb_presetn`` resets only the APB side of the crossing. Traffic, buffers and
 all registers are untouched, because they are in the core domain. A transfer
-in flight is abandoned by the APB side. If the core had not yet acted on it,
-it never acts; if it had, the write took effect or the read was made, with no
+in flight is abandoned by the APB side. The reset acts 2 to 3 edges of
+``apb_pclk`` after the pin falls, so a transfer can still complete in that
+time. If the core had not yet seen the request of the abandoned transfer, it
+never acts on it. If the request had already been raised (from the cycle after
+the setup phase), the core carries out the write or the read, with no
 completion seen on APB. No transfer is started by the reset itself. A
 transfer in the first cycle after the reset ends is accepted and completes
 normally.
