@@ -47,7 +47,14 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=protocols",
+      "+test=lock",
+      "+test=adapt",
+      "+test=underflow",
+      "+test=overflow",
+      "+test=resets",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

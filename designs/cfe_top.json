@@ -58,7 +58,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=protocols",
+      "+test=lock",
+      "+test=adapt",
+      "+test=underflow",
+      "+test=overflow",
+      "+test=resets",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",
