@@ -65,7 +65,7 @@ set srams       [lsort -dictionary -command {apply {{a b} {string compare [$a ge
 set sram_width  [expr {double([[[lindex $srams 0] getMaster] getWidth]) / $dbu}]
 set sram_height [expr {double([[[lindex $srams 0] getMaster] getHeight]) / $dbu}]
 set sram_y      [expr {$core_margin + $core_height - $sram_height}]
-set sram_y      [expr {floor($sram_y / $row_height) * $row_height}]
+set sram_y      [expr {floor($sram_y / $sram_y_pitch + 1e-6) * $sram_y_pitch}]
 
 # The channel narrows from its preferred width where the core is small, so
 # that pairs keep a gap between each other and to the core edge.
@@ -86,6 +86,15 @@ foreach {first second} $srams pair {0 1} {
         place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orient
         $inst setPlacementStatus FIRM
     }
+}
+
+# Pin edges are the master's west edge, east once mirrored.
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach inst $srams {
+    set box  [$inst getBBox]
+    set edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    set half [expr {round($sram_pin_keepout * $dbu)}]
+    odb::dbObstruction_create $block $m5 [expr {$edge - $half}] [$box yMin] [expr {$edge + $half}] [$box yMax]
 }
 
 # =============================================================================

@@ -23,6 +23,15 @@ set sram_channel_min    4.32
 set sram_gap            1.08
 set sram_halo           1.08
 set sram_orientations   {MY R0}
+# The bank's pins start 0.060 um above its origin at a 0.144 um pitch, and
+# the M4 tracks start at 0.012 um at a 0.048 um pitch. A bank whose origin
+# is off that pitch has its pins between tracks, which left spacing faults
+# against its own supply bars that the router could not clear.
+set sram_y_pitch        0.048
+# M5 is kept off a strip this wide each side of a bank's pin edge. A via
+# dropped onto a pin from M5 reaches to within 17 nm of the bank's own
+# supply bars, so the pins are left along M4 instead.
+set sram_pin_keepout    0.05
 
 # =============================================================================
 # Pins
