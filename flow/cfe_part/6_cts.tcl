@@ -41,6 +41,7 @@ estimate_parasitics -placement
 report_worst_slack -max                           > $reports/6_cts_wns.rpt
 report_tns                                       >> $reports/6_cts_wns.rpt
 report_worst_slack -min                          >> $reports/6_cts_wns.rpt
+file delete $reports/6_cts_corners.rpt
 foreach corner $cts_corners {
     report_checks -path_delay min_max -corner $corner -format end >> $reports/6_cts_corners.rpt
 }

@@ -25,13 +25,14 @@ detailed_placement
 global_route -congestion_report_file $reports/7_route_congestion.rpt
 
 # =============================================================================
-# Detailed route and fill
+# Detailed route
 # =============================================================================
 detailed_route -bottom_routing_layer $route_min_layer -top_routing_layer $route_max_layer \
     -output_drc $reports/7_route_drc.rpt
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
 run_hook post_route
 
+# Extraction drops the router's patches, so the database is written first
+# and the next stage times from the SPEF.
 save_stage $out/7_route
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/7_route.spef

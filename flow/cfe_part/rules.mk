@@ -1,5 +1,5 @@
 # =============================================================================
-# rules.mk : cfe_part stages from synthesis to placement
+# rules.mk : cfe_part stages from synthesis to GDS and views
 # =============================================================================
 
 PART_DIR      := build/cfe_part
@@ -17,13 +17,14 @@ export PART_DIR PART_SETTINGS
 export PART_SDC_FUNC  := constraints/cfe_part_func.sdc
 export PART_SDC_SHIFT := constraints/cfe_part_shift.sdc
 
-.PHONY: part part-views part-cts part-route part-final
+.PHONY: part part-views part-cts part-route part-final part-gds
 
-part: $(PART_DIR)/5_place.odb part-views
+part: part-final part-views part-gds
 part-views: $(PART_DIR)/cfe_part.lef $(PART_DIR)/cfe_part_ss.lib $(PART_DIR)/cfe_part_tt.lib $(PART_DIR)/cfe_part_ff.lib
 part-cts: $(PART_DIR)/6_cts.odb
-part-route: $(PART_DIR)/7_route.odb
+part-route: $(PART_DIR)/7_hold.odb
 part-final: $(PART_DIR)/8_final.odb
+part-gds: $(PART_DIR)/8_final.gds
 
 # -----------------------------------------------------------------------------
 # 1 Synthesis
@@ -55,13 +56,17 @@ $(eval $(call part_stage,3_pdn,$(PART_DIR)/2_floorplan.odb,$(PART_DIR)/3_pdn.odb
 $(eval $(call part_stage,4_scan,$(PART_DIR)/3_pdn.odb,$(PART_DIR)/4_scan.odb))
 $(eval $(call part_stage,5_place,$(PART_DIR)/4_scan.odb,$(PART_DIR)/5_place.odb $(PART_DIR)/5_place.def $(PART_DIR)/5_place.v))
 $(eval $(call part_stage,6_cts,$(PART_DIR)/5_place.odb,$(PART_DIR)/6_cts.odb))
-$(eval $(call part_stage,7_route,$(PART_DIR)/6_cts.odb,$(PART_DIR)/7_route.odb))
-$(eval $(call part_stage,8_final,$(PART_DIR)/7_route.odb,$(PART_DIR)/8_final.odb $(PART_DIR)/8_final.def $(PART_DIR)/8_final.v))
+$(eval $(call part_stage,7_route,$(PART_DIR)/6_cts.odb,$(PART_DIR)/7_route.odb $(PART_DIR)/7_route.spef))
+$(eval $(call part_stage,7_hold,$(PART_DIR)/7_route.odb $(PART_DIR)/7_route.spef,$(PART_DIR)/7_hold.odb))
+$(eval $(call part_stage,8_final,$(PART_DIR)/7_hold.odb,$(PART_DIR)/8_final.odb $(PART_DIR)/8_final.def $(PART_DIR)/8_final.v $(PART_DIR)/8_final.spef))
 
 # -----------------------------------------------------------------------------
-# Abstract and timing views, one corner a session
+# Abstract and timing views of the routed partition, one corner a session
 # -----------------------------------------------------------------------------
-$(PART_DIR)/stamps/views.md5: $(PART_DIR)/5_place.odb $(PART_FLOW)/views.tcl $(PART_SETTINGS) $(COMMON_TCL) $(PART_SDC_FUNC) FORCE
+VIEW_STAGE := 8_final
+export VIEW_STAGE
+
+$(PART_DIR)/stamps/views.md5: $(PART_DIR)/$(VIEW_STAGE).odb $(PART_DIR)/$(VIEW_STAGE).spef $(PART_FLOW)/views.tcl $(PART_SETTINGS) $(COMMON_TCL) $(PART_SDC_FUNC) FORCE
 	$(content_stamp)
 
 $(PART_DIR)/cfe_part.lef $(PART_DIR)/cfe_part_ss.lib &: $(PART_DIR)/stamps/views.md5
@@ -75,6 +80,23 @@ $(PART_DIR)/cfe_part_ff.lib: $(PART_DIR)/stamps/views.md5
 $(PART_DIR)/cfe_part_tt.lib: $(PART_DIR)/stamps/views.md5
 	VIEW_CORNER=tt $(call pnr,$(PART_FLOW)/views.tcl,$(PART_DIR)/logs/views_tt.log) > /dev/null \
 	  || { tail -30 $(PART_DIR)/logs/views_tt.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+# The standard cells' GDS comes from the platform. The SRAM has none, so the
+# merge leaves its instances as empty cells.
+GDS_MERGE := flow/common/gds_merge.py
+PART_GDS_INPUTS := $(PART_DIR)/8_final.def $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(SC_GDS)
+
+$(PART_DIR)/stamps/gds.md5: $(PART_GDS_INPUTS) $(wildcard $(GDS_MERGE)) FORCE
+	$(content_stamp)
+
+$(PART_DIR)/8_final.gds: $(PART_DIR)/stamps/gds.md5
+	@test -f $(GDS_MERGE) || { echo "part-gds: $(GDS_MERGE) is missing" >&2; exit 1; }
+	python3 $(GDS_MERGE) --def $(PART_DIR)/8_final.def --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	  --gds $(SC_GDS) --allow-empty 'fakeregfile_*' --out $@ > $(PART_DIR)/logs/gds.log 2>&1 \
+	  || { tail -30 $(PART_DIR)/logs/gds.log; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan check

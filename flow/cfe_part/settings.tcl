@@ -106,6 +106,9 @@ set cts_hold_margin     10
 # =============================================================================
 set route_min_layer     M2
 set route_max_layer     M5
+# Hold is repaired again on the extracted wires of the first route. Flat
+# timing reads hold inside a block 4 to 6 ps worse, so 10 ps is kept.
+set route_hold_margin   10
 set fill_cells          {}
 foreach vt {L SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

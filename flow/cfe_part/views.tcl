@@ -26,7 +26,11 @@ set built [expr {$stage ne "5_place"}]
 if {$built} { set ::clock_tree_built 1 }
 load_stage $out/$stage.odb $view_sdc $corner
 if {$built} { set_propagated_clock [all_clocks] }
-estimate_parasitics -placement
+if {$stage eq "8_final"} {
+    read_spef $out/8_final.spef
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name cfe_part_$corner $out/cfe_part_$corner.lib
 if {$corner eq "ss"} {

@@ -36,6 +36,11 @@ export SC_LEFS  := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
                    $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
 export MACRO_LEFS
 
+# The SRAM has no GDS of its own.
+export SC_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                 $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+                 $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
 # -----------------------------------------------------------------------------
 # Cells barred from synthesis and repair
 # -----------------------------------------------------------------------------
