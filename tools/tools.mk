@@ -29,6 +29,15 @@ export FLOW_THREADS  := $(THREADS)
 # Simulation
 # -----------------------------------------------------------------------------
 SIM          := poppy
+SIM_SEED     ?= 1
+# $(call simulate,FILES,TOP,OPTIONS) compiles and runs in four states, and
+# fails on $error, $fatal or a failed assertion.
+simulate      = $(SIM) sim --threads $(THREADS) --seed $(SIM_SEED) $(1) --top $(2) $(3)
+# Gate-level runs: cell libraries searched by module name, no specify blocks
+sim_libraries = $(addprefix -v ,$(1))
+SIM_NETLIST_OPTIONS := -nospecify
+sim_define    = $(addprefix +define+,$(1))
+sim_option_file = -f $(1)
 
 # -----------------------------------------------------------------------------
 # Equivalence
