@@ -6,7 +6,7 @@ CHECKS_DIR     := build/checks
 CHECKS_THREADS ?= 4
 CHECKS_PYTHON  ?= python3
 
-.PHONY: flat-timing scan-sim xprop-sim gate-latency targets
+.PHONY: flat-timing scan-sim xprop-sim gate-latency targets gate-netlists
 
 # =============================================================================
 # Flat timing of both levels
@@ -64,3 +64,49 @@ endif
 	done
 	$(CHECKS_PYTHON) checks/bus_plan.py --results $(FLAT_DIR) --def $(FLAT_TOP_DEF) \
 	  --stage $(FLAT_STAGE) --min-slack $(FLAT_MIN_SLACK) --rst $(BUS_PLAN)
+
+# =============================================================================
+# Gate-level netlists for simulation
+# =============================================================================
+# Each level's routed netlist is taken where it exists, else its placed one,
+# which already holds the stitched chains.
+PART_GATE_NETLIST ?= $(firstword $(wildcard build/cfe_part/8_final.v) build/cfe_part/5_place.v)
+TOP_GATE_NETLIST  ?= $(firstword $(wildcard build/cfe_top/8_final.v) build/cfe_top/5_place.v)
+CELL_MODEL_DIR    := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS       := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/empty.v
+SRAM_MODEL        := tb/sram/fakeregfile_128x64.sv
+GATE_DIR          := $(CHECKS_DIR)/gates
+
+# The platform's cell models exist for RVT only. Every threshold flavour of a
+# cell has the same function, so the simulation copies name the RVT masters.
+rvt_copy = sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1) > $(2)
+
+gate-netlists:
+	@$(call require,$(PART_GATE_NETLIST) $(TOP_GATE_NETLIST) $(CELL_MODELS) $(SRAM_MODEL))
+	@mkdir -p $(GATE_DIR)
+	@echo "partition netlist $(PART_GATE_NETLIST)"
+	@echo "top netlist       $(TOP_GATE_NETLIST)"
+	$(call rvt_copy,$(PART_GATE_NETLIST),$(GATE_DIR)/cfe_part.v)
+	$(call rvt_copy,$(TOP_GATE_NETLIST),$(GATE_DIR)/cfe_top.v)
+
+# =============================================================================
+# Scan shift through every chain
+# =============================================================================
+SCAN_DIR := $(CHECKS_DIR)/scan
+
+scan-sim: THREADS = $(CHECKS_THREADS)
+scan-sim: gate-netlists
+	@mkdir -p $(SCAN_DIR)
+	$(CHECKS_PYTHON) checks/scan_chains.py --top cfe_part --chains 2 \
+	  --plusargs $(SCAN_DIR)/part.args $(PART_GATE_NETLIST)
+	$(CHECKS_PYTHON) checks/scan_chains.py --top cfe_top --chains 20 \
+	  --plusargs $(SCAN_DIR)/top.args $(PART_GATE_NETLIST) $(TOP_GATE_NETLIST)
+	$(call simulate,$(call sim_libraries,$(CELL_MODELS)) $(SRAM_MODEL) $(GATE_DIR)/cfe_part.v checks/scan_tb.sv,scan_tb, \
+	  $(SIM_NETLIST_OPTIONS) $(call sim_option_file,$(SCAN_DIR)/part.args)) > $(SCAN_DIR)/part.log 2>&1 \
+	  || { tail -20 $(SCAN_DIR)/part.log; exit 1; }
+	@grep -E '^chain|SCAN' $(SCAN_DIR)/part.log
+	$(call simulate,$(call sim_libraries,$(CELL_MODELS)) $(SRAM_MODEL) $(GATE_DIR)/cfe_part.v $(GATE_DIR)/cfe_top.v checks/scan_tb.sv,scan_tb, \
+	  $(SIM_NETLIST_OPTIONS) $(call sim_define,SCAN_TOP) $(call sim_option_file,$(SCAN_DIR)/top.args)) > $(SCAN_DIR)/top.log 2>&1 \
+	  || { tail -30 $(SCAN_DIR)/top.log; exit 1; }
+	@grep -E '^chain|SCAN' $(SCAN_DIR)/top.log
+	@grep -q '^SCAN PASS' $(SCAN_DIR)/part.log && grep -q '^SCAN PASS' $(SCAN_DIR)/top.log
