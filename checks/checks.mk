@@ -84,8 +84,7 @@ rvt_copy = sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1) > $(2)
 gate-netlists:
 	@$(call require,$(PART_GATE_NETLIST) $(TOP_GATE_NETLIST) $(CELL_MODELS) $(SRAM_MODEL))
 	@mkdir -p $(GATE_DIR)
-	@echo "partition netlist $(PART_GATE_NETLIST)"
-	@echo "top netlist       $(TOP_GATE_NETLIST)"
+	@printf 'partition %s\ntop %s\n' $(PART_GATE_NETLIST) $(TOP_GATE_NETLIST) | tee $(GATE_DIR)/sources.txt
 	$(call rvt_copy,$(PART_GATE_NETLIST),$(GATE_DIR)/cfe_part.v)
 	$(call rvt_copy,$(TOP_GATE_NETLIST),$(GATE_DIR)/cfe_top.v)
 
@@ -130,3 +129,21 @@ xprop-sim: gate-netlists
 	  || { tail -30 $(XPROP_DIR)/gates.log; exit 1; }
 	@tail -2 $(XPROP_DIR)/gates.log
 	@grep -q '^XPROP PASS' $(XPROP_DIR)/rtl.log && grep -q '^XPROP PASS' $(XPROP_DIR)/gates.log
+
+# =============================================================================
+# Read latency of the routed design
+# =============================================================================
+LATENCY_DIR      := $(CHECKS_DIR)/latency
+READ_LATENCY     ?= 8
+LATENCY_NETLISTS ?= build/cfe_top/8_final.v build/cfe_part/8_final.v
+
+gate-latency: THREADS = $(CHECKS_THREADS)
+gate-latency: gate-netlists
+	@$(call require,$(LATENCY_NETLISTS))
+	@mkdir -p $(LATENCY_DIR)
+	$(call simulate,$(call sim_libraries,$(CELL_MODELS)) rtl/cfe_pkg.sv $(SRAM_MODEL) \
+	  $(GATE_DIR)/cfe_part.v $(GATE_DIR)/cfe_top.v tb/cfe_tb.sv,cfe_tb, \
+	  $(SIM_NETLIST_OPTIONS) +test=workload) > $(LATENCY_DIR)/workload.log 2>&1 \
+	  || { tail -30 $(LATENCY_DIR)/workload.log; exit 1; }
+	$(CHECKS_PYTHON) checks/latency_check.py --expect $(READ_LATENCY) \
+	  --summary $(LATENCY_DIR)/summary.txt $(LATENCY_DIR)/workload.log
