@@ -146,4 +146,33 @@ gate-latency: gate-netlists
 	  $(SIM_NETLIST_OPTIONS) +test=workload) > $(LATENCY_DIR)/workload.log 2>&1 \
 	  || { tail -30 $(LATENCY_DIR)/workload.log; exit 1; }
 	$(CHECKS_PYTHON) checks/latency_check.py --expect $(READ_LATENCY) \
-	  --summary $(LATENCY_DIR)/summary.txt $(LATENCY_DIR)/workload.log
+	  --summary $(LATENCY_DIR)/summary.txt $(LATENCY_DIR)/workload.log; \
+	  status=$$?; cat $(GATE_DIR)/sources.txt >> $(LATENCY_DIR)/summary.txt; exit $$status
+
+# =============================================================================
+# Targets that sign-off does not measure
+# =============================================================================
+TARGETS_DIR   := $(CHECKS_DIR)/targets
+TOP_FINAL_DB  := $(wildcard build/cfe_top/8_final.odb)
+TOP_TARGET_DB := $(firstword $(TOP_FINAL_DB) build/cfe_top/5_place.odb)
+
+targets: THREADS = $(CHECKS_THREADS)
+targets:
+	@$(call require,build/cfe_part/2_floorplan.odb build/cfe_part/8_final.odb build/cfe_part/8_final.spef $(TOP_TARGET_DB))
+	@mkdir -p $(TARGETS_DIR)
+	TARGET_LEVEL=part TARGET_DB=build/cfe_part/2_floorplan.odb TARGET_EXTRA_LIBS= \
+	  TARGET_OUT=$(TARGETS_DIR)/floorplan.txt \
+	  $(call pnr,checks/targets.tcl,$(TARGETS_DIR)/floorplan.log) > /dev/null
+	TARGET_LEVEL=part TARGET_DB=build/cfe_part/8_final.odb TARGET_EXTRA_LIBS= \
+	  TARGET_SPEF=build/cfe_part/8_final.spef TARGET_SDC=constraints/cfe_part_func.sdc \
+	  TARGET_INPUTS="client_* rd_req_* cfg_* core_rst_n" TARGET_OUTPUTS="rd_blk_* fill* proto* sts_*" \
+	  TARGET_OUT=$(TARGETS_DIR)/part.txt \
+	  $(call pnr,checks/targets.tcl,$(TARGETS_DIR)/part.log) > /dev/null
+	TARGET_LEVEL=top TARGET_DB=$(TOP_TARGET_DB) TARGET_EXTRA_LIBS=build/cfe_part/cfe_part_ss.lib \
+	  $(if $(TOP_FINAL_DB),TARGET_SPEF=build/cfe_top/8_final.spef TARGET_SDC=constraints/cfe_top_func.sdc) \
+	  TARGET_INPUTS="client_* map_req_*" TARGET_OUTPUTS="map_*" \
+	  TARGET_OUT=$(TARGETS_DIR)/top.txt \
+	  $(call pnr,checks/targets.tcl,$(TARGETS_DIR)/top.log) > /dev/null
+	$(CHECKS_PYTHON) checks/targets.py --part-floorplan $(TARGETS_DIR)/floorplan.txt \
+	  --part $(TARGETS_DIR)/part.txt --top $(TARGETS_DIR)/top.txt \
+	  --latency $(LATENCY_DIR)/summary.txt --signoff build/signoff --table $(TARGETS_DIR)/targets.rst
