@@ -89,6 +89,9 @@ def read_net_layers(def_path, wanted):
                 if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
                     routed = True
                     layers.setdefault(name, set()).add(words[index + 1])
+                via = re.fullmatch(r"VIA(\d)(\d)", word)
+                if via:
+                    layers.setdefault(name, set()).add("M" + via.group(2))
             if routed and name not in layers:
                 layers[name] = set()
     return layers

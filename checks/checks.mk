@@ -48,7 +48,7 @@ flat-timing: THREADS = $(CHECKS_THREADS)
 flat-timing: checks/flat_timing.tcl checks/estimate_parasitics.tcl checks/bus_plan.py
 	@$(call require,$(FLAT_INPUTS))
 	@mkdir -p $(FLAT_DIR)
-	@rm -f $(FLAT_DIR)/*_hops.tsv $(FLAT_DIR)/*_summary.txt
+	@rm -f $(FLAT_DIR)/*.tsv $(FLAT_DIR)/*.txt
 ifneq ($(FLAT_STAGE),final)
 	CHECK_DB=build/cfe_part/5_place.odb CHECK_SPEF=$(FLAT_PART_SPEF) \
 	  $(call pnr,checks/estimate_parasitics.tcl,$(FLAT_DIR)/estimate_part.log) > /dev/null
@@ -160,6 +160,7 @@ targets: THREADS = $(CHECKS_THREADS)
 targets:
 	@$(call require,build/cfe_part/2_floorplan.odb build/cfe_part/8_final.odb build/cfe_part/8_final.spef $(TOP_TARGET_DB))
 	@mkdir -p $(TARGETS_DIR)
+	@rm -f $(TARGETS_DIR)/*.txt
 	TARGET_LEVEL=part TARGET_DB=build/cfe_part/2_floorplan.odb TARGET_EXTRA_LIBS= \
 	  TARGET_OUT=$(TARGETS_DIR)/floorplan.txt \
 	  $(call pnr,checks/targets.tcl,$(TARGETS_DIR)/floorplan.log) > /dev/null
