@@ -20,26 +20,40 @@ FLAT_SDC       ?= constraints/cfe_top_func.sdc
 FLAT_MIN_SLACK ?= 0
 BUS_PLAN       ?= doc/bus_plan.rst
 
+# A level's extraction of one corner (8_final_ss.spef) is taken where it
+# exists, else its single 8_final.spef.
+# $(call final_spef,LEVEL,CORNER)
+final_spef = $(firstword $(wildcard build/$(1)/8_final_$(2).spef) build/$(1)/8_final.spef)
+
 ifeq ($(FLAT_STAGE),final)
 FLAT_TOP_V     := build/cfe_top/8_final.v
 FLAT_PART_V    := build/cfe_part/8_final.v
-FLAT_TOP_SPEF  := build/cfe_top/8_final.spef
-FLAT_PART_SPEF := build/cfe_part/8_final.spef
 FLAT_TOP_DEF   := build/cfe_top/8_final.def
+flat_top_spef   = $(call final_spef,cfe_top,$(1))
+flat_part_spef  = $(call final_spef,cfe_part,$(1))
 else
 FLAT_TOP_V     := build/cfe_top/5_place.v
 FLAT_PART_V    := build/cfe_part/5_place.v
-FLAT_TOP_SPEF  := $(FLAT_DIR)/cfe_top_estimate.spef
-FLAT_PART_SPEF := $(FLAT_DIR)/cfe_part_estimate.spef
 FLAT_TOP_DEF   := build/cfe_top/5_place.def
+flat_top_spef   = $(FLAT_DIR)/cfe_top_estimate.spef
+flat_part_spef  = $(FLAT_DIR)/cfe_part_estimate.spef
 endif
 
 # Layout results are read as they stand and never rebuilt from here, so a
 # missing one fails the check instead of starting another level's flow.
 FLAT_INPUTS := $(FLAT_TOP_V) $(FLAT_PART_V) $(FLAT_TOP_DEF)
 ifeq ($(FLAT_STAGE),final)
-FLAT_INPUTS += $(FLAT_TOP_SPEF) $(FLAT_PART_SPEF)
+FLAT_INPUTS += $(foreach corner,ss ff,$(call flat_top_spef,$(corner)) $(call flat_part_spef,$(corner)))
 endif
+
+# $(call flat_corner,CORNER) times one corner in a session of its own
+define flat_corner
+	FLAT_CORNER=$(1) FLAT_STAGE=$(FLAT_STAGE) FLAT_OUT=$(FLAT_DIR) FLAT_THREADS=$(CHECKS_THREADS) \
+	  FLAT_TOP_V=$(FLAT_TOP_V) FLAT_PART_V=$(FLAT_PART_V) FLAT_SDC=$(FLAT_SDC) \
+	  FLAT_TOP_SPEF=$(call flat_top_spef,$(1)) FLAT_PART_SPEF=$(call flat_part_spef,$(1)) \
+	  $(call pnr,checks/flat_timing.tcl,$(FLAT_DIR)/$(1).log) > /dev/null \
+	  || { tail -20 $(FLAT_DIR)/$(1).log; exit 1; }
+endef
 
 # $(call require,FILES) stops the recipe when any of FILES is missing
 require = for file in $(1); do test -f $$file || { echo "missing $$file" >&2; exit 1; }; done
@@ -50,18 +64,13 @@ flat-timing: checks/flat_timing.tcl checks/estimate_parasitics.tcl checks/bus_pl
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/*.tsv $(FLAT_DIR)/*.txt
 ifneq ($(FLAT_STAGE),final)
-	CHECK_DB=build/cfe_part/5_place.odb CHECK_SPEF=$(FLAT_PART_SPEF) \
+	CHECK_DB=build/cfe_part/5_place.odb CHECK_SPEF=$(call flat_part_spef,ss) \
 	  $(call pnr,checks/estimate_parasitics.tcl,$(FLAT_DIR)/estimate_part.log) > /dev/null
-	CHECK_DB=build/cfe_top/5_place.odb CHECK_SPEF=$(FLAT_TOP_SPEF) CHECK_EXTRA_LIBS=build/cfe_part/cfe_part_ss.lib \
+	CHECK_DB=build/cfe_top/5_place.odb CHECK_SPEF=$(call flat_top_spef,ss) CHECK_EXTRA_LIBS=build/cfe_part/cfe_part_ss.lib \
 	  $(call pnr,checks/estimate_parasitics.tcl,$(FLAT_DIR)/estimate_top.log) > /dev/null
 endif
-	for corner in ss ff; do \
-	  FLAT_CORNER=$$corner FLAT_STAGE=$(FLAT_STAGE) FLAT_OUT=$(FLAT_DIR) FLAT_THREADS=$(CHECKS_THREADS) \
-	  FLAT_TOP_V=$(FLAT_TOP_V) FLAT_PART_V=$(FLAT_PART_V) FLAT_SDC=$(FLAT_SDC) \
-	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PART_SPEF=$(FLAT_PART_SPEF) \
-	  $(call pnr,checks/flat_timing.tcl,$(FLAT_DIR)/$$corner.log) > /dev/null \
-	  || { tail -20 $(FLAT_DIR)/$$corner.log; exit 1; }; \
-	done
+	$(call flat_corner,ss)
+	$(call flat_corner,ff)
 	$(CHECKS_PYTHON) checks/bus_plan.py --results $(FLAT_DIR) --def $(FLAT_TOP_DEF) \
 	  --stage $(FLAT_STAGE) --min-slack $(FLAT_MIN_SLACK) --rst $(BUS_PLAN)
 
@@ -158,19 +167,19 @@ TOP_TARGET_DB := $(firstword $(TOP_FINAL_DB) build/cfe_top/5_place.odb)
 
 targets: THREADS = $(CHECKS_THREADS)
 targets:
-	@$(call require,build/cfe_part/2_floorplan.odb build/cfe_part/8_final.odb build/cfe_part/8_final.spef $(TOP_TARGET_DB))
+	@$(call require,build/cfe_part/2_floorplan.odb build/cfe_part/8_final.odb $(call final_spef,cfe_part,ss) $(TOP_TARGET_DB))
 	@mkdir -p $(TARGETS_DIR)
 	@rm -f $(TARGETS_DIR)/*.txt
 	TARGET_LEVEL=part TARGET_DB=build/cfe_part/2_floorplan.odb TARGET_EXTRA_LIBS= \
 	  TARGET_OUT=$(TARGETS_DIR)/floorplan.txt \
 	  $(call pnr,checks/targets.tcl,$(TARGETS_DIR)/floorplan.log) > /dev/null
 	TARGET_LEVEL=part TARGET_DB=build/cfe_part/8_final.odb TARGET_EXTRA_LIBS= \
-	  TARGET_SPEF=build/cfe_part/8_final.spef TARGET_SDC=constraints/cfe_part_func.sdc \
+	  TARGET_SPEF=$(call final_spef,cfe_part,ss) TARGET_SDC=constraints/cfe_part_func.sdc \
 	  TARGET_INPUTS="client_* rd_req_* cfg_* core_rst_n" TARGET_OUTPUTS="rd_blk_* fill* proto* sts_*" \
 	  TARGET_OUT=$(TARGETS_DIR)/part.txt \
 	  $(call pnr,checks/targets.tcl,$(TARGETS_DIR)/part.log) > /dev/null
 	TARGET_LEVEL=top TARGET_DB=$(TOP_TARGET_DB) TARGET_EXTRA_LIBS=build/cfe_part/cfe_part_ss.lib \
-	  $(if $(TOP_FINAL_DB),TARGET_SPEF=build/cfe_top/8_final.spef TARGET_SDC=constraints/cfe_top_func.sdc) \
+	  $(if $(TOP_FINAL_DB),TARGET_SPEF=$(call final_spef,cfe_top,ss) TARGET_SDC=constraints/cfe_top_func.sdc) \
 	  TARGET_INPUTS="client_* map_req_*" TARGET_OUTPUTS="map_*" \
 	  TARGET_OUT=$(TARGETS_DIR)/top.txt \
 	  $(call pnr,checks/targets.tcl,$(TARGETS_DIR)/top.log) > /dev/null
