@@ -88,10 +88,12 @@ set_output_delay {*}$apb -min 0    $apb_outputs
 # =============================================================================
 # Both resets are asserted asynchronously at their synchronizer and released
 # through it, so recovery and removal against their clock mean nothing there.
-# The input delays only give the ports a clock. In scan mode they
+# The input delays only give the ports a clock. They count from the clock
+# port, not from the mean arrival, because the bounds below ignore clock
+# latency and would otherwise lose the tree's insertion delay. In scan mode they
 # also pass its bypass, with the same bounds.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$apb  0 [get_ports apb_presetn]
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock apb_pclk 0 [get_ports apb_presetn]
 # core_rst_n reaches its synchronizer within one functional core cycle, the
 # unit in which the reset latency at the pins is counted.
 set_max_delay 740 -ignore_clock_latency -from [get_ports core_rst_n]
