@@ -122,14 +122,18 @@ foreach layer [[$block getTech] getLayers] {
 # =============================================================================
 # Partitions
 # =============================================================================
+# A copy mirrored in x moves half a grid step left, because its M5 pins would
+# otherwise fall half a track off the top's tracks.
 foreach {name column row orient} $partitions {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "floorplan: no instance $name" }
     if {[[$inst getMaster] getName] ne $part_master} { error "floorplan: $name is no $part_master" }
+    set x $column_x($column)
+    if {$orient in {R180 MY}} { set x [expr {$x - $macro_grid_x / 2}] }
     $inst setOrient $orient
-    $inst setLocation [um $column_x($column)] [um $row_y($row)]
+    $inst setLocation [um $x] [um $row_y($row)]
     $inst setPlacementStatus FIRM
-    puts [format "floorplan: %s column %d %-6s %-4s at %.3f %.3f" $name $column $row $orient $column_x($column) $row_y($row)]
+    puts [format "floorplan: %s column %d %-6s %-4s at %.3f %.3f" $name $column $row $orient $x $row_y($row)]
 }
 
 set placed [expr {[llength $partitions] / 4}]

@@ -38,7 +38,7 @@ set site_width     0.054
 set tap_master     TAPCELL_ASAP7_75t_L
 
 # Partition corners stay on a grid of whole sites and M5 tracks (0.432 um)
-# in x and of whole rows in y, so mirrored copies keep their pins on track.
+# in x and of whole rows in y. Copies mirrored in x sit half a step over.
 set macro_grid_x   0.432
 set macro_grid_y   0.270
 
