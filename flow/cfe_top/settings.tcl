@@ -16,17 +16,31 @@ proc read_top_physical {} {
     read_lef $::env(PART_LEF)
 }
 
-proc read_top_libraries {corner} {
-    read_libraries $corner
-    read_liberty $::env(PART_LIB_[string toupper $corner])
+# One corner, or several with each library read for its own corner.
+proc read_top_libraries {corners} {
+    read_libraries $corners
+    if {[llength $corners] == 1} {
+        read_liberty $::env(PART_LIB_[string toupper $corners])
+        return
+    }
+    foreach corner $corners {
+        read_liberty -corner $corner $::env(PART_LIB_[string toupper $corner])
+    }
 }
 
-proc load_top_stage {odb {corner ss}} {
-    read_top_libraries $corner
+proc load_top_stage {odb {corners ss}} {
+    read_top_libraries $corners
     read_db $odb
     read_sdc $::env(TOP_SDC_FUNC)
     set_layer_parasitics
     set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Stages after the tree count port budgets from the tree's mean arrival.
+proc load_top_built {odb {corners ss}} {
+    set ::clock_tree_built 1
+    load_top_stage $odb $corners
+    set_propagated_clock [all_clocks]
 }
 
 # =============================================================================
@@ -133,6 +147,59 @@ set scan_band         5.0
 # =============================================================================
 set place_density  0.55
 set tap_distance   25
+
+# =============================================================================
+# Clock trees
+# =============================================================================
+set cts_corners      {ss ff}
+set cts_wire_layer   M6
+set cts_root_buffer  BUFx24_ASAP7_75t_L
+set cts_buffers      {BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_max_skew     25
+
+# Repair keeps this much hold slack everywhere, in ps, beyond the SDC's 8 ps.
+set cts_hold_margin  5
+
+# Registers on either side of the partition boundary keep 25 ps more, as
+# extra hold uncertainty on their clock pins, until flat timing closes.
+set boundary_hold_margin 25
+set hold_uncertainty     8
+
+# Holds the clock pins of the partitions and of the top registers that they
+# feed to a larger hold uncertainty, and returns them. This lives in the
+# flow only and never reaches the SDC that sign-off reads.
+proc hold_boundary_margin {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::part_master} continue
+        set name [$inst getName]
+        lappend pins [get_full_name [get_pins $name/core_clk]]
+        foreach pin [get_pins -quiet $name/* -filter "direction == output"] {
+            foreach end [get_fanout -from $pin -endpoints_only -only_cells] {
+                set clock_pin [get_pins -quiet [get_full_name $end]/CLK]
+                if {[llength $clock_pin]} { lappend pins [get_full_name $clock_pin] }
+            }
+        }
+    }
+    set pins [lsort -unique $pins]
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::boundary_hold_margin}] [get_pins $pins]
+    return $pins
+}
+
+# =============================================================================
+# Routing
+# =============================================================================
+set route_adjustment 0.25
+
+# =============================================================================
+# Fill
+# =============================================================================
+# Plain filler only, because decap cells dropped in after routing can break
+# spacing to the wires.
+set fill_cells {}
+foreach vt {L SL} {
+    lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
 
 # =============================================================================
 # Parasitics
