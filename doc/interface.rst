@@ -128,7 +128,7 @@ are discarded.
 --------------
 
 The block-lock searcher tests ``P`` (the package constant ``SEARCH_OFFSETS``,
-22 in this design) bit offsets at once. A search window is 64 blocks. In each
+33 in this design) bit offsets at once. A search window is 64 blocks. In each
 window the searcher counts, for each of the offsets ``base`` to
 ``base + P - 1`` (modulo 66), the blocks whose sync header is valid at that
 offset. At the end of the window the lowest offset with 64 valid headers wins
@@ -139,7 +139,7 @@ after reset and after a port is enabled. After lock is lost the search starts
 again at offset 0 of the cut where the port was locked.
 
 On a clean stream lock is declared at the end of window ``ceil(66/P)`` at the
-latest, which is 192 blocks of the stream at P = 22.
+latest, which is 128 blocks of the stream at P = 33.
 
 Once locked, the searcher counts invalid headers at the locked offset over
 fixed windows of 64 blocks, the first of which starts with the first block
