@@ -38,7 +38,6 @@ sim_libraries = $(addprefix -v ,$(1))
 SIM_NETLIST_OPTIONS := -nospecify
 sim_define    = $(addprefix +define+,$(1))
 sim_option_file = -f $(1)
-SIM_NO_ASSERTIONS := --no-assert
 
 # -----------------------------------------------------------------------------
 # Equivalence
