@@ -124,13 +124,11 @@ scan-sim: gate-netlists
 # =============================================================================
 XPROP_DIR := $(CHECKS_DIR)/xprop
 
-# The RTL's own assertions are left to the testbench. Before the reset
-# reaches a partition its reset is unknown, which does not disable them.
 xprop-sim: THREADS = $(CHECKS_THREADS)
 xprop-sim: gate-netlists
 	@mkdir -p $(XPROP_DIR)
-	$(call simulate,$(TOP_RTL) $(SRAM_MODEL) checks/clock_gate_model.v checks/xprop_tb.sv,xprop_tb, \
-	  $(SIM_NO_ASSERTIONS)) > $(XPROP_DIR)/rtl.log 2>&1 \
+	$(call simulate,$(TOP_RTL) $(SRAM_MODEL) checks/clock_gate_model.v checks/xprop_tb.sv,xprop_tb,) \
+	  > $(XPROP_DIR)/rtl.log 2>&1 \
 	  || { tail -30 $(XPROP_DIR)/rtl.log; exit 1; }
 	@tail -2 $(XPROP_DIR)/rtl.log
 	$(call simulate,$(call sim_libraries,$(CELL_MODELS)) $(SRAM_MODEL) $(GATE_DIR)/cfe_part.v $(GATE_DIR)/cfe_top.v checks/xprop_tb.sv,xprop_tb, \
