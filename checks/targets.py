@@ -135,9 +135,11 @@ def main():
         if report.exists():
             ir = json.loads(report.read_text()).get("checks", {}).get("ir")
         if ir and ir.get("status") in ("pass", "fail"):
-            figures = ", ".join(f"{key} {value}" for key, value in sorted(ir.get("figures", {}).items()))
-            texts = "; ".join(item["text"] for item in ir.get("items", []))
-            row(f"static IR drop, {name}", f"{limit}% per rail (estimate)", figures or texts,
+            drops = []
+            for item in ir.get("items", []):
+                rail = item["name"].split("/")[-1]
+                drops.append(f"{rail} {item['text'].split(' (')[0]}")
+            row(f"static IR drop, {name}", f"{limit}% per rail (estimate)", ", ".join(drops) or "-",
                 "pass" if ir["status"] == "pass" else "FAIL", "sign-off report")
         else:
             row(f"static IR drop, {name}", f"{limit}% per rail (estimate)", "-", "NOT MEASURED",
