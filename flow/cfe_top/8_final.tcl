@@ -23,5 +23,5 @@ run_hook top_post_fill
 # router's patches.
 write_db      $top_dir/8_final.odb
 write_def     $top_dir/8_final.def
-write_verilog $top_dir/8_final.v
+write_verilog -remove_cells $fill_cells $top_dir/8_final.v
 report_cell_mix $reports/8_final_cells.rpt
