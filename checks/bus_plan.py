@@ -273,10 +273,10 @@ def write_rst(options, stage_label, summary, bus_rows, sections):
         "========",
         "",
         "The buses are listed in the table below with the stations of one",
-        "partition and the metal layers above M5 that their routed wires use. The",
-        "top crosses the partitions on M6 and M7 only, so no bus has a feedthrough",
-        "in a partition. Flat timing confirms this, since no path runs from an",
-        "input pin of a partition to one of its outputs.",
+        "partition and the metal layers above M5 that their routed wires use.",
+        "No bus has a feedthrough in a partition, because every partition port",
+        "ends at a register. Flat timing finds no path from an input pin of any",
+        "partition to one of its outputs.",
         "",
     ]
     lines += table(("Bus", "Width", "Stations", "Hops", "Planned", "Routed", "Feedthroughs"), bus_rows)
