@@ -58,9 +58,17 @@ endef
 # $(call require,FILES) stops the recipe when any of FILES is missing
 require = for file in $(1); do test -f $$file || { echo "missing $$file" >&2; exit 1; }; done
 
+# $(call not_older,FILE,THAN) stops the recipe when FILE is older than THAN,
+# so a netlist rewritten after its extraction is never timed with it.
+not_older = test ! $(1) -ot $(2) || { echo "$(1) is older than $(2)" >&2; exit 1; }
+
 flat-timing: THREADS = $(CHECKS_THREADS)
 flat-timing: checks/flat_timing.tcl checks/estimate_parasitics.tcl checks/bus_plan.py
 	@$(call require,$(FLAT_INPUTS))
+ifeq ($(FLAT_STAGE),final)
+	@$(foreach corner,ss ff,$(call not_older,$(call flat_top_spef,$(corner)),$(FLAT_TOP_V)); \
+	  $(call not_older,$(call flat_part_spef,$(corner)),$(FLAT_PART_V));)
+endif
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/*.tsv $(FLAT_DIR)/*.txt
 ifneq ($(FLAT_STAGE),final)
@@ -166,6 +174,8 @@ TOP_TARGET_DB := $(firstword $(TOP_FINAL_DB) build/cfe_top/5_place.odb)
 targets: THREADS = $(CHECKS_THREADS)
 targets:
 	@$(call require,build/cfe_part/2_floorplan.odb build/cfe_part/8_final.odb $(call final_spef,cfe_part,ss) $(TOP_TARGET_DB))
+	@$(call not_older,$(call final_spef,cfe_part,ss),build/cfe_part/8_final.odb)
+	@$(if $(TOP_FINAL_DB),$(call not_older,$(call final_spef,cfe_top,ss),$(TOP_FINAL_DB)))
 	@mkdir -p $(TARGETS_DIR)
 	@rm -f $(TARGETS_DIR)/*.txt
 	TARGET_LEVEL=part TARGET_DB=build/cfe_part/2_floorplan.odb TARGET_EXTRA_LIBS= \
