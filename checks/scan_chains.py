@@ -9,8 +9,7 @@ import sys
 from collections import defaultdict
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
-# Cells that a chain may pass between two flops: repair buffers, hold
-# buffers and the scan_mode gate in front of each scan_out port.
+# Repair and hold buffers that a chain may pass between two flops
 PASS_CELLS = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_")
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*;\s*$", re.S)
@@ -128,6 +127,7 @@ def trace(modules, module, net, out_port, lengths_of):
         net = step[2]
 
 
+# The scan_mode gate in front of each scan_out port passes the chain too
 def passes(name, master):
     if master.startswith("AND2"):
         return "u_scan_out" in name
@@ -161,13 +161,10 @@ def chain_lengths(modules, top, chains):
     def lengths_of(name):
         if name not in cache:
             module = modules[name]
-            width = port_width(module, name)
+            width = chains if name == top else block_widths[name]
             cache[name] = [trace(modules, module, f"scan_in[{index}]", f"scan_out[{index}]", lengths_of)
                            for index in range(width)]
         return cache[name]
-
-    def port_width(module, name):
-        return chains if name == top else block_widths[name]
 
     block_widths = {}
     for module in modules.values():
