@@ -1,5 +1,5 @@
 # =============================================================================
-# picture.py : shrink the placed cfe_top image for the documents
+# picture.py : shrink the cfe_top image for the documents
 # =============================================================================
 
 import sys

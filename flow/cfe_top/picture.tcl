@@ -1,5 +1,5 @@
 # =============================================================================
-# picture.tcl : PNG of the placed cfe_top
+# picture.tcl : PNG of the routed cfe_top
 # =============================================================================
 
 source [file join [file dirname [info script]] .. common flow.tcl]

@@ -151,4 +151,4 @@ $(TOP_PICTURE): $(TOP_DIR)/8_final.def $(TOP_FLOW)/picture.tcl $(TOP_FLOW)/pictu
 	PICTURE_DEF=$< PICTURE_FULL=$(TOP_DIR)/8_final_full.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(TOP_DIR)/logs/picture.log \
 	  $(TOP_FLOW)/picture.tcl > /dev/null || { tail -30 $(TOP_DIR)/logs/picture.log; exit 1; }
-	$(PICTURE_PYTHON) $(TOP_FLOW)/picture.py $(TOP_DIR)/8_final_full.png $@ 4
+	$(PICTURE_PYTHON) $(TOP_FLOW)/picture.py $(TOP_DIR)/8_final_full.png $@ 5
