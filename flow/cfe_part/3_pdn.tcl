@@ -29,6 +29,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M3 M4}
 add_pdn_connect -grid core -layers {M4 M5}
+# Rails also take a via stack at every M5 strap. Fed only where the M3 and
+# M4 straps cross, every 10.8 um, the rails below the banks dropped 2.3%.
+add_pdn_connect -grid core -layers {M2 M5}
 
 # =============================================================================
 # SRAM grid
