@@ -37,7 +37,21 @@ puts "scan: chain lengths $lengths"
 # =============================================================================
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
-repair_design
+buffer_ports -inputs -outputs
+
+# The scan outputs are constant in func mode, so buffer_ports passes them by.
+foreach port [get_ports scan_out*] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+        -buffer_name scan_out_buffer -net_name scan_out_net
+}
+
+# Under the func constraints the scan controls are constant, and the timer
+# gives their nets no slew. They are freed for the repair so that the
+# enable tree meets the slew limit in shift.
+unset_case_analysis [get_ports $scan_controls]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports $scan_controls]
 run_hook post_repair_design
 detailed_placement
 check_placement -verbose

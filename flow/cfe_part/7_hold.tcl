@@ -30,11 +30,14 @@ proc net_pins {block} {
 }
 
 # =============================================================================
-# Hold repair
+# Slew and hold repair
 # =============================================================================
 report_worst_slack -min > $reports/7_hold_before.rpt
 set before [net_pins $block]
 global_route -start_incremental
+unset_case_analysis [get_ports $scan_controls]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports $scan_controls]
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 

@@ -86,6 +86,10 @@ set clock_gate_swap     {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L}
 # Placement
 # =============================================================================
 set place_density       0.70
+set port_buffer         BUFx2_ASAP7_75t_L
+set scan_controls       {scan_en scan_mode}
+# Percent of the slew limit kept free for the wires still to come.
+set slew_margin         15
 set setup_margin        0
 set hold_margin         0
 set placed_wns_limit    -37
