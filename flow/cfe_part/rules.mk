@@ -86,17 +86,19 @@ $(PART_DIR)/cfe_part_tt.lib: $(PART_DIR)/stamps/views.md5
 # -----------------------------------------------------------------------------
 # The standard cells' GDS comes from the platform. The SRAM has none, so the
 # merge leaves its instances as empty cells.
-GDS_MERGE := flow/common/gds_merge.py
-PART_GDS_INPUTS := $(PART_DIR)/8_final.def $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(SC_GDS)
+GDS_MERGE       := flow/common/gds_merge.py
+KLAYOUT_TECH    := $(PLATFORM_DIR)/KLayout/asap7.lyt
+PART_GDS_INPUTS := $(PART_DIR)/8_final.def $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(SC_GDS)
 
 $(PART_DIR)/stamps/gds.md5: $(PART_GDS_INPUTS) $(wildcard $(GDS_MERGE)) FORCE
 	$(content_stamp)
 
 $(PART_DIR)/8_final.gds: $(PART_DIR)/stamps/gds.md5
 	@test -f $(GDS_MERGE) || { echo "part-gds: $(GDS_MERGE) is missing" >&2; exit 1; }
-	python3 $(GDS_MERGE) --def $(PART_DIR)/8_final.def --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
-	  --gds $(SC_GDS) --allow-empty 'fakeregfile_*' --out $@ > $(PART_DIR)/logs/gds.log 2>&1 \
-	  || { tail -30 $(PART_DIR)/logs/gds.log; exit 1; }
+	python3 $(GDS_MERGE) --def $(PART_DIR)/8_final.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --cells $(SC_GDS) \
+	  --allow-empty 'fakeregfile_.*' --out $@ > $(PART_DIR)/logs/8_gds.log 2>&1 \
+	  || { tail -30 $(PART_DIR)/logs/8_gds.log; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan check
