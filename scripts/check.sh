@@ -31,14 +31,15 @@ step lock           signoff lock
 step bench_top      signoff run signoff/cfe_top.toml  --only lock,design,bench,mutants --out build/signoff/check_top_function
 step bench_part     signoff run signoff/cfe_part.toml --only lock,design,bench --out build/signoff/check_part_function
 
-# Flow at full size, as far as it goes
-step synth          make synth
-step part_place     make part
+# Flow at full size through routing and GDS, at both levels
+step part_flow      make part
 step part_floorplan make check-floorplan-part
 step part_early     make early-part
-step top_place      make top-place
+step part_gate      python3 scripts/flow_gate.py cfe_part
+step top_flow       make top top-gds
 step top_floorplan  make check-floorplan-top
 step top_early      make early-top
+step top_gate       python3 scripts/flow_gate.py cfe_top
 step eqcheck        make eqcheck
 
 echo
