@@ -34,10 +34,11 @@ $(TOP_SYNTH_NETLIST): $(TOP_SYNTH_DIR)/inputs.md5
 # -----------------------------------------------------------------------------
 # Goals
 # -----------------------------------------------------------------------------
-.PHONY: help check synth synth-part synth-top part top check-floorplan-part early-part early-top
+.PHONY: help check signoff synth synth-part synth-top part top check-floorplan-part early-part early-top
 
 help:
 	@echo "make check                 landing checks: bench, flow as far as it goes, equivalence, early sign-off"
+	@echo "make signoff               every level to GDS, the sign-off command at both levels, the project's own checks"
 	@echo "make synth                 synthesis of cfe_part and cfe_top"
 	@echo "make part                  cfe_part through placement, abstract and timing views"
 	@echo "make top                   cfe_top flow (flow/cfe_top/rules.mk)"
@@ -72,3 +73,19 @@ early-top: build/cfe_top/5_place.def
 # -----------------------------------------------------------------------------
 check:
 	scripts/check.sh
+
+# -----------------------------------------------------------------------------
+# Sign-off of both levels and the project's own checks
+# -----------------------------------------------------------------------------
+# The partition's run comes first, since the top's levels check reads it.
+# Every step runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 8
+signoff:
+	$(MAKE) part top top-gds handoff
+	status=0; \
+	signoff run signoff/cfe_part.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/cfe_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for target in flat-timing scan-sim xprop-sim gate-latency targets; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	exit $$status
