@@ -122,18 +122,51 @@ foreach layer [[$block getTech] getLayers] {
 # =============================================================================
 # Partitions
 # =============================================================================
-# A copy mirrored in x moves half a grid step left, because its M5 pins would
-# otherwise fall half a track off the top's tracks.
+# Each column moves to the nearest place, right of it or left for the last
+# column, where its corner is on a whole site and the pins of its copies land
+# on the top's tracks. The partition's width need not be a whole number of
+# tracks, so copies mirrored in x need a place of their own.
+proc signal_pin {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        return [list [$box getTechLayer] [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+}
+
+lassign [signal_pin $master] pin_layer pin_x
+lassign [[$block findTrackGrid $pin_layer] getGridPatternX 0] track_origin track_count track_pitch
+set site_step  [um $site_width]
+set part_width [$master getWidth]
+
+proc aligned_x {x mirrored direction} {
+    set step $::site_step
+    set x [expr {$direction > 0 ? (($x + $step - 1) / $step) * $step : ($x / $step) * $step}]
+    for {set i 0} {$i < 64} {incr i} {
+        set pin [expr {$mirrored ? $x + $::part_width - $::pin_x : $x + $::pin_x}]
+        if {($pin - $::track_origin) % $::track_pitch == 0} { return $x }
+        incr x [expr {$direction * $step}]
+    }
+    error "floorplan: no place near $x puts the partition's pins on track"
+}
+
+foreach {name column row orient} $partitions {
+    set mirrored($column) [expr {$orient in {R180 MY}}]
+}
+foreach column [array names mirrored] {
+    set direction [expr {$column == 5 ? -1 : 1}]
+    set x [aligned_x [um $column_x($column)] $mirrored($column) $direction]
+    set column_x($column) [expr {$x / double($dbu)}]
+}
+
 foreach {name column row orient} $partitions {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "floorplan: no instance $name" }
     if {[[$inst getMaster] getName] ne $part_master} { error "floorplan: $name is no $part_master" }
-    set x $column_x($column)
-    if {$orient in {R180 MY}} { set x [expr {$x - $macro_grid_x / 2}] }
     $inst setOrient $orient
-    $inst setLocation [um $x] [um $row_y($row)]
+    $inst setLocation [um $column_x($column)] [um $row_y($row)]
     $inst setPlacementStatus FIRM
-    puts [format "floorplan: %s column %d %-6s %-4s at %.3f %.3f" $name $column $row $orient $x $row_y($row)]
+    puts [format "floorplan: %s column %d %-6s %-4s at %.3f %.3f" $name $column $row $orient $column_x($column) $row_y($row)]
 }
 
 set placed [expr {[llength $partitions] / 4}]

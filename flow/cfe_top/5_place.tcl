@@ -42,6 +42,16 @@ foreach {clock chains} $scan_chains {
 global_connect
 
 # =============================================================================
+# Port buffers
+# =============================================================================
+# Every input that switches meets a buffer first. buffer_ports leaves out
+# inputs held by case analysis, so scan_en gets its buffer by hand.
+buffer_ports -inputs -buffer_cell $port_buffer
+set enable_net [[$block findBTerm scan_en] getNet]
+insert_buffer -net [$enable_net getName] -buffer_cell $port_buffer \
+    -buffer_name u_scan_en_port -net_name scan_en_port
+
+# =============================================================================
 # Placement again, repair and legalization
 # =============================================================================
 global_placement -incremental -timing_driven -density $place_density

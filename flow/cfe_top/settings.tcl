@@ -51,8 +51,9 @@ set row_height     0.270
 set site_width     0.054
 set tap_master     TAPCELL_ASAP7_75t_L
 
-# Partition corners stay on a grid of whole sites and M5 tracks (0.432 um)
-# in x and of whole rows in y. Copies mirrored in x sit half a step over.
+# Partition columns start on a grid of whole sites and M5 tracks (0.432 um)
+# and of whole rows in y. The floorplan then moves each column by a few sites
+# until the pins of its copies are on track.
 set macro_grid_x   0.432
 set macro_grid_y   0.270
 
@@ -147,6 +148,7 @@ set scan_band         5.0
 # =============================================================================
 set place_density  0.55
 set tap_distance   25
+set port_buffer    BUFx4_ASAP7_75t_L
 
 # =============================================================================
 # Clock trees
