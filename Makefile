@@ -40,7 +40,7 @@ help:
 	@echo "make check                 landing checks: bench, flow as far as it goes, equivalence, early sign-off"
 	@echo "make signoff               every level to GDS, the sign-off command at both levels, the project's own checks"
 	@echo "make synth                 synthesis of cfe_part and cfe_top"
-	@echo "make part                  cfe_part through placement, abstract and timing views"
+	@echo "make part                  cfe_part from synthesis to routing, GDS, abstract and timing views"
 	@echo "make top                   cfe_top flow (flow/cfe_top/rules.mk)"
 	@echo "make check-floorplan-part  placed cfe_part against the floorplan and scan targets"
 	@echo "make eqcheck               equivalence of each level's last netlist with the RTL"
