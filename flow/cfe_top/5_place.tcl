@@ -44,12 +44,20 @@ global_connect
 # =============================================================================
 # Port buffers
 # =============================================================================
-# Every input that switches meets a buffer first. buffer_ports leaves out
-# inputs held by case analysis, so scan_en gets its buffer by hand.
+# Every port that switches meets a buffer. buffer_ports leaves out ports
+# held by case analysis, so scan_en and the top's scan outputs get theirs by
+# hand.
 buffer_ports -inputs -buffer_cell $port_buffer
-set enable_net [[$block findBTerm scan_en] getNet]
-insert_buffer -net [$enable_net getName] -buffer_cell $port_buffer \
-    -buffer_name u_scan_en_port -net_name scan_en_port
+set held_ports {scan_en}
+foreach {clock chains} $scan_chains {
+    foreach chain $chains { lappend held_ports "scan_out\[$chain\]" }
+}
+foreach port $held_ports {
+    set net [[$block findBTerm $port] getNet]
+    regsub -all {\W} $port {_} stem
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+        -buffer_name u_port_$stem -net_name port_$stem
+}
 
 # =============================================================================
 # Placement again, repair and legalization
