@@ -21,6 +21,12 @@ run_hook top_pre_route
 global_route -congestion_report_file $reports/7_route_congestion.rpt
 
 estimate_parasitics -global_routing
+
+# The tree was balanced on estimated clock wires, and routed ones make the
+# top's registers later, so the partitions are brought to the top's mean
+# arrival again on global routes, before the repair.
+balance_partition_clocks [lindex $cts_corners 0] -global_routing
+
 report_worst_slack -max                           > $reports/7_route_grt.rpt
 report_tns                                       >> $reports/7_route_grt.rpt
 report_worst_slack -min                          >> $reports/7_route_grt.rpt

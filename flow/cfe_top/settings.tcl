@@ -188,6 +188,59 @@ proc hold_boundary_margin {} {
     return $pins
 }
 
+# The partitions' registers are brought to the mean clock arrival of the
+# top's own registers, one delay buffer at a time at their clock pins.
+set balance_buffer    BUFx4_ASAP7_75t_L
+set balance_tolerance 8
+set balance_steps     4
+
+# Middle of the partition's internal insertion delay at a sharp edge, from
+# the min and max clock tree paths of its timing view (third table entry).
+proc partition_insertion {corner} {
+    set channel [open $::env(PART_LIB_[string toupper $corner])]
+    set text [read $channel]
+    close $channel
+    set sum 0.0
+    foreach kind {min max} {
+        set at [string first "timing_type : ${kind}_clock_tree_path" $text]
+        if {$at < 0} { error "balance: no ${kind}_clock_tree_path in the $corner view" }
+        regexp -start $at {values\("([^"]+)"\)} $text -> values
+        set sum [expr {$sum + [lindex [split $values ,] 2]}]
+    }
+    expr {$sum / 2}
+}
+
+# Rising clock arrival at a pin in one corner, midway between early and late.
+proc clock_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "balance: no rising core_clk arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+# The target is the mean arrival at the top's registers, as the port
+# budgets take it.
+proc balance_partition_clocks {corner estimate} {
+    set target [mean_clock_arrival core_clk $corner]
+    set insertion [partition_insertion $corner]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::part_master} continue
+        set name [$inst getName]
+        for {set step 0} {$step < $::balance_steps} {incr step} {
+            set pin [get_pins $name/core_clk]
+            set gap [expr {$target - [clock_arrival $pin $corner] - $insertion}]
+            if {$gap < $::balance_tolerance} break
+            set buffer [insert_buffer -load_pins $pin -buffer_cell $::balance_buffer \
+                            -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
+            set_dont_touch $buffer
+            estimate_parasitics $estimate
+        }
+        puts [format "balance: %s %d buffers, %.1f ps from the top's mean of %.1f ps at %s" \
+                  $name $step $gap $target $corner]
+    }
+}
+
 # =============================================================================
 # Routing
 # =============================================================================
