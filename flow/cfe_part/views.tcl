@@ -9,13 +9,16 @@ set corner $::env(VIEW_CORNER)
 set stage  [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "5_place"}]
 
 # The driving cell of the clock port would be counted into every arc of the
-# model (about 25 ps), so the views are timed from a copy without it.
+# model (about 25 ps), so the views are timed from a copy without it. The
+# copy also leaves the scan controls free, because with scan_mode held at 0
+# the model has no arc to scan_out and the top's scan outputs go untimed.
 file mkdir $out/views
 set view_sdc $out/views/cfe_part_func_$corner.sdc
 set source_channel [open $::env(PART_SDC_FUNC)]
 set target_channel [open $view_sdc w]
 foreach line [split [read $source_channel] \n] {
-    if {![regexp {^\s*set_driving_cell\M} $line]} { puts $target_channel $line }
+    if {[regexp {^\s*(set_driving_cell|set_case_analysis)\M} $line]} { continue }
+    puts $target_channel $line
 }
 close $source_channel
 close $target_channel
