@@ -27,9 +27,9 @@ The two levels are listed in the table below.
 ===========  ============  ========================  ==========================================
 Level        Module        Instances                 Content
 ===========  ============  ========================  ==========================================
-top          ``cfe_top``   1                         strips, spine, hub, about 30,000 own cells
+top          ``cfe_top``   1                         strips, spine, hub, 18,706 own cells
 partition    ``cfe_part``  8, ``u_part0`` to         two ports, one read channel, four SRAM
-                           ``u_part7``               macros, about 35,000 cells
+                           ``u_part7``               macros, 7,533 synthesized cells
 ===========  ============  ========================  ==========================================
 
 Instance ``u_partk`` serves ports 2k and 2k + 1 and read channel k. The
@@ -100,8 +100,9 @@ and an empty one differ.
 --------------------
 
 The number of offsets searched at once, P, is the package constant
-``SEARCH_OFFSETS``. It is planned at 22, and any value from 3 to 33 is
-accepted. P sets the width of the gearbox window and the number of header
+``SEARCH_OFFSETS``. It was planned at 22, and any value from 3 to 33 is
+accepted. It is set to 33, the accepted value that brings the partition
+nearest its planned size (section 5.2). P sets the width of the gearbox window and the number of header
 counters in the searcher. On a clean stream lock comes within ceil(66/P)
 windows of 64 blocks, which is 192 blocks at P = 22, 128 at 33 and 1,408
 at 3.
@@ -258,30 +259,36 @@ height h and the spine. The left leg sets the width, H = 10 + 3w + 2 x 12 + 2,
 with the left strip, three partition widths w, two channels and a 2 um margin
 to the notch. With w x h = 8,750 um2 the two give h = 107 um and w = 82 um.
 
-The figures are listed in the table below. They rest on the cell estimate
-and are planning figures until the run at RTL freeze measures the cell area.
-The outline is then computed from the measured area and fixed.
+The planning figures and the figures measured at RTL freeze are listed in
+the table below. The partition synthesizes to about a fifth of the estimate,
+because the per-port logic (gearbox, 256 control flags, read multiplexers)
+does not grow with P, so the outline is computed from the measured area. The
+measured sizes come from the first synthesis and floorplan at P = 33 (runs
+R01 and R07 of the run table), and the outline is fixed from them.
 
-=====================  ============  ===============================  ========
+=====================  ============  ===============================  ==============
 Quantity               Planning      Basis                            Measured
-=====================  ============  ===============================  ========
-cells per partition    35,000        estimate                         pending
-standard-cell area     4,300 um2     estimate                         pending
+=====================  ============  ===============================  ==============
+cells per partition    35,000        estimate                         7,533
+standard-cell area     4,300 um2     estimate                         1,092 um2
 SRAM area              1,124 um2     4 x 280.9 um2                    1,124 um2
-partition area         8,750 um2     (4,300 + 1,124) / 0.62           pending
-spine height           24 um         stations and repeaters           pending
-partition (w x h)      82 x 107 um   both legs give the same H        pending
-H                      282 um        2 x (10 + 107 + 24)              pending
-W                      564 um        2H                               pending
-top strip              34 um         H - 141 - 107                    pending
-hub column             about 90 um   282 - 2 x 82 - 2 x 12 - 2        pending
-=====================  ============  ===============================  ========
+partition area         8,750 um2     (4,300 + 1,124) / 0.62           3,907 um2
+spine height           24 um         stations and repeaters           20.52 um
+partition (w x h)      82 x 107 um   both legs give the same H        54.81 x 71.28
+H                      282 um        2 x (10 + 107 + 24)              204.12 um
+W                      564 um        2H                               408.24 um
+top strip              34 um         H - 141 - 107                    30.78 um
+hub column             about 90 um   282 - 2 x 82 - 2 x 12 - 2        99.09 um
+=====================  ============  ===============================  ==============
 
 The top strip is the spine height plus 10 um, because the upper-leg row is
-the corner row mirrored about the centre line of the spine. Of the
-119,300 um2 outline the partitions take 70,200 um2. The top's 30,000
-cells take about 3,700 um2 of the remaining 49,000 um2, and the rest is room
-for repeaters and the wiring of the buses.
+the corner row mirrored about the centre line of the spine. The spine is
+held at its 20 um floor, although its stations need only about 6 um of rows,
+because the buses of all eight partitions run along it on M6. The outline
+fixed at RTL freeze is a 408.24 x 204.12 um bounding box (83,330 um2) with
+the upper-right 204.12 x 102.06 um quarter notched out, which leaves an L of
+62,498 um2. Of this the partitions take 31,256 um2, and the top's own cells
+and the wiring of the buses share the rest.
 
 5.3 Partition placement
 -----------------------
@@ -488,6 +495,6 @@ read throughput        one block per cycle per channel                 testbench
 rate adapter           decision, write and pointer update in one       sign-off timing
                        cycle
 lock time              within ceil(66/P) windows of 64 blocks          testbench, ``+test=lock``
-size                   about 310,000 cells (8 x 35,000 + 30,000),      synthesis
-                       32 SRAM macros
+size                   about 310,000 cells planned; measured 8 x       synthesis
+                       7,533 + 18,706 = 78,970, with 32 SRAM macros
 =====================  ==============================================  ===================================
