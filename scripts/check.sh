@@ -28,7 +28,7 @@ step() {
 
 # Function (a run exits 0 on PASS, OPEN and PARTIAL)
 step lock           signoff lock
-step bench_top      signoff run signoff/cfe_top.toml  --only lock,design,bench,mutants --out build/signoff/check_top_function
+step bench_top      signoff run signoff/cfe_top.toml  --only lock,design,bench,mutants,coverage --out build/signoff/check_top_function
 step bench_part     signoff run signoff/cfe_part.toml --only lock,design,bench --out build/signoff/check_part_function
 
 # Flow at full size through routing and GDS, at both levels
