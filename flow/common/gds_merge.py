@@ -43,6 +43,11 @@ def read_def(arguments):
     # Cells and macros come in as empty ghost cells, to be filled from GDS.
     lefdef.macro_resolution_mode = 2
 
+    # Placement blockages and regions are no mask shapes. Written out they
+    # would land on a made-up layer, over the keep-out areas they mark.
+    lefdef.produce_placement_blockages = False
+    lefdef.produce_regions = False
+
     layout = db.Layout()
     layout.read(arguments.def_file, options)
     return layout, lefdef.pins_datatype, lefdef.routing_datatype
