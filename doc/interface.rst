@@ -271,9 +271,16 @@ When a block arrives at a fill of 256, it is dropped and an overflow event is
 counted, unless it is an idle block that meets the deletion rule, which is
 deleted and counted as a deletion. The next arriving block that is stored
 after a drop is replaced by the error block, so that the mapper sees the loss.
-Inserted and deleted idle blocks leave the error block pending. A dropped
-block still opens or closes a gap. No stored block is
-ever overwritten.
+Inserted and deleted idle blocks leave the error block pending. No stored
+block is ever overwritten.
+
+A dropped block still opens or closes a gap, and a dropped terminate block
+counts its characters. An idle block that is dropped, or stored as the error
+block, adds nothing to the kept characters of its gap. A stream with no idle
+blocks at all (a 10GBASE-R client sending only fault ordered sets, or an FC
+client in link initialization) gives the adapter nothing to delete, so a
+client faster than the mapper then overflows the buffer at its rate
+difference, one drop every 5,000 blocks at 200 ppm.
 
 ``map_fill`` for port i shows ``min(fill, 255)``. It follows a pointer change
 at edge t from edge t + 3: the fill register at edge t + 1, a spine station at
@@ -336,7 +343,10 @@ A mapper that stops requesting a port when the ``map_fill`` it sees is at or
 below ``LOW`` never underflows that port if ``LOW`` >= 8 + m. A client that
 fills the buffer up to ``HIGH`` can write up to 8 + m further blocks at 0.5
 block per cycle before the mapper's reaction to that fill arrives, so
-``HIGH`` <= 255 - (8 + m) keeps the same headroom above it. The defaults
+``HIGH`` <= 255 - (8 + m) keeps the same headroom above it. The thresholds
+must also satisfy ``LOW`` < ``HIGH``. Other values are accepted as written,
+and then act as the rules above say (with ``LOW`` = 255, for example,
+insertion fills a gap to 256, and the next start block is dropped). The defaults
 (``LOW`` = 32, ``HIGH`` = 224) cover m up to 23.
 
 5. Register interface
@@ -444,28 +454,38 @@ flight when the reset reached its register, is lost or answered; which of the
 two is free, and an answered block's content is then free too. A request in
 the first cycle after the reset ends is served normally. After the reset every
 port is unlocked, every buffer empty, every protocol unknown, and every
-register at its reset value.
+register at its reset value. The landing registers at the pins and the event
+counters stay in reset four cycles longer than the rest of the top, so that a
+reset of any length also covers the blocks and events still in the spine
+stations, and every counter reads 0 after it.
 
 An APB transfer during a core reset, or one that a core reset cuts, ends with
 ``apb_pslverr`` = 1 and has no effect. The APB side learns of every core
 reset, however short, because the core holds a reset notice from its reset
 until the APB side has acknowledged it. Until then no transfer completes
-without error. A transfer that starts in the first ``apb_pclk`` cycle after
-the notice has been acknowledged completes normally.
+without error. A transfer whose setup phase comes at least 8 ``apb_pclk``
+cycles after ``core_rst_n`` falls and at least 8 after it rises completes
+normally, because the notice has then been raised, seen, acknowledged and
+cleared. One that comes earlier may end with ``apb_pslverr`` = 1. Error
+transfers, like all others, keep ``apb_pready`` low for at least 6 cycles.
 
 6.2 APB reset alone
 -------------------
 
 ``apb_presetn`` resets only the APB side of the crossing. Traffic, buffers and
 all registers are untouched, because they are in the core domain. A transfer
-in flight is abandoned by the APB side. The reset acts 2 to 3 edges of
-``apb_pclk`` after the pin falls, so a transfer can still complete in that
-time. If the core had not yet seen the request of the abandoned transfer, it
+in flight is abandoned by the APB side. The reset acts 3 to 4 edges of
+``apb_pclk`` after the pin falls and is released 5 to 6 edges after it rises,
+so a transfer can still complete just after the fall. If the core had not yet seen the request of the abandoned transfer, it
 never acts on it. If the request had already been raised (from the cycle after
 the setup phase), the core carries out the write or the read, with no
 completion seen on APB. No transfer is started by the reset itself. A
-transfer in the first cycle after the reset ends is accepted and completes
-normally.
+transfer in the first cycle after ``apb_presetn`` rises is accepted and
+completes normally. Its setup phase can fall while the slave is still in
+reset, so the slave takes a transfer from its access phase as well
+(``apb_psel`` and ``apb_penable`` high, ``apb_pready`` low). This assumes that
+the APB master is reset by ``apb_presetn`` too, so that it starts no transfer
+while the slave can still be cut by the same reset.
 
 6.3 Handshake across the crossing
 ---------------------------------
@@ -478,6 +498,18 @@ reset, so that a request that stays high through a core reset is not taken
 twice. The core raises its acknowledge, with the read data held stable, and
 lowers it after the request falls. Both levels reset to 0. Each crossing
 signal passes a two-register synchronizer.
+
+The core's reset notice is a level too. The APB side raises its notice
+acknowledge when it sees the notice and lowers it when it sees the notice
+low. The core clears the notice when it sees the acknowledge high. The APB
+side raises no request while it sees the notice or while its acknowledge is
+high, and waits one cycle after lowering the acknowledge. An acknowledge
+still high from an earlier notice may therefore clear a later one, which
+loses nothing, because no request can be in flight then. The core takes a
+request only after it has seen the request low while no notice was pending,
+so a request raised during or around a core reset is never carried out. The
+core's read data and error are held in registers without reset, so a read
+that the core completed before a core reset still returns its data.
 
 7. Partition cfe_part
 =====================
