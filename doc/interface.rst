@@ -46,13 +46,13 @@ Bit 0 of each 32-bit client word is the first bit received on the line. A
 header is bits 1:0 and the payload bits 65:2. For a control block the block
 type is bits 9:2, with bit 2 as its least significant bit.
 
-=================  ===============  ============================================
-Sync header        Bits 1:0         Meaning
-=================  ===============  ============================================
-data block         ``2'b10``        bit 0 = 0, bit 1 = 1
-control block      ``2'b01``        bit 0 = 1, bit 1 = 0
-invalid            ``2'b00``, ``2'b11``   not a legal header
-=================  ===============  ============================================
+=================  ======================  ====================================
+Sync header        Bits 1:0                Meaning
+=================  ======================  ====================================
+data block         ``2'b10``               bit 0 = 0, bit 1 = 1
+control block      ``2'b01``               bit 0 = 1, bit 1 = 0
+invalid            ``2'b00``, ``2'b11``    not a legal header
+=================  ======================  ====================================
 
 Buses that carry one field per port or channel hold port or channel i at bits
 ``[W*i + W-1 : W*i]``.
