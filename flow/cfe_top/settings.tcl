@@ -189,7 +189,8 @@ proc hold_boundary_margin {} {
 }
 
 # The partitions' registers are brought to the mean clock arrival of the
-# top's own registers, one delay buffer at a time at their clock pins.
+# top's own registers, one delay buffer at a time at their clock pins. A
+# buffer that leaves the gap larger than it was is taken out again.
 set balance_buffer    BUFx4_ASAP7_75t_L
 set balance_tolerance 8
 set balance_steps     4
@@ -227,14 +228,20 @@ proc balance_partition_clocks {corner estimate} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne $::part_master} continue
         set name [$inst getName]
-        for {set step 0} {$step < $::balance_steps} {incr step} {
-            set pin [get_pins $name/core_clk]
-            set gap [expr {$target - [clock_arrival $pin $corner] - $insertion}]
-            if {$gap < $::balance_tolerance} break
+        set pin [get_pins $name/core_clk]
+        set gap [expr {$target - [clock_arrival $pin $corner] - $insertion}]
+        for {set step 0} {$step < $::balance_steps && $gap >= $::balance_tolerance} {incr step} {
             set buffer [insert_buffer -load_pins $pin -buffer_cell $::balance_buffer \
                             -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
-            set_dont_touch $buffer
             estimate_parasitics $estimate
+            set after [expr {$target - [clock_arrival $pin $corner] - $insertion}]
+            if {abs($after) > abs($gap)} {
+                remove_buffers $buffer
+                estimate_parasitics $estimate
+                break
+            }
+            set_dont_touch $buffer
+            set gap $after
         }
         puts [format "balance: %s %d buffers, %.1f ps from the top's mean of %.1f ps at %s" \
                   $name $step $gap $target $corner]
