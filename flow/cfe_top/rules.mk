@@ -82,6 +82,20 @@ endef
 $(foreach corner,$(TOP_CORNERS),$(eval $(call top_corner,$(corner))))
 
 # -----------------------------------------------------------------------------
+# Timing views of the top, one corner a session
+# -----------------------------------------------------------------------------
+define top_view
+$(TOP_DIR)/cfe_top_$(1).lib: THREADS = $(TOP_THREADS)
+$(TOP_DIR)/cfe_top_$(1).lib: export FLOW_THREADS = $(TOP_THREADS)
+$(TOP_DIR)/cfe_top_$(1).lib: $(TOP_DIR)/8_final_$(1).spef $(TOP_FLOW)/views.tcl
+	VIEW_CORNER=$(1) $$(call pnr,$(TOP_FLOW)/views.tcl,$(TOP_DIR)/logs/views_$(1).log) > /dev/null \
+	  || { tail -30 $(TOP_DIR)/logs/views_$(1).log; exit 1; }
+endef
+
+$(foreach corner,$(TOP_CORNERS),$(eval $(call top_view,$(corner))))
+TOP_LIBS := $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/cfe_top_$(corner).lib)
+
+# -----------------------------------------------------------------------------
 # Abstract of the L outline
 # -----------------------------------------------------------------------------
 $(eval $(call top_stage,abstract,$(TOP_DIR)/8_final.odb,$(TOP_DIR)/cfe_top.lef))
@@ -110,11 +124,11 @@ $(TOP_DIR)/8_final.gds: $(TOP_DIR)/stamps/gds.md5
 HANDOFF_DIR := build/handoff
 PART_DIR    ?= build/cfe_part
 HANDOFF_FILES := \
-    $(TOP_DIR)/8_final.gds $(TOP_DIR)/cfe_top.lef $(TOP_DIR)/8_final.v $(TOP_SPEF) \
+    $(TOP_DIR)/8_final.gds $(TOP_DIR)/cfe_top.lef $(TOP_DIR)/8_final.v $(TOP_SPEF) $(TOP_LIBS) \
     $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
     $(PART_LEF) $(PART_LIB_SS) $(PART_LIB_FF) $(PART_DIR)/cfe_part_tt.lib \
     $(PART_DIR)/8_final.v $(wildcard $(PART_DIR)/8_final*.spef) \
-    $(PART_SDC_FUNC) $(PART_SDC_SHIFT)
+    $(PART_SDC_FUNC) $(PART_SDC_SHIFT) doc/bus_plan.rst doc/integration.rst
 
 handoff: $(HANDOFF_FILES)
 	@test -n "$(wildcard $(PART_DIR)/8_final*.spef)" || { echo "handoff: no SPEF of cfe_part" >&2; exit 1; }
@@ -123,7 +137,8 @@ handoff: $(HANDOFF_FILES)
 	cp $(TOP_DIR)/cfe_top.lef $(HANDOFF_DIR)/cfe_top/cfe_top.lef
 	cp $(TOP_DIR)/8_final.v $(HANDOFF_DIR)/cfe_top/cfe_top.v
 	$(foreach corner,$(TOP_CORNERS),cp $(TOP_DIR)/8_final_$(corner).spef $(HANDOFF_DIR)/cfe_top/cfe_top_$(corner).spef;)
-	cp $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(HANDOFF_DIR)/cfe_top/
+	cp $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_LIBS) $(HANDOFF_DIR)/cfe_top/
+	cp doc/bus_plan.rst doc/integration.rst $(HANDOFF_DIR)/
 	cp $(PART_LEF) $(PART_LIB_SS) $(PART_LIB_FF) $(PART_DIR)/cfe_part_tt.lib $(HANDOFF_DIR)/cfe_part/
 	cp $(PART_DIR)/8_final.v $(HANDOFF_DIR)/cfe_part/cfe_part.v
 	$(foreach spef,$(wildcard $(PART_DIR)/8_final*.spef),cp $(spef) $(HANDOFF_DIR)/cfe_part/$(subst 8_final,cfe_part,$(notdir $(spef)));)
