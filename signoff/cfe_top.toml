@@ -82,3 +82,27 @@ name      = "scan_*"
 modes     = ["shift"]
 input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# APB crossing
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_slave.req", "u_apb_slave.notice_ack", "u_apb_core.ack", "u_apb_core.notice"]
+reason = "four-phase request and acknowledge levels and the core-reset notice, each through a two-register synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_slave.hold_write", "u_apb_slave.hold_addr", "u_apb_slave.hold_wdata", "u_apb_slave.hold_strb"]
+to     = ["u_apb_core.access_write", "u_apb_core.access_addr", "u_apb_core.access_wdata", "u_apb_core.access_strb"]
+reason = "held stable while the request is high, and taken by the core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_core.response_rdata", "u_apb_core.response_error"]
+to     = ["u_apb_slave.captured_rdata", "u_apb_slave.captured_error"]
+reason = "held stable while the acknowledge is high, and captured only on the synchronized acknowledge"
+
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pprot"]
+reason = "APB4 protection is accepted and ignored, since every register is open to every access type"
