@@ -135,7 +135,7 @@ XPROP_DIR := $(CHECKS_DIR)/xprop
 xprop-sim: THREADS = $(CHECKS_THREADS)
 xprop-sim: gate-netlists
 	@mkdir -p $(XPROP_DIR)
-	$(call simulate,$(TOP_RTL) $(SRAM_MODEL) checks/clock_gate_model.v checks/xprop_tb.sv,xprop_tb,) \
+	$(call simulate,$(TOP_RTL) $(SRAM_MODEL) checks/clock_gate_model.v checks/reset_cell_models.v checks/xprop_tb.sv,xprop_tb,) \
 	  > $(XPROP_DIR)/rtl.log 2>&1 \
 	  || { tail -30 $(XPROP_DIR)/rtl.log; exit 1; }
 	@tail -2 $(XPROP_DIR)/rtl.log
