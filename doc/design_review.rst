@@ -12,9 +12,9 @@ alone, and each finding is a fault shown with a failing case.
 1. Findings
 ===========
 
-The findings are listed in the table below. DR1 to DR10 come from the review of the first
-plan, and R1 to R4 from a second review with those fixes in place. Runs
-marked planned are sign-off runs of milestone 2 and have not been run.
+The findings are listed in the table below. DR1 to DR10 come from the review
+of the first plan, R1 to R4 from a second review with those fixes in place,
+and V1 to V11 from a review of the rules that R1 to R4 changed (section 2).
 
 .. list-table::
    :header-rows: 1
@@ -69,12 +69,12 @@ marked planned are sign-off runs of milestone 2 and have not been run.
      - medium
      - At 1.6 W/mm2 or more, a top fed at one point per bump reads 2.7 to 3.5% against a 2% share, while the partition reads about 0.2% against 1%.
      - 2.5% at the top and 0.5% in the partition, with the top's sources at points on M9 under the bump pads.
-     - sign-off IR at both levels, an estimate (planned)
+     - sign-off ir at both levels, an estimate
    * - DR10
      - medium
      - Partition views written with the clock port's driving cell, or with several corners loaded, read hold about 25 ps better than flat timing, which 6 ps of margin does not cover.
      - Views one corner per session without ``set_driving_cell``, the top balanced to flat latency, and 25 ps of hold in hand at boundary registers.
-     - flat timing at SS and FF with extracted parasitics (planned)
+     - ``make flat-timing`` at SS and FF with extracted parasitics
 
    * - R1
      - high
@@ -97,11 +97,82 @@ marked planned are sign-off runs of milestone 2 and have not been run.
      - Four-phase level handshake with the request reset low. The core acts only on a rising request seen low since its own reset, and the APB side waits for the acknowledge low before each request.
      - ``+test=resets`` (APB reset alone after odd and even counts)
 
-2. Status
-=========
+2. Review of the changed rules
+==============================
 
-R1 to R4 changed the crossing and rate-adapter rules of the plan. The changed
-plan was reviewed in the same way, from the requirements and the plan.
+R1 to R4 changed the crossing, reset and rate-adapter rules of the plan. The
+changed rules were reviewed in the same way, from the requirements and the
+specification alone, and the findings are listed in the table below. Where
+the design already behaved as a user would expect, the fix is a rule written
+into the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 40 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - high
+     - A second short core reset while the APB side still holds the acknowledge of the first notice can have its notice cleared by that stale acknowledge.
+     - None needed in the design: the APB side raises no request while its acknowledge is high, so nothing is in flight. The rule is now stated.
+     - ``+test=resets`` (two core resets 20 to 60 ns apart across a write)
+   * - V2
+     - high
+     - A 1 ns core reset around the setup phase of a write could let the core carry out a write that then ends with ``apb_pslverr`` = 1.
+     - None needed in the design: the core takes a request only after seeing it low with no notice pending. The rule is now stated.
+     - ``+test=resets`` (1 ns pulses around a write's setup phase)
+   * - V3
+     - medium
+     - A core reset just after the core acknowledged a read could clear the held read data before the APB side captured it.
+     - None needed: the response registers have no reset. The rule is now stated.
+     - ``+test=resets`` (core reset at the end of a read)
+   * - V4
+     - medium
+     - Requests and client words in the last cycles of a core reset could be accepted before the stated end of the reset.
+     - The landing registers stay in reset four cycles longer than the rest of the top. Stated.
+     - ``+test=resets``
+   * - V5
+     - medium
+     - After a short core reset, events still in the status stations could be counted.
+     - The counters share the longer landing reset. Stated.
+     - ``+test=lock``, ``+test=adapt`` (counters read 0 after a core reset)
+   * - V6
+     - medium
+     - The stated APB reset lag was one edge short, and a transfer whose setup phase falls in the slave's own reset had no stated outcome.
+     - Lag and release stated in edges. The slave takes a transfer from its access phase, which a four-state run had shown to hang before. Assumes the master shares ``apb_presetn``.
+     - ``+test=resets`` (transfers in the first cycles after ``apb_presetn`` rises), ``make xprop-sim``
+   * - V7
+     - medium
+     - When transfers succeed again after a core reset could not be seen at the pins.
+     - A bound in ``apb_pclk`` cycles after both edges of ``core_rst_n`` is stated.
+     - ``+test=resets``
+   * - V8
+     - low
+     - Whether a dropped block or an idle stored as the error block counts in the gap was not stated.
+     - Stated: dropped blocks open and close gaps, and neither adds kept characters.
+     - ``+test=overflow``
+   * - V9
+     - low
+     - A stream with no idle blocks overflows a buffer that a faster client fills.
+     - Outcome stated. No deletion of ordered sets is built.
+     - none
+   * - V10
+     - low
+     - Writing ``ENABLE`` to 0 during a frame leaves the cut frame unmarked.
+     - Outcome stated. No error block is written on a disable.
+     - none
+   * - V11
+     - low
+     - A legal-looking ``LOW`` of 255 fills every gap to 256 and drops the next start.
+     - The threshold range is stated; other values act as written.
+     - none
+
+3. Status
+=========
 
 One weakness of R1 is left. After deletion the shortest Ethernet gap is four
 characters, below the five that some receivers expect. A four-character
