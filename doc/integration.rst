@@ -15,9 +15,9 @@ its floorplan, clocking and budgets in the design specification.
 1. Deliverables
 ===============
 
-The hand-off views are listed in the table below. They will be built by
-``make handoff``. That target is planned and not yet written, so no view is
-delivered until it and the routed design at both levels exist.
+The hand-off views are listed in the table below. ``make handoff`` builds
+them from the routed design of both levels into ``build/handoff``, with a
+checksum manifest.
 
 =====================  ============  ==================================================
 View                   Level         Content
@@ -30,7 +30,7 @@ Liberty                ``cfe_part``  timing at SS and FF, one file per corner
 netlist                both          routed netlists with scan chains stitched
 SPEF                   both          extracted parasitics per corner
 SDC                    both          one file per mode, ``func`` and ``shift``
-partition budgets      ``cfe_part``  port budgets, recorded per partition
+partition budgets      ``cfe_part``  port budgets in the partition's SDC (section 5)
 bus plan table         ``cfe_top``   stations, layers, feedthroughs and per-hop slack
                                      from flat timing, for every spine bus
 =====================  ============  ==================================================
@@ -47,11 +47,14 @@ shape in the notch on any layer and no pin on a notch edge. Inside its
 outline the block uses M1 to M7 for signals and M8 and M9 for its power mesh,
 so chip signals must be routed around it.
 
-The planning figures are H = 282 um and W = 564 um, which makes the notch
-282 x 141 um. They follow from the estimated partition area and will be
-replaced by the outline computed at RTL freeze from the measured area, which
-is then fixed. The LEF abstract of the frozen outline is the reference for
-placement.
+The outline was computed at RTL freeze from the partition's measured area
+and is fixed. H is 204.12 um and W is 408.24 um, which makes the notch
+204.12 x 102.06 um at the upper right, over x from 204.12 to 408.24 um and y
+from 102.06 to 204.12 um. The LEF abstract of the block carries the L as an
+OVERLAP shape. The platform's technology LEF has its OVERLAP layer commented
+out, so the chip's technology LEF must define that layer, or a reader drops
+the shape. The merged GDS still carries the DEF's die outline marker (layer
+235/0) over the whole box; no other shape lies in the notch.
 
 3. Pins
 =======
@@ -119,6 +122,20 @@ Ports                               Input delay  Output delay  Load
 
 Each port is registered next to its pin, so the block keeps most of the
 period for its side of each path.
+
+The partition's own port budgets are listed in the table below. Every
+partition port is registered inside the partition and again by a spine
+station of the top, so 45% of the period is given to the top's side of each
+boundary path, and the minimum delay keeps 25 ps of hold in hand. The same
+budgets hold for all eight instances, and flat timing of both levels checks
+them (the bus plan table gives the slack of each hop).
+
+==============  ===========  ============  ===========  ============  ======
+Mode            Input max    Input min     Output max   Output min    Load
+==============  ===========  ============  ===========  ============  ======
+``func``        333 ps       -25 ps        333 ps       -25 ps        4 fF
+``shift``       4.5 ns       -25 ps        4.5 ns       -25 ps        4 fF
+==============  ===========  ============  ===========  ============  ======
 
 6. Registers
 ============
