@@ -107,14 +107,20 @@ set client_lower_ports {2 3 6 7 10 11 12 13 14 15}
 # =============================================================================
 # Power grid
 # =============================================================================
-set pdn_m5_width   0.12
-set pdn_m5_pitch   10.8
-set pdn_m6_width   0.288
-set pdn_m6_pitch   10.8
-set pdn_m7_width   0.544
-set pdn_m7_pitch   21.6
-set pdn_m89_width  1.6
-set pdn_m89_pitch  21.6
+# Static drop is counted from the bumps, and each partition draws about
+# 63 mA a rail through its M5 pins, so every level from M5 to M9 is
+# strapped at 5.4 um. M8 and M9 carry only supply, so their wide straps
+# cost no tracks.
+set pdn_m5_width     0.12
+set pdn_m5_pitch     5.4
+set pdn_m6_width     0.544
+set pdn_m6_pitch     5.4
+set pdn_m6_vss_step  0.848
+set pdn_m7_width     0.544
+set pdn_m7_pitch     5.4
+set pdn_m89_width    1.6
+set pdn_m89_spacing  1.1
+set pdn_m89_pitch    5.4
 
 # Cut pitches that keep pdngen's via arrays within the V6 and V8 spacing.
 set pdn_v6_cut_pitch 0.078
