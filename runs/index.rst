@@ -23,7 +23,10 @@ R04    cfe_part   22      routing      +70.4   0      -0.5    0         5      -
 R05    cfe_part   22      sign-off 1   --      --     --      --        0      --         --      port buffers, slew of scan_en, IR (R05)
 R06    cfe_top    22      mutants 1    --      --     --      --        --     --         --      22 of 30 and 13 of 20 caught (R06)
 R07    cfe_part   33      sign-off 6   +31.0   0      +12.6   0         0      --         9,655   layout, timing and decks pass (R05)
-R08    cfe_top    33      routing      +47.5   0      +3.7    0         0      --         --      first clean route of the top
+R08    cfe_top    33      routing      +47.5   0      +3.7    0         0      --         --      first clean route of the top (R08)
+R09    cfe_part   33      sign-off 7   +31.0   0      +12.6   0         0      1,436      9,655   SIGNOFF PASS, figures recorded
+R10    cfe_top    33      sign-off 1   +51.2   0      +7.3    0         0      4,500      31,007  structure, crossings, ir fail (R10)
+R11    cfe_top    33      grid         --      --     --      --        --     --         --      IR 90.6% to 1.89% (R11)
 =====  =========  ======  ===========  ======  =====  ======  ========  =====  =========  ======  ========================================
 
 R01: first synthesis of the partition
@@ -88,3 +91,58 @@ logic, against 26 and 14. Every survivor sat in one port of one partition
 (for example ``u_part6.u_port1.u_lock.winner[14]``), while most directed runs
 drove a few ports. The directed runs were extended to drive and check all 16
 ports.
+
+R08: first clean route of the top
+=================================
+
+The first routes of the top left 623 and then, once the partition had grown
+to 54.81 um at P = 33, 3,552 router markers, almost all cut shorts and
+spacing at the partitions' pin edges. The partitions' pins landed off the
+top's M5 tracks, because a column's origin was set by the channel rule alone.
+Each column is now moved by whole sites until the pins of its copies are on
+track, and the route is clean. Flat hold at FF was -3.0 ps, because the
+partitions' registers were clocked about 30 ps before the top's. Delay
+buffers on the partition clock pins, placed on the global routes and taken
+out again where they widen the gap, brought it to +7.3 ps.
+
+=======================  =======  =====
+Figure                   Before   After
+=======================  =======  =====
+router markers           3,552    0
+flat hold at FF (ps)     -3.0     +7.3
+=======================  =======  =====
+
+R10: first whole sign-off run of the top
+========================================
+
+Of 29 checks that ran, 25 passed. structure failed on the unread
+``apb_pprot`` bits, which the APB4 slave ignores by design, and which are now
+listed with their reason. crossings failed for want of entries for the APB
+synchronizers and held data, and because the raw ``core_rst_n`` reached 630
+pins beyond its synchronizer in func mode. Synthesis had mapped the scan
+bypass multiplexer with a consensus term (raw reset OR synchronized reset),
+which case analysis on ``scan_mode`` cannot cut. The bypass is now built from
+two kit cells (an inverter and an AO22), so that ``scan_mode`` = 0 blocks the
+raw reset structurally. ir failed at 90.6% (R11). record failed because the
+top had no row yet. The check lines are kept in
+``runs/reports/cfe_top_signoff_run1.txt``.
+
+R11: the top's power grid
+=========================
+
+The first grid fed the whole top over 14 pin shapes at the ends of its M8
+straps, and reached the partitions' M5 pins through few vias, so the drop was
+634 mV (90.6%) at ``u_part4``. The grid now has M5 to M9 straps every 5.4 um,
+with straps of each rail over the partitions' M5 draw points, supply pins on
+M9 alone, and the analysis fed from points on the M9 straps under 40 VDD and
+35 VSS bump pads (16 um pads at a 40.8 um pitch, over the whole L except the
+notch). Each partition counts at the 43.79 mW of its own sign-off run, which
+includes the SRAM banks' Liberty power as well as the 2.5 mW per bank of the
+specification, so the figure is an estimate on the high side.
+
+=========================  =======  =====
+Figure                     Before   After
+=========================  =======  =====
+IR drop VDD (%)            90.55    1.89
+IR drop VSS (%)            83.35    2.20
+=========================  =======  =====
