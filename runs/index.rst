@@ -146,3 +146,25 @@ Figure                     Before   After
 IR drop VDD (%)            90.55    1.89
 IR drop VSS (%)            83.35    2.20
 =========================  =======  =====
+
+R12: mutants after the all-port bench
+=====================================
+
+Every directed run of the bench now drives and checks all 16 ports, each
+with its own lock offset, hysteresis value and thresholds. The default draw
+passes. The second draw still misses the bar over all modules. Its survivors
+are the reset of ``rate_changing`` on port 1 and ``lower_found[5]`` on port 13
+(both reachable by a longer test), the synchronizer reset, clock-gate enables
+during reset, the read enable of bank 1 and the descrambler's load (these
+look redundant at the pins, which is not proved), the saturation compare of a
+counter other than ``UNDERFLOW_COUNT``, an idle at a fill of 256 counted as a
+drop as well as a deletion (needs an overflow run with ``ADAPT`` on), and the
+descrambler's ``out_first``, which was not analysed.
+
+===========================  =========  =========  =========  =========
+Draw                         All        Control    Bar all    Bar control
+===========================  =========  =========  =========  =========
+default, first bench         22 of 30   13 of 20   26         14
+default, all-port bench      29 of 30   19 of 20   26         14
+``--seed 2``, all-port       23 of 30   16 of 20   26         14
+===========================  =========  =========  =========  =========
