@@ -66,6 +66,34 @@ global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 run_hook top_post_repair_design
+
+# Repair can take out a port buffer where a gate stands before the landing
+# register (client_valid[0]), so an input that meets logic again gets a
+# buffer that repair must keep. Inputs that go straight to buffers or
+# registers stay as they are, and so does scan_mode, which is held in every
+# mode.
+set skipped_ports [concat scan_mode $held_ports]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend skipped_ports [get_full_name $source] }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set port [$bterm getName]
+    set net  [$bterm getNet]
+    if {$port in $skipped_ports || $net eq "NULL"} continue
+    set logic 0
+    foreach load [$net getITerms] {
+        set cell [[[$load getInst] getMaster] getName]
+        if {![regexp {^(BUF|DFF|SDF)} $cell]} { set logic 1 }
+    }
+    if {!$logic} continue
+    regsub -all {\W} $port {_} stem
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+                    -buffer_name u_port_$stem -net_name port_$stem]
+    set_dont_touch $buffer
+    puts "port buffers: $port buffered again"
+}
+
 detailed_placement
 check_placement -verbose
 
