@@ -201,5 +201,21 @@ The static IR-drop limit of 3% per rail is shared out as 2.5% in the top's
 grid and 0.5% inside the partitions. It is counted from points on the M9
 straps under the bump pads, so the drop in the bumps, the package and the
 chip's grid above M9 is outside this budget. The SRAM macros have no power
-model and count 2.5 mW each at full rate, so IR results are estimates. IR
-analysis is a sign-off run that is planned and has not been run.
+model and count 2.5 mW each at full rate, so IR results are estimates.
+
+The top's grid has M5 to M9 straps every 5.4 um, with its supply pins on M9
+alone. The analysis feeds each rail from points on the M9 straps under 16 um
+bump pads on a 40.824 um grid of its own (a tenth of the die width), with the
+VSS pads offset by half a pitch, over the whole L except the notch: 40 pads
+for VDD and 35 for VSS. The chip's bump plan must feed the block at least
+that densely. The results of the sign-off runs are listed in the table below.
+
+=========  ============  ============  ======  ==============================
+Level      VDD           VSS           Limit   Source
+=========  ============  ============  ======  ==============================
+top        1.89%         2.20%         2.5%    M9 points under the bump pads
+partition  0.34%         0.30%         0.5%    the partition's M5 supply pins
+=========  ============  ============  ======  ==============================
+
+The sign-off command adds the 2.5 mW per SRAM to the power that the macro's
+Liberty already states, so both figures are estimates on the high side.
