@@ -27,6 +27,10 @@ R08    cfe_top    33      routing      +47.5   0      +3.7    0         0      -
 R09    cfe_part   33      sign-off 7   +31.0   0      +12.6   0         0      1,436      9,655   SIGNOFF PASS, figures recorded
 R10    cfe_top    33      sign-off 1   +51.2   0      +7.3    0         0      4,500      31,007  structure, crossings, ir fail (R10)
 R11    cfe_top    33      grid         --      --     --      --        --     --         --      IR 90.6% to 1.89% (R11)
+R12    cfe_top    33      mutants 2    --      --     --      --        --     --         --      29 of 30 and 19 of 20 caught (R12)
+R13    cfe_top    33      sign-off 2   +24.2   0      +6.2    0         0      --         30,385  electrical, levels fail (R13)
+R14    cfe_part   33      sign-off 8   +31.0   0      +12.6   0         0      1,436      9,655   SIGNOFF PASS on re-streamed GDS
+R15    cfe_top    33      final        +56.4   0      +6.7    0         0      --         29,322  scan_out held at 0 in func (R13)
 =====  =========  ======  ===========  ======  =====  ======  ========  =====  =========  ======  ========================================
 
 R01: first synthesis of the partition
@@ -168,3 +172,33 @@ default, first bench         22 of 30   13 of 20   26         14
 default, all-port bench      29 of 30   19 of 20   26         14
 ``--seed 2``, all-port       23 of 30   16 of 20   26         14
 ===========================  =========  =========  =========  =========
+
+R13: second whole sign-off run of the top
+=========================================
+
+With the grid of R11, the crossing entries and the kit-cell reset bypass in
+place, 27 checks passed, ir among them at 1.89% and 2.20%, and setup at SS
+was +24.2 ps. Two failed. electrical found ``client_valid[0]`` meeting logic
+without a port buffer, because placement repair had taken that buffer out.
+The placement stage now buffers again any input that meets logic after
+repair and keeps that buffer. levels found that the partition's GDS had been
+streamed again after its sign-off run, because the GDS merge script had
+changed; the new GDS is the same on every layer, and the partition's run was
+repeated on it (R14, SIGNOFF PASS).
+
+The rebuilt top's own final report then gave -2.1 ps of setup on the path
+from ``u_part6`` ``scan_out`` to the port ``scan_out[13]``. The partition's
+timing view keeps the arc from the clock to ``scan_out``, which is needed in
+shift mode, while func mode holds ``scan_mode`` at 0 and so ``scan_out`` at 0
+inside the partition. The func constraints now hold the partitions'
+``scan_out`` pins at 0 by case analysis, with that reason. The rebuilt top
+closes with the figures of R15, and flat timing gives +26.6 ps of setup at SS
+and +6.7 ps of hold at FF.
+
+==========================  ========  ========
+Figure (flow, SS and FF)    Before    After
+==========================  ========  ========
+setup WNS at SS (ps)        -2.13     +56.43
+hold WNS at FF (ps)         +5.23     +6.68
+router markers              0         0
+==========================  ========  ========
