@@ -21,10 +21,6 @@ set_clock_uncertainty -hold  8  [get_clocks {core_clk apb_pclk}]
 set_case_analysis 0 [get_ports scan_en]
 # Functional use holds the scan controls low.
 set_case_analysis 0 [get_ports scan_mode]
-# Each partition gates its scan outputs with scan_mode, which func mode holds
-# at 0. The partition's timing view keeps the shift-mode arc from the clock
-# to scan_out, so the outputs are held at 0 here as they are inside.
-set_case_analysis 0 [get_pins u_part*/scan_out*]
 
 # =============================================================================
 # Port environment
