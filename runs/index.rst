@@ -30,7 +30,8 @@ R11    cfe_top    33      grid         --      --     --      --        --     -
 R12    cfe_top    33      mutants 2    --      --     --      --        --     --         --      29 of 30 and 19 of 20 caught (R12)
 R13    cfe_top    33      sign-off 2   +24.2   0      +6.2    0         0      --         30,385  electrical, levels fail (R13)
 R14    cfe_part   33      sign-off 8   +31.0   0      +12.6   0         0      1,436      9,655   SIGNOFF PASS on re-streamed GDS
-R15    cfe_top    33      final        +56.4   0      +6.7    0         0      --         29,322  scan_out held at 0 in func (R13)
+R15    cfe_top    33      final        +56.4   0      +6.7    0         0      --         29,322  scan_out held at 0: slew fails (R13)
+R16    cfe_top    33      final        -2.1    -2.1   +5.2    0         0      --         --      case analysis taken back (R13)
 =====  =========  ======  ===========  ======  =====  ======  ========  =====  =========  ======  ========================================
 
 R01: first synthesis of the partition
@@ -190,10 +191,15 @@ The rebuilt top's own final report then gave -2.1 ps of setup on the path
 from ``u_part6`` ``scan_out`` to the port ``scan_out[13]``. The partition's
 timing view keeps the arc from the clock to ``scan_out``, which is needed in
 shift mode, while func mode holds ``scan_mode`` at 0 and so ``scan_out`` at 0
-inside the partition. The func constraints now hold the partitions'
-``scan_out`` pins at 0 by case analysis, with that reason. The rebuilt top
-closes with the figures of R15, and flat timing gives +26.6 ps of setup at SS
-and +6.7 ps of hold at FF.
+inside the partition. Holding the partitions' ``scan_out`` pins at 0 by case
+analysis in the func constraints closed the top at the figures of R15, with
+flat timing at +26.6 ps of setup at SS and +6.7 ps of hold at FF. A partial
+sign-off run of that build then failed electrical: the constant nets were
+left out of repair, and the long ``scan_out`` nets of ``u_part6`` broke the
+slew limit (0.370 ns against 0.32) with 16 ``scan_out`` ports left without a
+buffer. The case analysis was taken back (R16), and the flow's -2.1 ps on the
+func path stands as a pending item. The right fix is slew repair of those
+nets with the scan controls free, as the partition does, which was not run.
 
 ==========================  ========  ========
 Figure (flow, SS and FF)    Before    After
