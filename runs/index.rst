@@ -31,7 +31,8 @@ R12    cfe_top    33      mutants 2    --      --     --      --        --     -
 R13    cfe_top    33      sign-off 2   +24.2   0      +6.2    0         0      --         30,385  electrical, levels fail (R13)
 R14    cfe_part   33      sign-off 8   +31.0   0      +12.6   0         0      1,436      9,655   SIGNOFF PASS on re-streamed GDS
 R15    cfe_top    33      final        +56.4   0      +6.7    0         0      --         29,322  scan_out held at 0: slew fails (R13)
-R16    cfe_top    33      final        -2.1    -2.1   +5.2    0         0      --         --      case analysis taken back (R13)
+R16    cfe_top    33      final        -2.1    --     +5.2    0         0      --         29,550  case analysis taken back (R13)
+R17    cfe_top    33      sign-off 3   --      --     --      --        0      --         --      partial: electrical, slack pass (R17)
 =====  =========  ======  ===========  ======  =====  ======  ========  =====  =========  ======  ========================================
 
 R01: first synthesis of the partition
@@ -208,3 +209,16 @@ setup WNS at SS (ps)        -2.13     +56.43
 hold WNS at FF (ps)         +5.23     +6.68
 router markers              0         0
 ==========================  ========  ========
+
+R17: partial sign-off of the top as now built
+=============================================
+
+A run of structure, electrical, slack and crossings on the layout of R16
+passed all four: the kept port buffer of ``client_valid[0]`` clears
+electrical, and sign-off's slack check passes every mode and corner, so the
+-2.1 ps of the flow's own report is not seen by sign-off or by flat timing
+(+26.6 ps at SS, +5.2 ps hold at FF). The same run's sdc, constrained,
+exceptions, clocks and levels checks had not finished when these figures were
+taken, and no whole run was made on this layout. Those checks passed on the
+previous layout (R13), except levels, which the partition's repeated run
+(R14) answers.
