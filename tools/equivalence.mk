@@ -2,7 +2,7 @@
 # equivalence.mk : equivalence of each level's last netlist with its RTL
 # =============================================================================
 
-EQ_DIR := build/eqcheck
+EQ_DIR := build/equivalence
 
 # The last netlist that exists, or the placed one to be built.
 EQ_PART_NETLIST ?= $(or $(lastword $(wildcard build/cfe_part/5_place.v build/cfe_part/8_final.v)),build/cfe_part/5_place.v)
@@ -11,10 +11,10 @@ EQ_TOP_NETLIST  ?= $(lastword $(TOP_SYNTH_NETLIST) $(wildcard build/cfe_top/5_pl
 EQ_PART_STAGES := $(PART_DIR)/synth/stages
 EQ_TOP_STAGES  := $(TOP_SYNTH_DIR)/stages
 
-.PHONY: eqcheck eqcheck-part eqcheck-top
-eqcheck: eqcheck-part eqcheck-top
-eqcheck-part: $(EQ_DIR)/cfe_part/pass
-eqcheck-top: $(EQ_DIR)/cfe_top/pass
+.PHONY: equivalence equivalence-part equivalence-top
+equivalence: equivalence-part equivalence-top
+equivalence-part: $(EQ_DIR)/cfe_part/pass
+equivalence-top: $(EQ_DIR)/cfe_top/pass
 
 # $(call equivalence,TOP,RTL,NETLIST,STAGES,BLACKBOXES)
 # eqcheck refuses paths through links and inputs in its own folder, so it
