@@ -43,7 +43,7 @@ help:
 	@echo "make part                  cfe_part from synthesis to routing, GDS, abstract and timing views"
 	@echo "make top                   cfe_top flow (flow/cfe_top/rules.mk)"
 	@echo "make check-floorplan-part  placed cfe_part against the floorplan and scan targets"
-	@echo "make eqcheck               equivalence of each level's last netlist with the RTL"
+	@echo "make equivalence           equivalence of each level's last netlist with the RTL"
 	@echo "make early-part            early sign-off of the placed cfe_part"
 	@echo "make early-top             early sign-off of the placed cfe_top"
 

@@ -64,7 +64,7 @@ and V1 to V11 from a review of the rules that R1 to R4 changed (section 2).
      - medium
      - The RTL ties ``scan_out`` low while the stitched netlist drives it from the last flop of each chain, so equivalence fails on every landing.
      - Each scan output passes an AND with ``scan_mode`` in the RTL, and the scan ports are listed as inserted.
-     - ``make eqcheck``, scan shift simulation
+     - ``make equivalence``, scan shift simulation
    * - DR9
      - medium
      - At 1.6 W/mm2 or more, a top fed at one point per bump reads 2.7 to 3.5% against a 2% share, while the partition reads about 0.2% against 1%.
