@@ -53,48 +53,103 @@ def read_hops(path):
     return {(row["bus"], int(row["part"]), int(row["hop"])): row for row in rows}
 
 
-def read_hop_nets(path):
-    nets = {}
+# Top-level pins of each timed path, in path order
+def read_hop_points(path):
+    points = {}
     with path.open() as handle:
-        for line in handle:
-            bus, part, hop, net = line.rstrip("\n").split("\t")
-            nets.setdefault((bus, int(part), int(hop)), set()).add(net.replace("\\", ""))
-    return nets
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != ["bus", "part", "hop", "path", "pin", "net"]:
+            raise SystemExit(f"{path}: unexpected header {header}")
+        for number, line in enumerate(handle, start=2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                raise SystemExit(f"{path}:{number}: cannot parse {line.strip()!r}")
+            bus, part, hop, index, pin, net = fields
+            paths = points.setdefault((bus, int(part), int(hop)), {})
+            paths.setdefault(int(index), []).append((pin.replace("\\", ""), net.replace("\\", "")))
+    return points
 
 
-# Layers of the routed wires of each net in the DEF's NETS section
-def read_net_layers(def_path, wanted):
+def pin_key(pin):
+    instance, _, name = pin.rpartition("/")
+    return (instance, name) if instance else ("PIN", name)
+
+
+# Connections and routed layers of every net in the DEF's NETS section
+def read_def_nets(def_path):
+    connections = {}
     layers = {}
     in_nets = False
     name = None
-    routed = False
+    in_connections = False
     with open(def_path) as handle:
         for line in handle:
             words = line.split()
             if not words:
                 continue
-            if words[0] == "NETS":
-                in_nets = True
-                continue
             if not in_nets:
+                in_nets = words[0] == "NETS"
                 continue
-            if words[0] == "END" and len(words) > 1 and words[1] == "NETS":
+            if words[0] == "END" and words[1:2] == ["NETS"]:
                 break
             if words[0] == "-":
                 name = words[1].replace("\\", "")
-                routed = False
-            if name not in wanted:
-                continue
+                connections[name] = []
+                layers[name] = set()
+                in_connections = True
+                words = words[2:]
+            if in_connections:
+                for index, word in enumerate(words):
+                    if word.startswith("+") or word == ";":
+                        in_connections = False
+                        break
+                    if word == "(" and index + 3 < len(words) and words[index + 3] == ")":
+                        connections[name].append((words[index + 1].replace("\\", ""),
+                                                  words[index + 2].replace("\\", "")))
             for index, word in enumerate(words):
                 if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
-                    routed = True
-                    layers.setdefault(name, set()).add(words[index + 1])
+                    layers[name].add(words[index + 1])
                 via = re.fullmatch(r"VIA(\d)(\d)", word)
                 if via:
-                    layers.setdefault(name, set()).add("M" + via.group(2))
-            if routed and name not in layers:
-                layers[name] = set()
-    return layers
+                    layers[name].add("M" + via.group(2))
+    if not in_nets or not connections:
+        raise SystemExit(f"{def_path}: no NETS section")
+    net_of_pin = {}
+    for net, pins in connections.items():
+        for pin in pins:
+            net_of_pin[pin] = net
+    return connections, layers, net_of_pin
+
+
+# DEF nets of one hop, traced pin by pin along each of its paths. A path
+# must stay on one net from a driver to its load and on one cell from an
+# input to its output, so a dropped point or a renamed net is caught.
+def trace_hop(key, paths, from_name, to_name, connections, net_of_pin):
+    bus, part, hop = key
+    label = f"{bus} p{part} hop {hop}"
+    partition = f"u_part{part}"
+    nets = set()
+    problems = []
+    for index, points in sorted(paths.items()):
+        path_nets = []
+        for pin, net in points:
+            found = net_of_pin.get(pin_key(pin))
+            if found is None:
+                problems.append(f"{label} path {index}: pin {pin} is on no DEF net")
+            elif found != net:
+                problems.append(f"{label} path {index}: pin {pin} is on DEF net {found}, timed as {net}")
+            path_nets.append(found)
+        if len(path_nets) != len(points) or None in path_nets:
+            continue
+        for (pin, _), (next_pin, _), net, next_net in zip(points, points[1:], path_nets, path_nets[1:]):
+            if net != next_net and pin_key(pin)[0] != pin_key(next_pin)[0]:
+                problems.append(f"{label} path {index}: no wire or cell joins {pin} and {next_pin}")
+        ends = {"first": (from_name, path_nets[0]), "last": (to_name, path_nets[-1])}
+        for end, (name, net) in ends.items():
+            if name == "part" and not any(instance == partition for instance, _ in connections[net]):
+                problems.append(f"{label} path {index}: {end} net {net} does not reach {partition}")
+        nets.update(path_nets)
+    return nets, problems
 
 
 def layer_key(layer):
@@ -139,9 +194,24 @@ def main():
 
     summary = {corner: read_summary(options.results / f"{corner}_summary.txt") for corner in CORNERS}
     hops = {corner: read_hops(options.results / f"{corner}_hops.tsv") for corner in CORNERS}
-    hop_nets = read_hop_nets(options.results / "ss_nets.tsv")
-    wanted = set().union(*hop_nets.values())
-    net_layers = read_net_layers(options.def_path, wanted)
+    hop_points = read_hop_points(options.results / "ss_nets.tsv")
+    connections, net_layers, net_of_pin = read_def_nets(options.def_path)
+
+    hop_nets = {}
+    problems = []
+    for key, row in hops["ss"].items():
+        if key not in hop_points:
+            problems.append(f"{key[0]} p{key[1]} hop {key[2]}: no path pins in ss_nets.tsv")
+            continue
+        hop_nets[key], found = trace_hop(key, hop_points[key], row["from"], row["to"], connections, net_of_pin)
+        problems += found
+    for key in set(hop_points) - set(hops["ss"]):
+        problems.append(f"{key[0]} p{key[1]} hop {key[2]}: path pins of a hop that was not timed")
+    if problems:
+        for problem in problems[:40]:
+            print(problem, file=sys.stderr)
+        raise SystemExit(f"bus_plan.py: hop wiring not traced in {options.def_path} "
+                         f"({len(problems)} faults), no table written")
 
     feedthrough = {}
     for line in (options.results / "ss_feedthrough.txt").read_text().splitlines():
@@ -196,10 +266,12 @@ def main():
                 if min(hold_slow, hold_fast) < limit:
                     failures.append(f"{bus} p{part} hop {hop}: hold {min(hold_slow, hold_fast):.1f} ps")
                 layers = set()
-                for net in hop_nets.get(key, ()):
-                    if net in net_layers:
+                for net in sorted(hop_nets[key]):
+                    if net_layers[net]:
                         routed_any = True
                         layers |= net_layers[net]
+                    elif options.stage == "final":
+                        failures.append(f"{bus} p{part} hop {hop}: net {net} has no wires")
                 bus_layers |= layers
                 layer_text = " ".join(sorted(layers, key=layer_key)) if layers else "not routed"
                 rows.append((f"u_part{part}", hop,
@@ -247,7 +319,9 @@ def write_rst(options, stage_label, summary, bus_rows, sections):
         "1. Run",
         "======",
         "",
-        "The figures were produced by the run listed in the table below.",
+        "This document is generated by ``checks/bus_plan.py`` from the results of",
+        "``make flat-timing``, and every run replaces its tables. The figures were",
+        "produced by the run listed in the table below.",
         "",
     ]
     run_rows = [
@@ -274,6 +348,8 @@ def write_rst(options, stage_label, summary, bus_rows, sections):
         "",
         "The buses are listed in the table below with the stations of one",
         "partition and the metal layers above M5 that their routed wires use.",
+        "The layers of a hop are read from the DEF of the top for every net along",
+        "its timed paths, which includes the nets that repair buffers split off.",
         "No bus has a feedthrough in a partition, because every partition port",
         "ends at a register. Flat timing finds no path from an input pin of any",
         "partition to one of its outputs.",

@@ -120,9 +120,21 @@ proc hop_paths {kind width args} {
                 -endpoint_path_count 1 -sort_by_slack]
 }
 
+# The timer refuses the pin property of path points for stretches of a long
+# session. The point's own pin method reads the same pin, so it stands in,
+# and a point whose pin cannot be read stops the run.
+proc point_pin {point} {
+    if {![catch {get_property $point pin} pin]} { return $pin }
+    if {[catch {$point pin} pin] || $pin eq "" || $pin eq "NULL"} {
+        error "pin of a path point cannot be read"
+    }
+    return $pin
+}
+
 set hops [open $out/${corner}_hops.tsv w]
 set nets [open $out/${corner}_nets.tsv w]
 puts $hops "bus\tpart\thop\tfrom\tto\tsetup_ps\thold_ps\tendpoints"
+puts $nets "bus\tpart\thop\tpath\tpin\tnet"
 
 foreach {bus count} $stations {
     for {set part 0} {$part < $parts} {incr part} {
@@ -164,14 +176,20 @@ foreach {bus count} $stations {
                 lappend worst [format %.1f [get_property [lindex $ends 0] slack]]
                 set endpoints [llength $ends]
                 if {$kind ne "max"} continue
+                set path 0
                 foreach end $ends {
+                    set recorded 0
                     foreach point [get_property $end points] {
-                        if {[catch {get_property $point pin} pin]} continue
-                        if {[string match u_part* [get_full_name $pin]]} continue
+                        set pin [point_pin $point]
+                        set pin_name [get_full_name $pin]
+                        if {[string match {u_part[0-9]/*} $pin_name]} continue
                         set net [get_nets -quiet -of_objects $pin]
-                        if {$net eq ""} continue
-                        puts $nets "$bus\t$part\t[expr {$index - 1}]\t[get_full_name $net]"
+                        if {$net eq ""} { error "$bus p$part: $pin_name on the path to $to_name has no net" }
+                        puts $nets [join [list $bus $part [expr {$index - 1}] $path $pin_name [get_full_name $net]] \t]
+                        incr recorded
                     }
+                    if {!$recorded} { error "$bus p$part: a path from $from_name to $to_name has no top-level pin" }
+                    incr path
                 }
             }
             puts $hops [join [list $bus $part [expr {$index - 1}] $from_name $to_name {*}$worst $endpoints] \t]
