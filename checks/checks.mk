@@ -194,3 +194,20 @@ targets:
 	$(CHECKS_PYTHON) checks/targets.py --part-floorplan $(TARGETS_DIR)/floorplan.txt \
 	  --part $(TARGETS_DIR)/part.txt --top $(TARGETS_DIR)/top.txt \
 	  --latency $(LATENCY_DIR)/summary.txt --signoff build/signoff --table $(TARGETS_DIR)/targets.rst
+
+# =============================================================================
+# Nothing of the top in the notch
+# =============================================================================
+# The routed DEF gives the die only as its box, so the L is read from the
+# OVERLAP shape of the top's LEF abstract.
+NOTCH_DIR := $(CHECKS_DIR)/notch
+NOTCH_GDS ?= build/cfe_top/8_final.gds
+NOTCH_DEF ?= build/cfe_top/8_final.def
+NOTCH_LEF ?= build/cfe_top/cfe_top.lef
+
+.PHONY: gds-notch
+gds-notch: checks/gds_notch.py
+	@$(call require,$(NOTCH_GDS) $(NOTCH_DEF) $(NOTCH_LEF))
+	@mkdir -p $(NOTCH_DIR)
+	$(CHECKS_PYTHON) checks/gds_notch.py --gds $(NOTCH_GDS) --def $(NOTCH_DEF) --lef $(NOTCH_LEF) \
+	  > $(NOTCH_DIR)/notch.txt; status=$$?; cat $(NOTCH_DIR)/notch.txt; exit $$status

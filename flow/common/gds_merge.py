@@ -3,6 +3,7 @@
 # =============================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -24,6 +25,10 @@ def parse_arguments():
                         help="GDS files of macros and hardened blocks")
     parser.add_argument("--allow-empty", default="",
                         help="regular expression of cells that may stay without layout")
+    parser.add_argument("--outline",
+                        help="LEF whose OVERLAP shape gives the die outline when the DEF's "
+                             "DIEAREA is a box; default the LEF named after the design "
+                             "beside the DEF, where one exists")
     parser.add_argument("--out", required=True, help="GDS file to write")
     return parser.parse_args()
 
@@ -50,7 +55,9 @@ def read_def(arguments):
 
     layout = db.Layout()
     layout.read(arguments.def_file, options)
-    return layout, lefdef.pins_datatype, lefdef.routing_datatype
+    layer_map = lefdef.layer_map
+    outline_layer = layer_map.mapping(layer_map.logical(db.LayerInfo(lefdef.cell_outline_layer)))
+    return layout, lefdef.pins_datatype, lefdef.routing_datatype, outline_layer
 
 
 def design_cell(layout):
@@ -102,12 +109,100 @@ def copy_pins(layout, top, pin_datatype, drawing_datatype):
     return copied
 
 
+def read_overlap(path, macro):
+    # LEF statements are walked token by token, because END lines carry no
+    # semicolon and a line split would run them into the next statement.
+    text = re.sub(r"#[^\n]*", "", open(path).read())
+    tokens = text.replace(";", " ; ").split()
+    polygons = []
+    in_macro = False
+    layer = None
+    position = 0
+    while position < len(tokens):
+        token = tokens[position]
+        position += 1
+        if token == "MACRO":
+            in_macro = tokens[position] == macro
+            position += 1
+        elif not in_macro:
+            continue
+        elif token == "END":
+            if position < len(tokens) and tokens[position] == macro:
+                in_macro = False
+            layer = None
+        elif token == "LAYER":
+            layer = tokens[position]
+            position += 1
+        elif token in ("RECT", "POLYGON") and layer == "OVERLAP":
+            end = tokens.index(";", position)
+            words = tokens[position:end]
+            position = end + 1
+            if words[:1] == ["MASK"]:
+                words = words[2:]
+            values = [float(word) for word in words]
+            points = [db.DPoint(values[index], values[index + 1])
+                      for index in range(0, len(values) - 1, 2)]
+            if token == "RECT":
+                polygons.append(db.DPolygon(db.DBox(points[0], points[1])))
+            else:
+                polygons.append(db.DPolygon(points))
+    return polygons
+
+
+def shape_outline(layout, top, outline_info, arguments):
+    outline_layer = layout.find_layer(outline_info.layer, outline_info.datatype)
+    die = db.Region() if outline_layer is None else db.Region(top.shapes(outline_layer))
+    if die.is_empty():
+        print("gds_merge: no die outline on %s" % outline_info)
+        return
+    if not die.is_box():
+        print("gds_merge: die outline from the DEF, %d points"
+              % sum(polygon.num_points() for polygon in die.each()))
+        return
+
+    path = arguments.outline
+    if path is None:
+        path = os.path.join(os.path.dirname(arguments.def_file), top.name + ".lef")
+        if not os.path.isfile(path):
+            print("gds_merge: die outline is the DEF's box")
+            return
+    polygons = read_overlap(path, top.name)
+    if not polygons:
+        if arguments.outline:
+            sys.exit("gds_merge: no OVERLAP shape of %s in %s" % (top.name, path))
+        print("gds_merge: die outline is the DEF's box, %s has no OVERLAP shape" % path)
+        return
+
+    outline = db.Region()
+    for polygon in polygons:
+        outline.insert(polygon.to_itype(layout.dbu))
+    outline.merge()
+    if outline.bbox() != die.bbox() or outline.count() != 1:
+        sys.exit("gds_merge: OVERLAP of %s in %s spans %s um in %d parts, the DIEAREA %s um"
+                 % (top.name, path, outline.bbox().to_dtype(layout.dbu), outline.count(),
+                    die.bbox().to_dtype(layout.dbu)))
+    if outline.is_box():
+        print("gds_merge: die outline is the DEF's box, as is the OVERLAP in %s" % path)
+        return
+
+    shapes = top.shapes(outline_layer)
+    shapes.clear()
+    shapes.insert(outline)
+    print("gds_merge: die outline on %s from the OVERLAP in %s, %d points, %.3f um2 left out"
+          % (outline_info, path, sum(polygon.num_points() for polygon in outline.each()),
+             (die - outline).area() * layout.dbu ** 2))
+
+
 def main():
     arguments = parse_arguments()
-    layout, pin_datatype, drawing_datatype = read_def(arguments)
+    layout, pin_datatype, drawing_datatype, outline_info = read_def(arguments)
     top = design_cell(layout)
     wanted = used_cells(layout, top)
     print("gds_merge: %s uses %d cells" % (top.name, len(wanted)))
+
+    # The router writes DIEAREA as the bounding box only. Where the outline is
+    # not a box, the LEF abstract of the design carries it as an OVERLAP shape.
+    shape_outline(layout, top, outline_info, arguments)
 
     # Pin shapes of the design's own ports are copied while it holds nothing
     # else, so that no cell's layout is touched.
