@@ -40,6 +40,7 @@ step top_flow       make top top-gds
 step top_floorplan  make check-floorplan-top
 step top_early      make early-top
 step top_gate       python3 scripts/flow_gate.py cfe_top
+step top_notch      make gds-notch
 step equivalence    make equivalence
 
 echo

@@ -19,7 +19,7 @@ problems = []
 # Reports of the last routed stage and of the final timing
 route_reports = {
     "cfe_part": ["7_hold_drc.rpt", "7_route_drc.rpt"],
-    "cfe_top":  ["7_route_drc.rpt"],
+    "cfe_top":  ["7_hold_drc.rpt", "7_route_drc.rpt"],
 }
 slack_reports = {
     "cfe_part": ["8_final_wns.rpt"],

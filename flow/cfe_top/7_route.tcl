@@ -7,7 +7,6 @@ source [file join [file dirname [info script]] settings.tcl]
 read_top_physical
 load_top_built $top_dir/6_cts.odb $cts_corners
 set reports $top_dir/reports
-hold_boundary_margin
 
 # The partitions obstruct M1 to M5, so the top crosses them on M6 and M7.
 # M8 and M9 carry only the supply mesh.
@@ -36,7 +35,7 @@ report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/7_route_
 # Repair on global routes
 # =============================================================================
 repair_timing -setup
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold $cts_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $reports/7_route_congestion.rpt

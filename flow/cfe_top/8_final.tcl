@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_top_physical
-load_top_built $top_dir/7_route.odb
+load_top_built $top_dir/7_hold.odb
 set reports $top_dir/reports
 
 # =============================================================================

@@ -36,7 +36,7 @@ top-pdn: $(TOP_DIR)/3_pdn.odb
 top-scan: $(TOP_DIR)/4_scan.odb
 top-place: $(TOP_DIR)/5_place.odb
 top-cts: $(TOP_DIR)/6_cts.odb
-top-route: $(TOP_DIR)/7_route.odb
+top-route: $(TOP_DIR)/7_hold.odb
 top-final: $(TOP_FINAL) $(TOP_SPEF) $(TOP_DIR)/cfe_top.lef
 top-gds: $(TOP_DIR)/8_final.gds
 
@@ -61,9 +61,10 @@ $(eval $(call top_stage,2_floorplan,$(TOP_VIEWS),$(TOP_DIR)/2_floorplan.odb))
 $(eval $(call top_stage,3_pdn,$(TOP_DIR)/2_floorplan.odb,$(TOP_DIR)/3_pdn.odb))
 $(eval $(call top_stage,4_scan,$(TOP_DIR)/3_pdn.odb,$(TOP_DIR)/4_scan.odb))
 $(eval $(call top_stage,5_place,$(TOP_DIR)/4_scan.odb $(TOP_PART_VIEWS),$(TOP_DIR)/5_place.odb $(TOP_DIR)/5_place.def $(TOP_DIR)/5_place.v))
-$(eval $(call top_stage,6_cts,$(TOP_DIR)/5_place.odb $(TOP_PART_VIEWS),$(TOP_DIR)/6_cts.odb))
+$(eval $(call top_stage,6_cts,$(TOP_DIR)/5_place.odb $(TOP_FLOW)/clock_trunk.tcl $(TOP_FLOW)/scan_order.tcl $(TOP_PART_VIEWS),$(TOP_DIR)/6_cts.odb))
 $(eval $(call top_stage,7_route,$(TOP_DIR)/6_cts.odb $(TOP_PART_VIEWS),$(TOP_DIR)/7_route.odb))
-$(eval $(call top_stage,8_final,$(TOP_DIR)/7_route.odb $(TOP_PART_VIEWS),$(TOP_FINAL)))
+$(eval $(call top_stage,7_hold,$(TOP_DIR)/7_route.odb $(TOP_PART_VIEWS),$(TOP_DIR)/7_hold.odb))
+$(eval $(call top_stage,8_final,$(TOP_DIR)/7_hold.odb $(TOP_PART_VIEWS),$(TOP_FINAL)))
 
 # -----------------------------------------------------------------------------
 # Final timing and parasitics, one corner a session
@@ -109,13 +110,14 @@ GDS_PYTHON     ?= python3
 TOP_CELL_GDS   := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 TOP_LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-$(TOP_DIR)/stamps/gds.md5: $(TOP_DIR)/8_final.def $(PART_LEF) $(PART_GDS) $(GDS_MERGE) FORCE
+$(TOP_DIR)/stamps/gds.md5: $(TOP_DIR)/8_final.def $(TOP_DIR)/cfe_top.lef $(PART_LEF) $(PART_GDS) $(GDS_MERGE) FORCE
 	$(content_stamp)
 
 $(TOP_DIR)/8_final.gds: $(TOP_DIR)/stamps/gds.md5
 	$(GDS_PYTHON) $(GDS_MERGE) --def $(TOP_DIR)/8_final.def --tech $(TOP_LAYER_TECH) \
 	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(PART_LEF) \
 	  --cells $(TOP_CELL_GDS) --macros $(PART_GDS) --allow-empty 'fakeregfile_.*' \
+	  --outline $(TOP_DIR)/cfe_top.lef \
 	  --out $@ > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -30 $(TOP_DIR)/logs/gds.log; exit 1; }
 
 # -----------------------------------------------------------------------------

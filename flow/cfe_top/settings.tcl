@@ -32,8 +32,19 @@ proc load_top_stage {odb {corners ss}} {
     read_top_libraries $corners
     read_db $odb
     read_sdc $::env(TOP_SDC_FUNC)
+    hold_partition_scan_outputs
     set_layer_parasitics
     set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# In func mode scan_mode = 0 holds every partition scan_out at 0 behind a
+# gate inside the partition. The partition's timing view keeps the arc from
+# the clock to scan_out that shift mode needs, so the flow marks paths
+# through those pins false. Case analysis would do the same but would also
+# take the nets out of slew repair. Flat timing of both levels checks that
+# each of these pins is a constant 0 in func mode.
+proc hold_partition_scan_outputs {} {
+    set_false_path -through [get_pins u_part*/scan_out*]
 }
 
 # Stages after the tree count port budgets from the tree's mean arrival.
@@ -165,33 +176,77 @@ set cts_root_buffer  BUFx24_ASAP7_75t_L
 set cts_buffers      {BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_max_skew     25
 
+set clock_structure  [expr {[info exists ::env(TOP_CLOCK_STRUCTURE)] ? $::env(TOP_CLOCK_STRUCTURE) : "tree"}]
+
+# The core_clk trunk runs along the spine from a root at the hub. Its taps
+# drive the partitions' clock pins directly and the registers through trees
+# of their own, so launch and capture share the trunk.
+set trunk_root_cell  BUFx24_ASAP7_75t_L
+set trunk_arm_cell   BUFx16f_ASAP7_75t_L
+set trunk_tap_cell   BUFx12_ASAP7_75t_L
+set balance_samples  40
+
 # Repair keeps this much hold slack everywhere, in ps, beyond the SDC's 8 ps.
 set cts_hold_margin  5
 
-# Registers on either side of the partition boundary keep 25 ps more, as
-# extra hold uncertainty on their clock pins, until flat timing closes.
-set boundary_hold_margin 25
-set hold_uncertainty     8
+# The port budgets count from the mean clock arrival at the registers. The
+# flow sees only the top's own registers, while sign-off reads the layout
+# flat and takes the partitions' registers into the mean as well, which
+# puts it about 6 ps earlier at FF. Registers that take an input port keep
+# that much more hold slack, as extra hold uncertainty on their clock pins.
+set port_hold_margin 8
+set hold_uncertainty 8
 
-# Holds the clock pins of the partitions and of the top registers that they
-# feed to a larger hold uncertainty, and returns them. This lives in the
-# flow only and never reaches the SDC that sign-off reads.
-proc hold_boundary_margin {} {
+# Clock pins of the registers that an input port reaches, past the scan,
+# clock and reset inputs.
+proc port_landing_clock_pins {} {
+    set skipped {scan_en scan_mode core_rst_n apb_presetn}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend skipped [get_full_name $source] }
+    }
     set pins {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne $::part_master} continue
-        set name [$inst getName]
-        lappend pins [get_full_name [get_pins $name/core_clk]]
-        foreach pin [get_pins -quiet $name/* -filter "direction == output"] {
-            foreach end [get_fanout -from $pin -endpoints_only -only_cells] {
-                set clock_pin [get_pins -quiet [get_full_name $end]/CLK]
-                if {[llength $clock_pin]} { lappend pins [get_full_name $clock_pin] }
-            }
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in $skipped || [string match scan_in* $name]} continue
+        foreach end [get_fanout -from $port -endpoints_only -only_cells] {
+            set clock_pin [get_pins -quiet [get_full_name $end]/CLK]
+            if {[llength $clock_pin]} { lappend pins [get_full_name $clock_pin] }
         }
     }
-    set pins [lsort -unique $pins]
-    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::boundary_hold_margin}] [get_pins $pins]
+    get_pins [lsort -unique $pins]
+}
+
+# Scan inputs of the top's flops and of the partitions.
+proc scan_input_pins {} {
+    set pins {}
+    foreach pin [get_pins -of_objects [concat [all_registers -cells] [get_cells u_part*]]] {
+        if {[regexp {/(SI|scan_in\[[0-9]+\])$} [get_full_name $pin]]} { lappend pins $pin }
+    }
     return $pins
+}
+
+# The platform bars the weak *xp* cells, and with them the kit's delay
+# cells. Hold repair may use those, since one gives a hold path the delay
+# of several buffers.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Hold repair in two passes. The port margin is applied while hold at the
+# scan inputs is left out, because the chains from neighbouring flops need
+# none. The second pass repairs every path, shift paths included, without
+# it. Ends that already meet the margin get no padding of their own. This
+# lives in the flow only and never reaches the SDC that sign-off reads.
+proc repair_hold {margin} {
+    unset_dont_use [get_lib_cells $::hold_delay_cells]
+    set clock_pins [port_landing_clock_pins]
+    set scan_inputs [scan_input_pins]
+    puts "hold: [llength $clock_pins] registers take input ports, [llength $scan_inputs] scan inputs"
+    set_false_path -hold -to $scan_inputs
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::port_hold_margin}] $clock_pins
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+    unset_path_exceptions -hold -to $scan_inputs
+    unset_clock_uncertainty -hold $clock_pins
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+    set_dont_use [get_lib_cells $::hold_delay_cells]
 }
 
 # The partitions' registers are brought to the mean clock arrival of the
@@ -258,6 +313,10 @@ proc balance_partition_clocks {corner estimate} {
 # Routing
 # =============================================================================
 set route_adjustment 0.25
+
+# Hold left after detailed routing is repaired on extracted wires, to this
+# margin in ps beyond the SDC's uncertainty.
+set route_hold_margin 2
 
 # =============================================================================
 # Fill
