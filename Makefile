@@ -77,15 +77,12 @@ check:
 # -----------------------------------------------------------------------------
 # Sign-off of both levels and the project's own checks
 # -----------------------------------------------------------------------------
-# The partition's run comes first, since the top's levels check reads it.
-# Every step runs, and the target fails if any of them failed.
-SIGNOFF_JOBS ?= 8
+# scripts/signoff.sh builds both levels and the hand-off views, runs the
+# sign-off command at both levels (the partition first, since the top's
+# levels check reads it) and then every own check, and fails if any step
+# failed. SIGNOFF_RECORD=--record adds the runs to runs/signoff.csv.
 signoff:
-	$(MAKE) part top top-gds handoff
-	status=0; \
-	signoff run signoff/cfe_part.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/cfe_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	for target in flat-timing scan-sim xprop-sim gate-latency targets; do \
-	  $(MAKE) $$target || status=1; \
-	done; \
-	exit $$status
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/signoff.sh
+
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_RECORD ?=

@@ -364,11 +364,44 @@ edge toward the banks, and the port registers are placed near the pin edge.
 6. Clocking
 ===========
 
-``core_clk`` enters on the bottom edge under the hub, and the root is placed
-at the hub. The trunk runs along the spine, which the clock pin of each
-partition touches, and branches from the spine feed the strips. The top's
-tree is balanced to the partitions' insertion delay as flat timing of both
-levels with extracted parasitics measures it.
+``core_clk`` enters on the bottom edge under the hub, and the root of its
+tree is placed at the hub. One tree, built by the tree builder, serves the
+top's registers, its clock gates and the clock pins of the eight
+partitions. Each partition pin is a sink that carries the insertion delay of
+the partition's timing view (about 155 ps at SS), so the tree reaches the
+partition pins that much before the top's own registers, and the registers
+on both sides of a boundary see one arrival. After global routing each
+partition pin is brought to within 8 ps of the mean arrival at the top's
+registers by delay buffers.
+
+A placed trunk along the spine was built as well and compared with the tree
+on the same placement (run R19). The trunk had its root at the hub, a
+repeater on the spine at every partition column, a tap per column for the
+partition pins and one for the clock gates, taps for the register regions
+of the spine, the strips and the hub with trees below them, and delay
+buffers ahead of each tap to meet the partitions' arrival. The figures of
+both, from the flow's final reports, ``make targets`` and flat timing, are
+listed in the table below.
+
+==================================  ===================  ===================
+Figure                              Tree (kept)          Trunk
+==================================  ===================  ===================
+insertion at the port registers     344 to 361 ps        408 to 461 ps
+skew at the port registers          16 ps                53 ps
+clock skew, flat, SS                28 ps                119 ps
+clock buffers                       243                  431
+hold cells                          1,714                1,756
+top cells                           24,024               24,260
+setup, flat, SS                     +26.6 ps             +26.6 ps
+hold, flat, FF                      +5.0 ps              -0.0 ps
+==================================  ===================  ===================
+
+The far column's partitions set the arrival that every branch must meet, and
+at SS each repeater on the spine costs about 50 ps, so the branches near the
+hub needed chains of delay buffers that launch and capture do not share. The
+trunk therefore came out later, with more skew and no fewer hold cells, and
+the tree is kept. The trunk stays in the flow as an option
+(``TOP_CLOCK_STRUCTURE=trunk``) so that the comparison can be repeated.
 
 The partition's timing views are written from the routed partition, one
 corner per session, from an SDC without ``set_driving_cell``. The driving
@@ -409,16 +442,20 @@ The drops of the two levels add, so the 3% static IR-drop limit per rail is
 shared out as 2.5% at the top and 0.5% in the partition. The top takes the
 larger share because it carries the whole current over the longest
 distances. For analysis the top's sources are points on the M9 straps under
-the bump pads, not the whole straps. The SRAM macros have no power model, so each counts
-2.5 mW at full rate (10 mW a partition, 80 mW in all). IR results are
-estimates.
+the bump pads, not the whole straps. Each SRAM macro is counted at 2.5 mW at
+full rate (10 mW a partition, 80 mW in all). The sign-off command adds this
+to the internal power that the macro's Liberty already states, so power and
+IR drop are estimates on the high side.
 
 9. Test
 =======
 
-The design has full scan. All flops except the synchronizers' is on a chain,
-and chains are stitched by location after the first global placement, one
-clock domain per chain. The chains are listed in the table below.
+The design has full scan. Every flop except the synchronizers' is on a
+chain, one clock domain per chain. Chains are stitched by location after the
+first global placement. At the top they are stitched again once the clock
+tree is built, in the order of a depth-first walk of the tree, so that
+neighbours in a chain share their clock path and shift needs no hold cells.
+The chains are listed in the table below.
 
 =========  =========  ==============  ==================================
 Chains     Level      Clock           Place
@@ -461,15 +498,21 @@ a short wire.
 ---------------------------
 
 Each port of the partition is registered near its pin, and its partner on
-the top side is a spine station at the pin edge. Both halves of a boundary
-path are short, so the period is split evenly. All partition inputs get an
-input delay of 370 ps and all outputs an output delay of 370 ps, in ``func``
-mode against the ideal clock, with a BUFx2 driver and a 4 fF load. The
-budgets are recorded per partition in the hand-off.
+the top side is a spine station at the pin edge. All partition inputs get an
+input delay of 333 ps (45% of the period) and all outputs an output delay of
+333 ps, in ``func`` mode against the mean clock arrival, with 25 ps of hold
+allowed outside, a BUFx2 driver and a 4 fF load. In ``shift`` mode the
+outside gets 4.5 ns. The budgets and the share of each that every placement
+uses in flat timing are listed in the partition budget table of the
+hand-off.
 
-Boundary registers on both sides keep 25 ps of hold slack in hand until flat
-timing closes, because the partition's views can still differ from flat
-timing by that much (section 6).
+The top's flow keeps no extra hold margin at the partition boundary. Flat
+timing of both levels without one keeps every boundary hop at +6 ps or more
+at FF (run R20). The registers that take the top's input ports keep 8 ps
+more hold slack in the flow, because the flow counts the port budgets from
+the mean arrival at the top's own registers, while sign-off reads the
+layout flat and takes the partitions' registers into that mean, which puts
+it about 6 ps earlier at FF.
 
 11. Targets
 ===========

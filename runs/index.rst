@@ -33,6 +33,10 @@ R14    cfe_part   33      sign-off 8   +31.0   0      +12.6   0         0      1
 R15    cfe_top    33      final        +56.4   0      +6.7    0         0      --         29,322  scan_out held at 0: slew fails (R13)
 R16    cfe_top    33      final        -2.1    --     +5.2    0         0      --         29,550  case analysis taken back (R13)
 R17    cfe_top    33      sign-off 3   --      --     --      --        0      --         --      partial: electrical, slack pass (R17)
+R18    cfe_part   33      sign-off 9   +31.0   0      +12.6   0         0      1,436      9,655   SIGNOFF PASS under the new limits (R18)
+R19    cfe_top    33      final        +56.8   0      +2.7    0         0      --         24,260  spine trunk later than the tree (R19)
+R20    cfe_top    33      final        +74.5   0      +5.0    0         0      --         24,024  hold cells 6,798 to 1,714 (R20)
+R21    cfe_top    33      flat         +26.6   0      +5.0    --        --     --         --      scan_out false path proved (R21)
 =====  =========  ======  ===========  ======  =====  ======  ========  =====  =========  ======  ========================================
 
 R01: first synthesis of the partition
@@ -222,3 +226,140 @@ exceptions, clocks and levels checks had not finished when these figures were
 taken, and no whole run was made on this layout. Those checks passed on the
 previous layout (R13), except levels, which the partition's repeated run
 (R14) answers.
+
+R18: partition sign-off under the new limits
+============================================
+
+The locked limits now hold the partition to 15,000 cells and its outline to
+3,906 to 3,908 um2. The unchanged partition passed every check again, 29 in
+all, with a die area of 3,906.9 um2, 7,533 synthesized cells, +31.0 ps of
+setup at SS and +12.6 ps of hold. The SRAM power comment of the limits now
+states what the documents already said: the command adds 2.5 mW per macro to
+what the kit's Liberty states, so power and IR drop are high estimates.
+
+R19: spine trunk against the tree
+=================================
+
+The specification called for a trunk along the spine. ``clock_trunk.tcl``
+builds it by query: the partitions are found by master, columns and the hub
+from their placements, strips and spine from the rows between them. The root
+sits at the hub on the spine, fed from a buffer beside the clock port, with
+a repeater at every column. Each column has a tap for its partition pins, a
+tap for its clock gates and taps for the register regions (spine, bottom and
+top strip, left strip, hub), and the tree builder builds trees under the
+register taps only. A balance step then adds delay buffers ahead of the
+column arms and taps until every branch meets the latest one.
+
+The latest branch is always a far column's partitions, whose registers sit a
+view's insertion delay (about 155 ps) behind a pin that is four repeaters
+from the root. At SS each repeater on the spine costs about 50 ps with its
+wire. The branches near the hub therefore needed up to ten delay buffers,
+and those are not shared by launch and capture. Both structures went through
+the same flow from the same placement.
+
+=====================================  ================  ================
+Figure                                 Tree              Trunk
+=====================================  ================  ================
+insertion at the port registers, SS    344 to 361 ps     408 to 461 ps
+skew at the port registers             16 ps             53 ps
+clock skew, flat, SS                   28 ps             119 ps
+clock buffers                          243               431
+hold cells                             1,714             1,756
+top cells                              24,024            24,260
+setup, flow, SS                        +74.5 ps          +56.8 ps
+setup, flat, SS                        +26.6 ps          +26.6 ps
+hold, flat, FF                         +5.0 ps           -0.0 ps
+=====================================  ================  ================
+
+The tree is kept, and the specification says so. The trunk stays selectable
+(``TOP_CLOCK_STRUCTURE=trunk``) so that the comparison can be repeated. Flat
+setup is the same for both because the worst path lies inside a partition.
+
+R20: hold cells at the top
+==========================
+
+The top carried 6,798 hold buffers among 29,550 cells. The hold paths of the
+tree as built, before any repair, were read at FF and sorted by start and
+end: 453 from input ports to landing registers (mean -30.8 ps), 442 from
+partition outputs to stations (-11.5 ps), 786 into scan inputs (-8.3 ps) and
+9 between top registers. A typical scan path from a landing register to a
+station's scan input read as follows.
+
+::
+
+   33.0  285.5   clock uncertainty        (8 ps of the SDC, 25 ps boundary margin)
+   -7.4  278.1   clock reconvergence pessimism
+    6.2  284.2   library hold time
+        -35.0    slack (VIOLATED)
+
+Four causes were found and each was fixed where it arises.
+
+- The 25 ps boundary margin sat on the clock pins of every boundary
+  register, so it padded their scan inputs too. Flat timing without any
+  boundary margin keeps every boundary hop at +6.3 ps or more at FF, since
+  the partition's views are now written one corner a session without a
+  driving cell, so the margin is gone.
+- Flat timing then failed one kind of path, from input ports to landing
+  registers (-1.0 ps at FF). The port budgets count from the mean clock
+  arrival at the registers. The flow sees only the top's registers, while the
+  flat view also takes in the partitions' registers, and its mean was 6.0 ps
+  earlier at FF (194.0 ps against 200.0). The registers that take input
+  ports keep 8 ps more hold slack in the flow, with hold at the scan inputs
+  left out of that pass.
+- The chains were stitched by location before the tree, so neighbours often
+  hung on different branches. They are now stitched again after the tree, in
+  the order of a depth-first walk of it. Scan inputs then needed 3 hold
+  cells, against 259 with the old order.
+- The router's hold repair also padded ends that met the margin narrowly,
+  and it could use only buffers. It now pads only ends that miss, and may
+  use the kit's delay cells (HB1xp67 to HB4xp67), which the platform bars
+  with the other weak cells. A stage after detailed routing repairs what is
+  left on extracted wires.
+
+========================================  ===========  ===========
+Figure (top, final)                       Before       After
+========================================  ===========  ===========
+hold cells                                6,798        1,714
+of these, ports to landing registers      --           1,183
+of these, partition outputs to stations   --           171
+of these, between top registers           --           87
+of these, scan inputs                     --           3
+of these, on ends with no hold check      --           20
+top cells                                 29,550       24,024
+top logic cells (without buffers)         17,333       17,328
+setup, flow, SS                           -2.1 ps      +74.5 ps
+hold, flow, FF                            +5.2 ps      +5.0 ps
+setup, flat, SS                           +26.6 ps     +26.6 ps
+hold, flat, SS                            +21.1 ps     +22.7 ps
+hold, flat, FF                            +5.2 ps      +5.0 ps
+========================================  ===========  ===========
+
+The counts by kind come from following each hold cell to the end it pads
+and taking that end's worst hold path at FF. The partition was not changed
+and carries 1,263 hold cells of its own.
+
+R21: func path from the partitions' scan outputs
+================================================
+
+The partition's timing view keeps the arc from the clock to ``scan_out``
+that shift mode needs, so the top's flow timed a path from ``u_part6`` to
+``scan_out[13]`` in func mode (-2.1 ps), although ``scan_mode`` = 0 holds
+that pin at 0 inside the partition. Case analysis on the pins (R15) took the
+nets out of slew repair. The flow now marks paths through every partition
+``scan_out`` pin false in func mode, so repair still sees their slew in every
+mode and shift is timed by sign-off as before.
+
+The proof is in flat timing of the linked netlists, which checks that each of
+the 16 partition ``scan_out`` pins is a constant 0 under the func
+constraints and stops otherwise. Run with a copy of the func constraints that
+leaves ``scan_mode`` free, it fails as it should.
+
+::
+
+   Error: flat_timing.tcl, 65 flat timing: u_part0/scan_out[1] is X under
+   func_no_scan_mode.sdc, not held at 0
+
+With the exception, the flow's final report, flat timing and sign-off no
+longer differ on this path. The pending row ``flow_gate_cfe_top_slack`` is
+closed.
+

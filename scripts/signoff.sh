@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh : both levels to GDS, sign-off of both, the project's checks
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-8}
+record=${SIGNOFF_RECORD:-}
+logs=build/signoff/steps
+mkdir -p "$logs"
+summary=$logs/summary.txt
+: > "$summary"
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" >"$logs/$name.log" 2>&1; then
+        verdict=PASS
+    else
+        verdict=FAIL
+        failed=1
+    fi
+    printf '%-14s %-5s %6d s  %s\n' "$name" "$verdict" $((SECONDS - start)) "$*" | tee -a "$summary"
+    tail -n 1 "$logs/$name.log" | sed 's/^/               /' | tee -a "$summary"
+}
+
+# Layout and views
+step build          make part top top-gds handoff
+
+# Sign-off, the partition first because the top's levels check reads it
+step signoff_part   signoff run signoff/cfe_part.toml -j "$jobs" $record
+step signoff_top    signoff run signoff/cfe_top.toml -j "$jobs" $record
+
+# The project's own checks on the same layout
+for target in flat-timing scan-sim xprop-sim gate-latency targets gds-notch; do
+    step "$target" make "$target"
+done
+
+echo "wall time $SECONDS s" | tee -a "$summary"
+exit $failed
