@@ -40,28 +40,38 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # =============================================================================
-# Partition scan outputs
+# Scan outputs
 # =============================================================================
-# The top's flow times no path through the partitions' scan_out pins in
-# func mode, because scan_mode = 0 holds them at 0, which the partition's
-# timing view cannot show. Here every one must be a constant 0.
+# The func constraints take setup at the scan_out ports out, because
+# scan_mode = 0 holds them at 0, which the partition's timing view cannot
+# show. Here every partition scan_out pin and every scan_out port must be a
+# constant 0.
+proc held_drivers {net_name} {
+    set drivers {}
+    foreach leaf [get_pins -of_objects [get_nets $net_name]] {
+        if {![get_property $leaf is_hierarchical] && [get_property $leaf direction] eq "output"} {
+            lappend drivers $leaf
+        }
+    }
+    if {[llength $drivers] != 1} { error "flat timing: $net_name has [llength $drivers] drivers" }
+    return [lindex $drivers 0]
+}
+
 set held_file [open $out/${corner}_scan_out.txt w]
+set held_names {}
 for {set part 0} {$part < $parts} {incr part} {
     set pins [get_pins -quiet u_part$part/scan_out*]
     if {![llength $pins]} { error "flat timing: u_part$part has no scan_out pins" }
-    foreach pin $pins {
-        set name [get_full_name $pin]
-        set drivers {}
-        foreach leaf [get_pins -of_objects [get_nets $name]] {
-            if {![get_property $leaf is_hierarchical] && [get_property $leaf direction] eq "output"} {
-                lappend drivers $leaf
-            }
-        }
-        if {[llength $drivers] != 1} { error "flat timing: $name has [llength $drivers] drivers" }
-        set value [sta::pin_sim_logic_value [lindex $drivers 0]]
-        puts $held_file [format "%-22s %-36s %s" $name [get_full_name [lindex $drivers 0]] $value]
-        if {$value ne "0"} { error "flat timing: $name is $value under [file tail $::env(FLAT_SDC)], not held at 0" }
-    }
+    foreach pin $pins { lappend held_names [get_full_name $pin] }
+}
+set ports [get_ports -quiet scan_out*]
+if {[llength $ports] != 20} { error "flat timing: [llength $ports] scan_out ports, not 20" }
+foreach port $ports { lappend held_names [get_full_name $port] }
+foreach name $held_names {
+    set driver [held_drivers $name]
+    set value [sta::pin_sim_logic_value $driver]
+    puts $held_file [format "%-22s %-36s %s" $name [get_full_name $driver] $value]
+    if {$value ne "0"} { error "flat timing: $name is $value under [file tail $::env(FLAT_SDC)], not held at 0" }
 }
 close $held_file
 

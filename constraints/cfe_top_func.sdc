@@ -89,6 +89,13 @@ set_input_delay  {*}$apb  -min 0            [get_ports {scan_in[19]}]
 set_output_delay {*}$apb  -max $scan_budget [get_ports {scan_out[19]}]
 set_output_delay {*}$apb  -min 0            [get_ports {scan_out[19]}]
 
+# scan_mode = 0 holds every scan_out bit at 0 through the chains' output
+# gates, in the top and inside each partition, so no setup path ends there.
+# The partition's timing view cannot show its gate and keeps the arc from
+# the clock to scan_out that shift mode needs. Flat timing of both levels
+# checks that every scan_out is a constant 0 in this mode.
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # =============================================================================
 # Resets
 # =============================================================================

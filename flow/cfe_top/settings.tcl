@@ -32,19 +32,8 @@ proc load_top_stage {odb {corners ss}} {
     read_top_libraries $corners
     read_db $odb
     read_sdc $::env(TOP_SDC_FUNC)
-    hold_partition_scan_outputs
     set_layer_parasitics
     set_dont_use $::env(DONT_USE_CELLS)
-}
-
-# In func mode scan_mode = 0 holds every partition scan_out at 0 behind a
-# gate inside the partition. The partition's timing view keeps the arc from
-# the clock to scan_out that shift mode needs, so the flow marks paths
-# through those pins false. Case analysis would do the same but would also
-# take the nets out of slew repair. Flat timing of both levels checks that
-# each of these pins is a constant 0 in func mode.
-proc hold_partition_scan_outputs {} {
-    set_false_path -through [get_pins u_part*/scan_out*]
 }
 
 # Stages after the tree count port budgets from the tree's mean arrival.
