@@ -17,8 +17,10 @@ CHECKS_PYTHON  ?= python3
 FLAT_STAGE     ?= final
 FLAT_DIR       := $(CHECKS_DIR)/flat/$(FLAT_STAGE)
 FLAT_SDC       ?= constraints/cfe_top_func.sdc
+FLAT_SHIFT_SDC ?= constraints/cfe_top_shift.sdc
 FLAT_MIN_SLACK ?= 0
 BUS_PLAN       ?= doc/bus_plan.rst
+BUDGETS        ?= doc/budgets.rst
 
 # A level's extraction of one corner (8_final_ss.spef) is taken where it
 # exists, else its single 8_final.spef.
@@ -55,6 +57,17 @@ define flat_corner
 	  || { tail -20 $(FLAT_DIR)/$(1).log; exit 1; }
 endef
 
+# $(call boundary_corner,CORNER,MODE,SDC) times the partitions' port groups
+# in a session of its own. The scan_out check of flat timing holds in func
+# only, so the shift mode is timed here and never there.
+define boundary_corner
+	FLAT_CORNER=$(1) FLAT_STAGE=$(FLAT_STAGE) FLAT_OUT=$(FLAT_DIR) FLAT_THREADS=$(CHECKS_THREADS) \
+	  FLAT_TOP_V=$(FLAT_TOP_V) FLAT_PART_V=$(FLAT_PART_V) BOUNDARY_MODE=$(2) BOUNDARY_SDC=$(3) \
+	  FLAT_TOP_SPEF=$(call flat_top_spef,$(1)) FLAT_PART_SPEF=$(call flat_part_spef,$(1)) \
+	  $(call pnr,checks/boundary_timing.tcl,$(FLAT_DIR)/$(1)_$(2)_boundary.log) > /dev/null \
+	  || { tail -20 $(FLAT_DIR)/$(1)_$(2)_boundary.log; exit 1; }
+endef
+
 # $(call require,FILES) stops the recipe when any of FILES is missing
 require = for file in $(1); do test -f $$file || { echo "missing $$file" >&2; exit 1; }; done
 
@@ -63,7 +76,8 @@ require = for file in $(1); do test -f $$file || { echo "missing $$file" >&2; ex
 not_older = test ! $(1) -ot $(2) || { echo "$(1) is older than $(2)" >&2; exit 1; }
 
 flat-timing: THREADS = $(CHECKS_THREADS)
-flat-timing: checks/flat_timing.tcl checks/estimate_parasitics.tcl checks/bus_plan.py
+flat-timing: checks/flat_timing.tcl checks/estimate_parasitics.tcl checks/bus_plan.py \
+	     checks/boundary_timing.tcl checks/budget_table.py
 	@$(call require,$(FLAT_INPUTS))
 ifeq ($(FLAT_STAGE),final)
 	@$(foreach corner,ss ff,$(call not_older,$(call flat_top_spef,$(corner)),$(FLAT_TOP_V)); \
@@ -79,8 +93,14 @@ ifneq ($(FLAT_STAGE),final)
 endif
 	$(call flat_corner,ss)
 	$(call flat_corner,ff)
+	$(call boundary_corner,ss,func,$(FLAT_SDC))
+	$(call boundary_corner,ff,func,$(FLAT_SDC))
+	$(call boundary_corner,ss,shift,$(FLAT_SHIFT_SDC))
+	$(call boundary_corner,ff,shift,$(FLAT_SHIFT_SDC))
 	$(CHECKS_PYTHON) checks/bus_plan.py --results $(FLAT_DIR) --def $(FLAT_TOP_DEF) \
 	  --stage $(FLAT_STAGE) --min-slack $(FLAT_MIN_SLACK) --rst $(BUS_PLAN)
+	$(CHECKS_PYTHON) checks/budget_table.py --results $(FLAT_DIR) --config signoff/cfe_part.toml \
+	  --stage $(FLAT_STAGE) --rst $(BUDGETS)
 
 # =============================================================================
 # Gate-level netlists for simulation
