@@ -48,7 +48,7 @@ and V1 to V11 from a review of the rules that R1 to R4 changed (section 2).
    * - DR5
      - high
      - An unread port fills to 256. With 8-bit pointers full reads as empty, and the next write overwrites the oldest unread block.
-     - 9-bit pointers. At 256 an arriving block is dropped and counted, and an error block is stored next.
+     - 9-bit pointers. At 256 an arriving block is dropped and counted, unless it is an idle block that may be deleted, and the next arriving block that is stored is replaced by an error block.
      - ``+test=overflow``
    * - DR6
      - high

@@ -203,12 +203,14 @@ starts the count again. ``HYST`` is the port's ``HYSTERESIS`` field, 4 by
 default; a value of 0 acts as 1.
 
 The rate counts the port's ``client_valid`` words over fixed windows of 1024
-cycles, counted from the end of the core reset. A window with 499 words or
+cycles. Counted at the pins, the first window begins 5 cycles before the core
+reset ends, so it holds 1019 cycles of words. A window with 499 words or
 more reads as 32GFC, one with fewer as 16GFC (10GBASE-R gives about 244 words,
 16GFC about 332 and 32GFC about 665). Only words seen while the port is
 enabled count. The first completed window after reset or after the port is
-enabled sets the rate, even when the port was enabled part way through it. After that the rate changes only when two windows in a row read the
-other rate.
+enabled sets the rate, even when the port was enabled part way through it.
+After that the rate changes only when two windows in a row read the other
+rate.
 
 ``map_proto`` shows 1 for the Ethernet family. For the FC family it shows 2 or
 3 from the rate, and 0 until the first window has completed. The decision is
@@ -286,6 +288,26 @@ difference, one drop every 5,000 blocks at 200 ppm.
 at edge t from edge t + 3: the fill register at edge t + 1, a spine station at
 edge t + 2 and the landing register at edge t + 3.
 
+3.7 Simultaneous events at a port
+---------------------------------
+
+The outcomes where two events meet on the write side of one port are given
+in the table below. Reads that meet writes are given in section 4.4, and
+configuration writes that meet traffic in section 5.3.
+
+================================================  ==============================================
+Case                                              Outcome
+================================================  ==============================================
+block arrives while an insertion is due           The block is handled, and no idle block is
+                                                  inserted in that cycle.
+several blocks dropped in a row                   One error block replaces the next stored
+                                                  block, whatever the number of drops.
+drop, then lock loss before a block is stored     The error block stays pending and replaces the
+                                                  first block stored after lock is found again.
+drop, then disable before a block is stored       The pending error block is discarded. No block
+                                                  in the buffer marks the loss.
+================================================  ==============================================
+
 4. Mapper read channel
 ======================
 
@@ -303,7 +325,9 @@ A request to a port whose fill is above 0 returns the oldest stored block and
 removes it. Its sync header is rebuilt from the stored control flag. A request
 to an empty port returns the idle block, leaves the pointer, and counts an
 underflow. This holds for every protocol code, because both families use the
-idle block as fill.
+idle block as fill. The fill that decides is the one that the port holds in
+the cycle before the read launches (edge 4 in section 4.2), and the read
+pointer moves at that edge.
 
 4.2 Read latency
 ----------------
@@ -346,8 +370,51 @@ block per cycle before the mapper's reaction to that fill arrives, so
 ``HIGH`` <= 255 - (8 + m) keeps the same headroom above it. The thresholds
 must also satisfy ``LOW`` < ``HIGH``. Other values are accepted as written,
 and then act as the rules above say (with ``LOW`` = 255, for example,
-insertion fills a gap to 256, and the next start block is dropped). The defaults
-(``LOW`` = 32, ``HIGH`` = 224) cover m up to 23.
+insertion fills a gap to 256, and the next start block is dropped). The
+defaults (``LOW`` = 32, ``HIGH`` = 224) cover m up to 23.
+
+4.4 Simultaneous requests
+-------------------------
+
+A request meets a block when its read launches at the edge at which the block
+is written into the same buffer, or is dropped or deleted there. The outcomes
+of such meetings, and of requests that meet each other or a change of the
+port's state, are given in the table below.
+
+================================================  ==============================================
+Request                                           Outcome
+================================================  ==============================================
+both ports of a channel in one cycle              Cannot be requested. A channel carries one
+                                                  port bit, and each port belongs to exactly one
+                                                  channel, so no port can be requested on two
+                                                  channels either.
+same port in consecutive cycles                   Each request sees the fill left by the one
+                                                  before, including a block written at the edge
+                                                  at which that one launched. At a fill of 1
+                                                  with no write, the first returns the block and
+                                                  the second the idle block with an underflow.
+the two ports of a channel in consecutive cycles  Each is served from its own port. The blocks
+                                                  return in request order, each with its own
+                                                  ``map_blk_port``.
+to an empty port, at the edge of a write          The request returns the idle block and counts
+                                                  an underflow. The block is kept and returned
+                                                  by the next request to the port.
+to a full port (fill 256), at an arrival          The request returns the oldest block. The
+                                                  arriving block is judged at a fill of 256, so
+                                                  it is dropped and counted, or deleted if it
+                                                  meets the deletion rule, and the fill is 255
+                                                  after the edge.
+at the edge of an insertion or deletion           Both take effect. The delete and insert
+                                                  decisions use the fill before the read.
+to a disabled port                                Served from the stored blocks as on an enabled
+                                                  port, with the idle block and an underflow
+                                                  once the buffer is empty.
+at the edge at which ``ENABLE`` changes           Served as before. The read side does not
+                                                  depend on ``ENABLE``.
+``map_req_port`` with ``map_req_valid`` = 0       Ignored. No block is returned and no underflow
+                                                  is counted.
+during a core reset                               As given in section 6.1.
+================================================  ==============================================
 
 5. Register interface
 =====================
@@ -393,18 +460,18 @@ Offset    Name                  Type  Reset    Fields
                                                [6:5] ``FORCE_PROTO``
 0x10      ``STATUS``            RO    0x0      [0] ``LOCK``, [2:1] ``PROTO``,
                                                [15:8] ``FILL``
-0x14      ``LOCK_LOSS_COUNT``   RC    0x0      [15:0] lock losses
-0x18      ``DELETE_COUNT``      RC    0x0      [15:0] deleted idle blocks
-0x1C      ``INSERT_COUNT``      RC    0x0      [15:0] inserted idle blocks
-0x20      ``OVERFLOW_COUNT``    RC    0x0      [15:0] dropped blocks
-0x24      ``UNDERFLOW_COUNT``   RC    0x0      [15:0] reads of an empty buffer
+0x14      ``LOCK_LOSS_COUNT``   WC    0x0      [15:0] lock losses
+0x18      ``DELETE_COUNT``      WC    0x0      [15:0] deleted idle blocks
+0x1C      ``INSERT_COUNT``      WC    0x0      [15:0] inserted idle blocks
+0x20      ``OVERFLOW_COUNT``    WC    0x0      [15:0] dropped blocks
+0x24      ``UNDERFLOW_COUNT``   WC    0x0      [15:0] reads of an empty buffer
 ========  ====================  ====  =======  =======================================
 
-RW bits that the table does not name read 0 and ignore writes. RC counters
-count events, saturate at 0xFFFF and are cleared by any write. When a write
-clears a counter in the same cycle as an event of that counter, the counter
-reads 0 after it (the event is lost). Other offsets in a port's 64 bytes are
-outside the map.
+The types are RW (read-write), RO (read-only) and WC (event counter, cleared
+by a write). RW bits that the table does not name read 0 and ignore writes.
+WC counters count events, saturate at 0xFFFF and are cleared by any write. A
+read never clears a counter. Other offsets in a port's 64 bytes are outside
+the map.
 
 The global registers are listed in the table below.
 
@@ -415,17 +482,87 @@ Address   Name         Type  Reset         Fields
 0x404     ``SCRATCH``  RW    0x0           [31:0] free for software
 ========  ===========  ====  ============  ==================================
 
-Configuration written over APB reaches the partition within 8 cycles of the
-core-side write. A configuration write during traffic takes effect at a block
-boundary of the port's stream and never splits a block's decision: a block is
-judged wholly by the old or wholly by the new thresholds. Which of the two
-applies to the blocks within those 8 cycles is free. Writing ``ENABLE`` to 0
-clears the port's lock, gearbox, classifier and rate adapter state, without
-a lock loss event. The buffer's stored blocks and its pointers are kept and
-can still be read.
+Configuration written over APB reaches the partition three cycles after the
+core-side write, through two spine stations and the partition's input
+register, and the port changes from the old value to the new at one edge.
+That edge falls after the setup phase of the transfer and before
+``apb_pready`` ends it. Every word, block and request is handled with the
+value in use in the cycle in which it reaches the unit concerned, so a block
+is judged wholly by the old or wholly by the new value. Which of the two
+applies to traffic on the pins during the transfer is free. Writing
+``ENABLE`` to 0 clears the port's lock, gearbox, classifier and rate adapter
+state. The disable itself makes no lock loss event. The buffer's stored
+blocks and its pointers are kept and can still be read.
 
-``STATUS.FILL`` shows the same saturated fill as ``map_fill``, and
-``STATUS.PROTO`` the same code as ``map_proto``, each a few cycles later.
+The fields of ``STATUS`` are taken in one cycle and each follows the port's
+own state by three edges. ``STATUS.FILL`` and ``STATUS.PROTO`` are loaded
+from the same spine station at the same edge as ``map_fill`` and
+``map_proto``, so a read returns the values on those pins in the cycle in
+which it samples them.
+
+5.3 Simultaneous requests
+-------------------------
+
+Every transfer that the core carries out takes effect, or samples its
+register, at one edge after its setup phase and before ``apb_pready`` ends
+it, and the next transfer reaches the core only after that edge. The outcomes where a transfer meets the hardware or another transfer
+are given in the table below.
+
+================================================  ==============================================
+Case                                              Outcome
+================================================  ==============================================
+counter cleared while events arrive               The counter is cleared at one edge during the
+                                                  transfer, and an event that reaches it at
+                                                  that edge is lost. Later events are counted.
+counter read at the edge of an event              The read returns the value before the event.
+                                                  The event is kept and shows in later reads.
+counter read, then cleared by the next transfer   Events counted between the read's sample and
+                                                  the clear are lost.
+event at a counter of 0xFFFF                      The counter stays at 0xFFFF and reads 0xFFFF
+                                                  until it is cleared. Events while it is
+                                                  saturated are not counted later. A clear
+                                                  returns it to 0, and counting resumes.
+``STATUS`` read while the port changes            The read returns the fields of one cycle.
+                                                  ``STATUS`` has no bit that software clears. A
+                                                  write to it ends with ``apb_pslverr`` = 1 and
+                                                  has no effect.
+configuration written while the port runs         The port changes at one edge, as given in
+                                                  section 5.2.
+``LOW`` and ``HIGH`` both changed                 In one write with both strobes set, they
+                                                  change at the same edge. Two writes pass
+                                                  through the pair that the first one leaves.
+field written with its current value              Nothing changes, and the port is not
+                                                  restarted.
+``ENABLE`` written to 0 while blocks arrive       In the cycle in which the port first sees 0,
+                                                  the adapter still handles at most one block
+                                                  (the block leaving the descrambler, or an
+                                                  inserted idle block), and a block cut before
+                                                  can still make one lock loss event. Nothing
+                                                  follows. A frame cut by the disable is not
+                                                  marked, and an error block still pending
+                                                  after that cycle is discarded.
+``ENABLE`` written to 1                           The port starts with an empty gearbox, at
+                                                  ``base`` = 0, with the protocol unknown unless
+                                                  ``FORCE`` is 1. Blocks stored before the
+                                                  disable are read first.
+``FORCE`` written to 0                            The detected code replaces ``FORCE_PROTO`` at
+                                                  once, because the classifier runs on while
+                                                  ``FORCE`` is 1.
+``HYSTERESIS`` written while evidence arrives     The new value applies from the next piece of
+                                                  evidence, which counts the evidence already
+                                                  seen in a row.
+register written, then read by the next transfer  The read returns the register as the write
+                                                  left it, or for a counter the events counted
+                                                  since the clear.
+``ENABLE`` or ``FORCE`` written, ``STATUS`` read  When the read is the next transfer, it shows
+                                                  the effect. After ``ENABLE`` = 0 it reads
+                                                  ``LOCK`` = 0, and ``PROTO`` = 0 or
+                                                  ``FORCE_PROTO`` when ``FORCE`` is 1. After
+                                                  ``FORCE`` = 1 it reads ``PROTO`` =
+                                                  ``FORCE_PROTO``.
+transfer during a core reset                      As given in sections 5.1 and 6.1.
+transfer during an APB reset                      As given in section 6.2.
+================================================  ==============================================
 
 6. Resets
 =========
@@ -434,18 +571,18 @@ can still be read.
 --------------------
 
 The core reset reaches the registers through its synchronizer, two further
-register stages and, for the partitions, two spine stages, so it acts some
-cycles after the pin. The bounds are given in the table below.
+register stages and, for the partitions, two spine stages and the
+partition's input register, so it acts some cycles after the pin. The bounds are given in the table below.
 
-=============================================  ==============================
-Event                                          Bound
-=============================================  ==============================
-every ``map_blk_valid``, ``map_fill`` and      0 from 8 cycles after
-``map_proto`` bit                              ``core_rst_n`` falls until the
-                                               reset ends
-reset ends                                     8 cycles after ``core_rst_n``
-                                               rises
-=============================================  ==============================
+===========================================================  ==============================
+Event                                                        Bound
+===========================================================  ==============================
+every ``map_blk_valid``, ``map_fill`` and ``map_proto`` bit  0 from 8 cycles after
+                                                             ``core_rst_n`` falls until the
+                                                             reset ends
+reset ends                                                   8 cycles after ``core_rst_n``
+                                                             rises
+===========================================================  ==============================
 
 No client word and no mapper request made from 4 cycles after
 ``core_rst_n`` falls until the reset ends is accepted, and no block answers
@@ -476,10 +613,11 @@ transfers, like all others, keep ``apb_pready`` low for at least 6 cycles.
 all registers are untouched, because they are in the core domain. A transfer
 in flight is abandoned by the APB side. The reset acts 3 to 4 edges of
 ``apb_pclk`` after the pin falls and is released 5 to 6 edges after it rises,
-so a transfer can still complete just after the fall. If the core had not yet seen the request of the abandoned transfer, it
-never acts on it. If the request had already been raised (from the cycle after
-the setup phase), the core carries out the write or the read, with no
-completion seen on APB. No transfer is started by the reset itself. A
+so a transfer can still complete just after the fall. If the core had not yet
+seen the request of the abandoned transfer, it never acts on it. If the
+request had already been raised (at the earliest at the edge that ends the
+first cycle of the access phase), the core carries out the write or the read,
+with no completion seen on APB. No transfer is started by the reset itself. A
 transfer in the first cycle after ``apb_presetn`` rises is accepted and
 completes normally. Its setup phase can fall while the slave is still in
 reset, so the slave takes a transfer from its access phase as well
@@ -551,6 +689,11 @@ Port                   Dir    Width  Description
 ``scan_in``            in     2      scan chain inputs
 ``scan_out``           out    2      scan chain outputs, 0 when ``scan_mode`` is 0
 =====================  =====  =====  ==============================================
+
+Every input but the clock and the scan ports, ``core_rst_n`` included, passes
+a register at the partition edge. A change on ``cfg_*`` in cycle n is
+therefore in use from cycle n + 1, and the partition enters and leaves reset
+one cycle after ``core_rst_n``.
 
 A request on ``rd_req_*`` in cycle n gives its block on ``rd_blk_*`` in
 cycle n + 4 (the partition input register at edge n + 1 is edge 3 of the read
