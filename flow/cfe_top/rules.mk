@@ -130,7 +130,7 @@ HANDOFF_FILES := \
     $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
     $(PART_LEF) $(PART_LIB_SS) $(PART_LIB_FF) $(PART_DIR)/cfe_part_tt.lib \
     $(PART_DIR)/8_final.v $(wildcard $(PART_DIR)/8_final*.spef) \
-    $(PART_SDC_FUNC) $(PART_SDC_SHIFT) doc/bus_plan.rst doc/integration.rst
+    $(PART_SDC_FUNC) $(PART_SDC_SHIFT) doc/bus_plan.rst doc/budgets.rst doc/integration.rst
 
 handoff: $(HANDOFF_FILES)
 	@test -n "$(wildcard $(PART_DIR)/8_final*.spef)" || { echo "handoff: no SPEF of cfe_part" >&2; exit 1; }
@@ -140,7 +140,7 @@ handoff: $(HANDOFF_FILES)
 	cp $(TOP_DIR)/8_final.v $(HANDOFF_DIR)/cfe_top/cfe_top.v
 	$(foreach corner,$(TOP_CORNERS),cp $(TOP_DIR)/8_final_$(corner).spef $(HANDOFF_DIR)/cfe_top/cfe_top_$(corner).spef;)
 	cp $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_LIBS) $(HANDOFF_DIR)/cfe_top/
-	cp doc/bus_plan.rst doc/integration.rst $(HANDOFF_DIR)/
+	cp doc/bus_plan.rst doc/budgets.rst doc/integration.rst $(HANDOFF_DIR)/
 	cp $(PART_LEF) $(PART_LIB_SS) $(PART_LIB_FF) $(PART_DIR)/cfe_part_tt.lib $(HANDOFF_DIR)/cfe_part/
 	cp $(PART_DIR)/8_final.v $(HANDOFF_DIR)/cfe_part/cfe_part.v
 	$(foreach spef,$(wildcard $(PART_DIR)/8_final*.spef),cp $(spef) $(HANDOFF_DIR)/cfe_part/$(subst 8_final,cfe_part,$(notdir $(spef)));)
