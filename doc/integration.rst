@@ -15,28 +15,45 @@ its floorplan, clocking and budgets in the design specification.
 1. Deliverables
 ===============
 
-The hand-off views are listed in the table below. ``make handoff`` builds
-them from the routed design of both levels into ``build/handoff``, with a
-checksum manifest.
+The hand-off views are listed in the table below, with the corner or mode
+of each, the step that makes it and what it was checked against. ``make
+handoff`` builds them from the routed design of both levels into
+``build/handoff``, with an MD5 manifest of every file (``manifest.md5``).
 
-=====================  ============  ==================================================
-View                   Level         Content
-=====================  ============  ==================================================
-GDS                    ``cfe_top``   routed layout, partitions and SRAM macros merged
-LEF abstract           ``cfe_top``   L outline as an OVERLAP shape, pins, obstructions
-LEF abstract           ``cfe_part``  outline, pins on the south edge, obstructions
-Liberty                ``cfe_top``   timing at SS and FF, one file per corner
-Liberty                ``cfe_part``  timing at SS and FF, one file per corner
-netlist                both          routed netlists with scan chains stitched
-SPEF                   both          extracted parasitics per corner
-SDC                    both          one file per mode, ``func`` and ``shift``
-partition budgets      ``cfe_part``  port budgets in the partition's SDC (section 5)
-bus plan table         ``cfe_top``   stations, layers, feedthroughs and per-hop slack
-                                     from flat timing, for every spine bus
-=====================  ============  ==================================================
+===================  ============  ==============  ==========================  ==========================================
+View                 Level         Corner, mode    Made by                     Checked against
+===================  ============  ==============  ==========================  ==========================================
+GDS                  ``cfe_top``   --              GDS merge of the routed     sign-off drc and lvs of the top, notch
+                                                   DEF, partitions and cells   check (no shape in the notch)
+GDS                  ``cfe_part``  --              GDS merge of the routed     sign-off drc and lvs of the partition
+                                                   DEF and cells
+LEF abstract         ``cfe_top``   --              abstract of the routed top  its own GDS outline and pins (levels)
+LEF abstract         ``cfe_part``  --              abstract of the routed      the top's placement and levels check
+                                                   partition
+Liberty              ``cfe_top``   SS, FF          timing model, one corner    flat timing of both levels (estimate)
+                                                   a session
+Liberty              ``cfe_part``  SS, TT, FF      timing model, one corner    flat timing of both levels (estimate)
+                                                   a session, no driving cell
+netlist              both          --              routed netlist, scan        equivalence with the synthesized netlist,
+                                                   stitched                    scan shift, routed-netlist bench
+SPEF                 ``cfe_top``   SS, FF          extraction of the routed    sign-off parasitics check
+                                                   top, one corner a session
+SPEF                 ``cfe_part``  all corners     extraction of the routed    sign-off parasitics check
+                                                   partition
+SDC                  both          func, shift     written by hand             sign-off sdc, constrained and exceptions
+partition budgets    ``cfe_part``  func, shift     generated from flat timing  flat timing of the release layout
+bus plan             ``cfe_top``   func            generated from flat timing  flat timing and routed wires
+===================  ============  ==============  ==========================  ==========================================
 
-Liberty figures rest on the SRAM's typical-only view, derated by 10%, and
-are estimates.
+The kit's extraction rules hold one RC corner, so the partition has one
+SPEF for every corner, and the top's SS and FF files are the same
+extraction made in two sessions.
+
+The SRAM macro has a typical view only, derated by 10% at every corner, so
+every timing view and figure that passes through an SRAM is an estimate.
+Power and IR drop rest on the 2.5 mW per SRAM that the specification
+assumes, added to the macro's own Liberty power, and are estimates on the
+high side.
 
 2. Outline and keep-out
 =======================
@@ -53,8 +70,9 @@ and is fixed. H is 204.12 um and W is 408.24 um, which makes the notch
 from 102.06 to 204.12 um. The LEF abstract of the block carries the L as an
 OVERLAP shape. The platform's technology LEF has its OVERLAP layer commented
 out, so the chip's technology LEF must define that layer, or a reader drops
-the shape. The merged GDS still carries the DEF's die outline marker (layer
-235/0) over the whole box; no other shape lies in the notch.
+the shape. The merged GDS carries the L as its die outline marker (layer
+235/0), and ``make gds-notch`` checks that no shape of any layer lies in the
+notch.
 
 3. Pins
 =======
@@ -90,9 +108,10 @@ Clock           ``func``   ``shift``    Enters
 ``apb_pclk``    100 MHz    100 MHz      top edge of the left leg
 ==============  =========  ===========  =======================================
 
-The clock tree of ``core_clk`` inside the block starts at the hub and runs
-along the spine. Its insertion delay from the pin is carried in the Liberty
-view of ``cfe_top``, and the chip tree must be balanced to it.
+The clock tree of ``core_clk`` inside the block has its root at the hub.
+Its insertion delay from the pin (about 350 ps at SS at the port registers)
+is carried in the Liberty view of ``cfe_top``, and the chip tree must be
+balanced to it.
 
 ``core_rst_n`` and ``apb_presetn`` are active low. Each may be asserted at
 any time and is synchronized inside the block, so no timing relation to
@@ -128,7 +147,9 @@ partition port is registered inside the partition and again by a spine
 station of the top, so 45% of the period is given to the top's side of each
 boundary path, and the minimum delay keeps 25 ps of hold in hand. The same
 budgets hold for all eight instances, and flat timing of both levels checks
-them (the bus plan table gives the slack of each hop).
+them. The partition budget table gives, for each instance and port group,
+the share of each budget that its placement uses in flat timing, and the bus
+plan gives the slack of each hop.
 
 ==============  ===========  ============  ===========  ============  ======
 Mode            Input max    Input min     Output max   Output min    Load
@@ -200,8 +221,8 @@ the bump pads.
 The static IR-drop limit of 3% per rail is shared out as 2.5% in the top's
 grid and 0.5% inside the partitions. It is counted from points on the M9
 straps under the bump pads, so the drop in the bumps, the package and the
-chip's grid above M9 is outside this budget. The SRAM macros have no power
-model and count 2.5 mW each at full rate, so IR results are estimates.
+chip's grid above M9 is outside this budget. Each SRAM macro counts 2.5 mW
+at full rate on top of its own Liberty power, so IR results are estimates.
 
 The top's grid has M5 to M9 straps every 5.4 um, with its supply pins on M9
 alone. The analysis feeds each rail from points on the M9 straps under 16 um
