@@ -77,10 +77,10 @@ check:
 # -----------------------------------------------------------------------------
 # Sign-off of both levels and the project's own checks
 # -----------------------------------------------------------------------------
-# scripts/signoff.sh builds both levels and the hand-off views, runs the
-# sign-off command at both levels (the partition first, since the top's
-# levels check reads it) and then every own check, and fails if any step
-# failed. SIGNOFF_RECORD=--record adds the runs to runs/signoff.csv.
+# scripts/signoff.sh builds both levels, runs the sign-off command at both
+# (the partition first, since the top's levels check reads it), then every
+# own check and the hand-off views, and fails if any step failed.
+# SIGNOFF_RECORD=--record adds the runs to runs/signoff.csv.
 signoff:
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/signoff.sh
 

@@ -27,8 +27,8 @@ step() {
     tail -n 1 "$logs/$name.log" | sed 's/^/               /' | tee -a "$summary"
 }
 
-# Layout and views
-step build          make part top top-gds handoff
+# Layout of both levels
+step build          make part top top-gds
 
 # Sign-off, the partition first because the top's levels check reads it
 step signoff_part   signoff run signoff/cfe_part.toml -j "$jobs" $record
@@ -38,6 +38,9 @@ step signoff_top    signoff run signoff/cfe_top.toml -j "$jobs" $record
 for target in flat-timing scan-sim xprop-sim gate-latency targets gds-notch; do
     step "$target" make "$target"
 done
+
+# Hand-off views, with the bus plan and budgets that flat timing wrote
+step handoff        make handoff
 
 echo "wall time $SECONDS s" | tee -a "$summary"
 exit $failed
