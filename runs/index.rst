@@ -37,6 +37,9 @@ R18    cfe_part   33      sign-off 9   +31.0   0      +12.6   0         0      1
 R19    cfe_top    33      final        +56.8   0      +2.7    0         0      --         24,260  spine trunk later than the tree (R19)
 R20    cfe_top    33      final        +74.5   0      +5.0    0         0      --         24,024  hold cells 6,798 to 1,714 (R20)
 R21    cfe_top    33      flat         +26.6   0      +5.0    --        --     --         --      scan_out false path proved (R21)
+R22    cfe_top    33      mutants 3    --      --     --      --        --     --         --      seed 2: 27 of 30, 19 of 20 (R22)
+R23    cfe_top    33      bus plan     --      --     --      --        --     --         --      every hop's layers from its wires (R23)
+R24    cfe_top    33      GDS          --      --     --      --        --     --         --      L outline, nothing in the notch (R24)
 =====  =========  ======  ===========  ======  =====  ======  ========  =====  =========  ======  ========================================
 
 R01: first synthesis of the partition
@@ -362,4 +365,108 @@ leaves ``scan_mode`` free, it fails as it should.
 With the exception, the flow's final report, flat timing and sign-off no
 longer differ on this path. The pending row ``flow_gate_cfe_top_slack`` is
 closed.
+
+R22: mutants of the second draw
+===============================
+
+The second draw (``--seed 2``) caught 23 of 30 and 16 of 20 against bars of
+26 and 14. Seven of its eleven survivors changed behaviour that the interface
+specification fixes at the pins but that no run checked, and each now has a
+check in the bench. Each check drives all 16 ports and was seen to fail on
+its mutant and pass on the design. The RTL was not changed.
+
+=====  ================================================  =========  ==================================================
+No.    Mutant                                            Run        New check
+=====  ================================================  =========  ==================================================
+4      APB reset synchronizer's first stage not reset    resets     no transfer set up near the ``apb_presetn`` rise
+                                                                    ends before the release
+13     landing reset held open                           protocols  no request answered from 4 cycles into a core
+                                                                    reset until its end
+28     ``lower_found[5]`` of port 13                     lock       new case ``lock_sweep``: a relock at every offset
+                                                                    of a search window, LOCK_LOSS_COUNT 33
+30     ``rate_changing`` reset, port 1                   protocols  core reset with a rate change pending, then five
+                                                                    windows with ``map_proto`` checked after each
+104    saturation compare of DELETE_COUNT, port 5        registers  new case ``idle_loop`` saturates DELETE_COUNT and
+                                                                    OVERFLOW_COUNT on odd ports, then clears them
+108    idle at a fill of 256 counted as a drop, port 6   overflow   a fill to 256 with ADAPT on, error block and both
+                                                                    counters checked
+109    descrambler's ``out_first``, port 11              adapt      idle blocks with the protocol forced settle at HIGH
+=====  ================================================  =========  ==================================================
+
+The four others (8 and 22, clock gate enables without the reset; 25, the
+read enable of bank 1 without its address bit; 96, the descrambler's
+``previous`` loaded in every cycle) change registers that no output reads
+before they are written again. Each was compared by the equivalence checker
+with the partition RTL, with the bank model in both designs. None was
+proved: every job ended INCONCLUSIVE (exit 2) after 900 to 1,800 s, ``no
+relation between the registers was found``. For 8, 22 and 96 its bounded
+search found no run in which the designs part, which is evidence and not a
+proof. They stay survivors.
+
+A third draw (``--seed 3``) was run once, after the checks were final, and
+is recorded as it came. No test was written against it.
+
+===============================  ========  ========  =======  ===========  =======
+Draw                             All       Control   Bar all  Bar control  Result
+===============================  ========  ========  =======  ===========  =======
+default, before                  29 of 30  19 of 20  26       14           pass
+``--seed 2``, before             23 of 30  16 of 20  26       14           fail
+``--seed 2``, after              27 of 30  19 of 20  26       14           pass
+default, after                   29 of 30  19 of 20  26       14           pass
+``--seed 3``, after              29 of 30  17 of 20  26       14           pass
+partition, default, after        28 of 30  20 of 20  26       14           pass
+===============================  ========  ========  =======  ===========  =======
+
+Survivors after the checks: ``--seed 2`` 8, 22, 25 and 96 (above); default
+17 (reset of ``error_pending``, port 13 of the rate adapter) and 93 (load of
+``captured_error`` in the APB slave); ``--seed 3`` 12 (the APB reset
+synchronizer's second stage never reset), 92 (condition of ``ack`` in the
+APB core), 96 (``gap_idle_block`` of the rate adapter, port 1) and 99
+(reset of ``word_count`` in the classifier, port 1); partition 3
+(``lower_found[13]``) and 8 (a clock gate's test enable inverted). The bench
+now takes 386 us of simulated time against 281 us, with the same figures
+(latency 8 on all 16 ports, 1000 blocks per kilocycle).
+
+R23: bus plan layers
+====================
+
+The bus plan showed "not routed" for 8 of its 144 hops, those of ``u_part2``
+to ``u_part5``, although the layout has no unrouted net. Nets split by repair
+were not the cause. In a long timing session the flat timing script's query
+for a path point's pin was refused for a stretch of calls, and the script
+dropped those 5,258 points without a message, so the hops had no nets. The
+script now falls back to the point's own pin and stops if neither gives one.
+The generator follows every timed path pin by pin through the routed DEF,
+across repair buffers, takes each hop's layers from the wires of its nets,
+and fails with a list of faults if any step cannot be traced. Run on a DEF
+with one hop net's wires removed it fails as it should.
+
+::
+
+   FAIL: 1 findings
+     client p3 hop 0: net net6624 has no wires
+
+All 144 hops now have layers. The timing figures of the table did not
+change.
+
+R24: GDS outline and the notch
+==============================
+
+The routed DEF gives the die only as its box, so the merged GDS carried the
+die outline marker (235/0) over the notch. The merge now takes the L from the
+OVERLAP shape of the top's LEF abstract, and stops if that shape's bounding
+box differs from the DEF's. The partition's GDS is unchanged, and so is the
+LEF. A new check queries every layer of the top cell over the notch and fails
+on any shape that shares area with it, or on an input it cannot read.
+
+=======================================  ===========================  ====
+GDS                                      Result                       Exit
+=======================================  ===========================  ====
+as merged before                         235/0: 1 shape in the notch  1
+new, with one M3 box added in the notch  30/0: 1 shape in the notch   1
+new                                      no shape on 42 layers        0
+=======================================  ===========================  ====
+
+``make gds-notch`` runs it, and the landing checks run it after the top's
+flow.
 
