@@ -40,6 +40,7 @@ R21    cfe_top    33      flat         +26.6   0      +5.0    --        --     -
 R22    cfe_top    33      mutants 3    --      --     --      --        --     --         --      seed 2: 27 of 30, 19 of 20 (R22)
 R23    cfe_top    33      bus plan     --      --     --      --        --     --         --      every hop's layers from its wires (R23)
 R24    cfe_top    33      GDS          --      --     --      --        --     --         --      L outline, nothing in the notch (R24)
+R25    both       33      sign-off 10  +77.6   0      +3.3    0         0      3,929      24,024  make signoff from a clone: pending row (R25)
 =====  =========  ======  ===========  ======  =====  ======  ========  =====  =========  ======  ========================================
 
 R01: first synthesis of the partition
@@ -469,4 +470,46 @@ new                                      no shape on 42 layers        0
 
 ``make gds-notch`` runs it, and the landing checks run it after the top's
 flow.
+
+R25: make signoff from a fresh clone
+====================================
+
+``make signoff SIGNOFF_RECORD=--record`` was run once in a fresh clone of
+commit c224aa4 with an empty build folder. It rebuilt both levels to GDS,
+ran the sign-off command at both levels with ``--record``, then flat timing,
+scan shift, the four-state run, the routed-netlist bench, the targets, the
+notch check and the hand-off views. The routed DEFs of both levels came out
+identical to those of the working build. Every step passed except the top's
+sign-off, whose 29 other checks all passed (drc, lvs, ir, slack and levels
+among them) and whose record check failed on the pending row
+``cfe_top:record``, which nothing failed under any more.
+
+::
+
+   SIGNOFF PASS cfe_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row cfe_top:record: remove the row
+   SIGNOFF FAIL cfe_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+==============  =======  ========
+Step            Verdict  Time (s)
+==============  =======  ========
+build           PASS     307
+signoff_part    PASS     888
+signoff_top     FAIL     2,369
+flat-timing     PASS     60
+scan-sim        PASS     5
+xprop-sim       PASS     3
+gate-latency    PASS     3
+targets         PASS     5
+gds-notch       PASS     8
+handoff         PASS     14
+all             --       3,662
+==============  =======  ========
+
+The row was removed, which leaves ``signoff/pending`` empty, and the whole
+sequence was run again from a fresh clone (R26). The figures that this run
+wrote to ``runs/signoff.csv`` differ from the earlier top build as expected:
+cell area 4,467 to 3,929 um2, setup +24.2 to +77.6 ps and hold +6.2 to
++3.3 ps at sign-off.
 

@@ -29,16 +29,16 @@ cfe_top,bench_fill_overdraw_m7,13
 cfe_top,bench_overflow_dropped_blocks,77
 cfe_top,bench_read_latency_max_cycles,8
 cfe_top,bench_read_latency_spread_cycles,0
-cfe_top,cell_area_um2,4467.34
+cfe_top,cell_area_um2,3928.97
 cfe_top,core_area_um2,83329.9
 cfe_top,die_area_um2,83329.9
-cfe_top,excepted_endpoints,1800
-cfe_top,exceptions,26
-cfe_top,hold_slack_ns,0.006202
+cfe_top,excepted_endpoints,1816
+cfe_top,exceptions,27
+cfe_top,hold_slack_ns,0.003321
 cfe_top,max_delays_ns,5.74
 cfe_top,period_ns,0.74
-cfe_top,power_mw,374.163
-cfe_top,setup_slack_ns,0.024159
+cfe_top,power_mw,372.308
+cfe_top,setup_slack_ns,0.077613
 cfe_top,synth_cells,17359
-cfe_top,timed_endpoints,28918
-cfe_top,wire_length_um,344372
+cfe_top,timed_endpoints,28902
+cfe_top,wire_length_um,342255
