@@ -27,7 +27,8 @@ The two levels are listed in the table below.
 ===========  ============  ========================  ==========================================
 Level        Module        Instances                 Content
 ===========  ============  ========================  ==========================================
-top          ``cfe_top``   1                         strips, spine, hub, 18,706 own cells
+top          ``cfe_top``   1                         strips, spine, hub, 17,359 synthesized
+                                                     own cells, 24,024 after layout
 partition    ``cfe_part``  8, ``u_part0`` to         two ports, one read channel, four SRAM
                            ``u_part7``               macros, 7,533 synthesized cells
 ===========  ============  ========================  ==========================================
@@ -539,5 +540,5 @@ rate adapter           decision, write and pointer update in one       sign-off 
                        cycle
 lock time              within ceil(66/P) windows of 64 blocks          testbench, ``+test=lock``
 size                   about 310,000 cells planned; measured 8 x       synthesis
-                       7,533 + 18,706 = 78,970, with 32 SRAM macros
+                       7,533 + 17,359 = 77,623, with 32 SRAM macros
 =====================  ==============================================  ===================================
