@@ -41,6 +41,7 @@ R22    cfe_top    33      mutants 3    --      --     --      --        --     -
 R23    cfe_top    33      bus plan     --      --     --      --        --     --         --      every hop's layers from its wires (R23)
 R24    cfe_top    33      GDS          --      --     --      --        --     --         --      L outline, nothing in the notch (R24)
 R25    both       33      sign-off 10  +77.6   0      +3.3    0         0      3,929      24,024  make signoff from a clone: pending row (R25)
+R26    both       33      sign-off 11  +77.6   0      +3.3    0         0      3,929      24,024  SIGNOFF PASS at both levels, Release 1.0
 =====  =========  ======  ===========  ======  =====  ======  ========  =====  =========  ======  ========================================
 
 R01: first synthesis of the partition
@@ -512,4 +513,39 @@ sequence was run again from a fresh clone (R26). The figures that this run
 wrote to ``runs/signoff.csv`` differ from the earlier top build as expected:
 cell area 4,467 to 3,929 um2, setup +24.2 to +77.6 ps and hold +6.2 to
 +3.3 ps at sign-off.
+
+R26: release sign-off of both levels
+====================================
+
+With ``signoff/pending`` empty, ``make signoff SIGNOFF_RECORD=--record`` was
+run again in a fresh clone of commit 27d3c85 with an empty build folder. It
+built both levels, gave SIGNOFF PASS at both, and every own check passed on
+the same layout. The routed layout is the one of R25, and the figures that
+the runs wrote to ``runs/signoff.csv`` are unchanged. The check lines of both
+runs, the steps of the run and the targets table are kept in
+``runs/reports``.
+
+::
+
+   SIGNOFF PASS cfe_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cfe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==============  =======  ========  ==================================================
+Step            Verdict  Time (s)  Result
+==============  =======  ========  ==================================================
+build           PASS     301       both levels to GDS
+signoff_part    PASS     686       setup +31.0 ps, hold +12.6 ps, IR 0.34% and 0.30%
+signoff_top     PASS     2,105     setup +77.6 ps, hold +3.3 ps, IR 1.89% and 2.20%
+flat-timing     PASS     47        setup +26.6 ps at SS, hold +22.7 ps SS, +5.0 ps FF
+scan-sim        PASS     4         all 20 chains shift
+xprop-sim       PASS     2         no unknown control output
+gate-latency    PASS     3         read latency 8 on all 16 ports, routed netlists
+targets         PASS     5         every target met
+gds-notch       PASS     7         no shape in the notch on 42 layers
+handoff         PASS     17        hand-off views and manifest
+all             --       3,177
+==============  =======  ========  ==================================================
+
+Not run in this sequence: the mutant draws other than the default one that
+sign-off runs (R22), and the CI landing checks, which run separately.
 
