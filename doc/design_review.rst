@@ -73,7 +73,7 @@ and V1 to V11 from a review of the rules that R1 to R4 changed (section 2).
    * - DR10
      - medium
      - Partition views written with the clock port's driving cell, or with several corners loaded, read hold about 25 ps better than flat timing, which 6 ps of margin does not cover.
-     - Views one corner per session without ``set_driving_cell``, the top balanced to flat latency, and 25 ps of hold in hand at boundary registers.
+     - Views one corner per session without ``set_driving_cell`` and the top balanced to flat latency. With these, flat timing keeps every boundary hop at +6 ps or more at FF without any boundary margin, so none is kept (run R20).
      - ``make flat-timing`` at SS and FF with extracted parasitics
 
    * - R1
