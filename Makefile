@@ -17,6 +17,8 @@ include flow/common/common.mk
 include flow/cfe_part/rules.mk
 -include flow/cfe_top/rules.mk
 -include checks/checks.mk
+include flow/eco1/rules.mk
+include flow/eco1/top.mk
 include tools/equivalence.mk
 
 # -----------------------------------------------------------------------------
@@ -46,6 +48,10 @@ help:
 	@echo "make equivalence           equivalence of each level's last netlist with the RTL"
 	@echo "make early-part            early sign-off of the placed cfe_part"
 	@echo "make early-top             early sign-off of the placed cfe_top"
+	@echo "make eco1-top              ECO 1 at the top, from the routed release database to GDS"
+	@echo "make eco1-checks           the project's own checks on the ECO 1 layout"
+	@echo "make eco1-handoff          hand-off views of the ECO 1 layout"
+	@echo "make equivalence-eco1      equivalence of the ECO partition's netlist with the patched RTL"
 
 synth: synth-part synth-top
 synth-part: $(PART_DIR)/1_synth.v
@@ -77,12 +83,15 @@ check:
 # -----------------------------------------------------------------------------
 # Sign-off of both levels and the project's own checks
 # -----------------------------------------------------------------------------
-# scripts/signoff.sh builds both levels, runs the sign-off command at both
-# (the partition first, since the top's levels check reads it), then every
-# own check and the hand-off views, and fails if any step failed.
-# SIGNOFF_RECORD=--record adds the runs to runs/signoff.csv.
+# scripts/signoff.sh builds both levels and applies ECO 1, runs the sign-off
+# command at both ECO levels (the partition first, since the top's levels
+# check reads it), then every own check and the hand-off views of the ECO
+# layout, and fails if any step failed. SIGNOFF_RELEASE=1.0 signs off the
+# release layout instead. SIGNOFF_RECORD=--record adds the runs to
+# runs/signoff.csv.
 signoff:
-	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/signoff.sh
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) scripts/signoff.sh
 
-SIGNOFF_JOBS   ?= 8
-SIGNOFF_RECORD ?=
+SIGNOFF_JOBS    ?= 8
+SIGNOFF_RECORD  ?=
+SIGNOFF_RELEASE ?= 1.1
