@@ -14,6 +14,12 @@ each. This document gives everything that is seen at the ports of ``cfe_top``
 and of the partition ``cfe_part``, with the outcome wherever two requests can
 meet on one resource. It is written to be verified from.
 
+It describes Release 1.1, which is Release 1.0 with ECO 1. ECO 1 changes
+three behaviours at a port's enable and disable: the rate is taken only from
+whole windows (section 3.4), a frame cut by a disable is closed with an error
+block (sections 3.7 and 5.3), and a disabled port makes no lock loss event
+(sections 3.2 and 5.3). Section 8 lists what Release 1.0 did instead.
+
 1. Conventions
 ==============
 
@@ -145,7 +151,9 @@ Once locked, the searcher counts invalid headers at the locked offset over
 fixed windows of 64 blocks, the first of which starts with the first block
 after lock. When 16 invalid headers are seen within one window, lock
 is lost at that block, a lock loss event is counted, and the search restarts
-at ``base`` = 0 with the next block.
+at ``base`` = 0 with the next block. A port that sees ``ENABLE`` = 0 makes no
+lock loss event, from the first cycle in which it sees the 0 on: a block that
+would have made lock lost in that cycle is not counted.
 
 3.3 Descrambling and what is stored
 -----------------------------------
@@ -206,16 +214,30 @@ The rate counts the port's ``client_valid`` words over fixed windows of 1024
 cycles. Counted at the pins, the first window begins 5 cycles before the core
 reset ends, so it holds 1019 cycles of words. A window with 499 words or
 more reads as 32GFC, one with fewer as 16GFC (10GBASE-R gives about 244 words,
-16GFC about 332 and 32GFC about 665). Only words seen while the port is
-enabled count. The first completed window after reset or after the port is
-enabled sets the rate, even when the port was enabled part way through it.
-After that the rate changes only when two windows in a row read the other
-rate.
+16GFC about 332 and 32GFC about 665). The windows run on a fixed grid from
+the core reset; enabling a port does not move it.
+
+A window counts towards the rate only if the port was enabled and locked in
+every one of its 1024 cycles, as the port sees ``ENABLE`` and its own lock. A
+window in which the port was disabled, unlocked or lost lock in any cycle is
+not counted, whatever it read. The first counted window after a core reset or
+after the port is enabled sets the rate. After that the rate changes only
+when two counted windows in a row read the other rate; a window that is not
+counted ends the row, so the next counted window starts a new one.
+
+The first decision therefore comes at the end of the first whole window that
+begins after lock is declared: after a core reset or an enable with the
+client present, lock takes up to 128 blocks (section 3.2) and the decision comes 1,024 to
+2,048 cycles after lock, about two windows after the reset or enable. A client
+that starts part way through a window, on a port that is already enabled, is
+decided at the end of the first window that begins after its lock, and never
+from a partly filled window.
 
 ``map_proto`` shows 1 for the Ethernet family. For the FC family it shows 2 or
-3 from the rate, and 0 until the first window has completed. The decision is
-kept through lock loss. It returns to unknown on core reset and while the port
-is disabled. When ``FORCE`` is 1, ``map_proto`` shows ``FORCE_PROTO`` and the
+3 from the rate, and 0 until the first counted window has completed. The
+decision is kept through lock loss, and windows while the port is unlocked
+neither confirm nor change it. It returns to unknown on core reset and while
+the port is disabled. When ``FORCE`` is 1, ``map_proto`` shows ``FORCE_PROTO`` and the
 rate adapter uses it, also while the port is disabled.
 
 3.5 Rate adapter
@@ -304,9 +326,46 @@ several blocks dropped in a row                   One error block replaces the n
                                                   block, whatever the number of drops.
 drop, then lock loss before a block is stored     The error block stays pending and replaces the
                                                   first block stored after lock is found again.
-drop, then disable before a block is stored       The pending error block is discarded. No block
-                                                  in the buffer marks the loss.
+drop, then disable before a block is stored       The pending error block is kept and stored
+                                                  after the last stored block, as for a cut
+                                                  frame below.
+disable inside a frame                            One error block is stored after the last
+                                                  stored block, so that the mapper reads the
+                                                  frame as ended by an error. See below.
+disable between frames, unlocked, or after a      Nothing is stored: the buffer keeps exactly
+lock loss that closed the frame                   the blocks stored before the disable.
 ================================================  ==============================================
+
+A port is inside a frame while it is locked and a start block (``0x78``,
+``0x33`` or ``0x66``) has been stored or dropped since the last terminate
+block, the last lock or the last core reset. Lock loss ends the frame: the
+block that makes lock lost is stored as the error block (section 3.3), which
+already closes the frame. A port that is inside a frame, or that holds a
+pending error block after a drop, when it first sees ``ENABLE`` = 0 owes one
+error block. The block that the adapter still handles in that first disabled
+cycle (section 5.3) is handled as usual and counts: a start opens a frame, a
+terminate closes one, a drop makes the error block owed, and a stored block
+pays an error block that was already pending by being replaced by it. The
+owed error block is then stored after the last stored block, in the first
+cycle in which the port is out of any gap and the buffer holds fewer than 256
+blocks, normally the cycle after the port first sees 0. It is written like any
+stored block: the fill rises by one and it can be read. No event is counted
+for it.
+
+- At a full buffer the error block waits, with the port disabled, until the
+  mapper has read a block, and is then stored. If the port is enabled again
+  before that, it takes the place of the next block that is stored, as after a
+  drop.
+- A core reset while the error block waits clears it with everything else:
+  after a core reset every buffer is empty.
+- A core reset is neither a disable nor an enable. The partition loads
+  ``ENABLE`` one edge after its own reset ends, so a port sees ``ENABLE`` = 0
+  in that first cycle; it is then unlocked with nothing owed, and stores
+  nothing and counts nothing.
+- A port that is disabled and enabled again stores at most one error block for
+  the disable. An enable in the cycle right after a disable cannot come from
+  the register interface, whose transfers take tens of core cycles
+  (section 5.1), so no case of that kind is handled.
 
 4. Mapper read channel
 ======================
@@ -491,8 +550,10 @@ value in use in the cycle in which it reaches the unit concerned, so a block
 is judged wholly by the old or wholly by the new value. Which of the two
 applies to traffic on the pins during the transfer is free. Writing
 ``ENABLE`` to 0 clears the port's lock, gearbox, classifier and rate adapter
-state. The disable itself makes no lock loss event. The buffer's stored
-blocks and its pointers are kept and can still be read.
+state, but for an error block that the port owes (section 3.7), which it
+stores after the disable. The disable itself makes no lock loss event, and
+from the first cycle in which the port sees 0 no lock loss is counted. The
+buffer's stored blocks and its pointers are kept and can still be read.
 
 The fields of ``STATUS`` are taken in one cycle and each follows the port's
 own state by three edges. ``STATUS.FILL`` and ``STATUS.PROTO`` are loaded
@@ -536,15 +597,19 @@ field written with its current value              Nothing changes, and the port 
 ``ENABLE`` written to 0 while blocks arrive       In the cycle in which the port first sees 0,
                                                   the adapter still handles at most one block
                                                   (the block leaving the descrambler, or an
-                                                  inserted idle block), and a block cut before
-                                                  can still make one lock loss event. Nothing
-                                                  follows. A frame cut by the disable is not
-                                                  marked, and an error block still pending
-                                                  after that cycle is discarded.
+                                                  inserted idle block). No lock loss event is
+                                                  counted from that cycle on. If the port was
+                                                  inside a frame or held a pending error block,
+                                                  one error block is stored after the last
+                                                  stored block (section 3.7); otherwise nothing
+                                                  follows.
 ``ENABLE`` written to 1                           The port starts with an empty gearbox, at
                                                   ``base`` = 0, with the protocol unknown unless
-                                                  ``FORCE`` is 1. Blocks stored before the
-                                                  disable are read first.
+                                                  ``FORCE`` is 1, and its rate is decided from
+                                                  the first whole window after lock (section
+                                                  3.4). Blocks stored before the disable, and
+                                                  the error block that closes a cut frame, are
+                                                  read first.
 ``FORCE`` written to 0                            The detected code replaces ``FORCE_PROTO`` at
                                                   once, because the classifier runs on while
                                                   ``FORCE`` is 1.
@@ -591,7 +656,10 @@ flight when the reset reached its register, is lost or answered; which of the
 two is free, and an answered block's content is then free too. A request in
 the first cycle after the reset ends is served normally. After the reset every
 port is unlocked, every buffer empty, every protocol unknown, and every
-register at its reset value. The landing registers at the pins and the event
+register at its reset value. The first rate decision of a Fibre Channel port
+comes about two windows after the reset (section 3.4). A core reset is
+neither a disable nor an enable: it stores no error block and counts no lock
+loss. The landing registers at the pins and the event
 counters stay in reset four cycles longer than the rest of the top, so that a
 reset of any length also covers the blocks and events still in the spine
 stations, and every counter reads 0 after it.
@@ -699,3 +767,27 @@ A request on ``rd_req_*`` in cycle n gives its block on ``rd_blk_*`` in
 cycle n + 4 (the partition input register at edge n + 1 is edge 3 of the read
 channel). The partition's ``fill`` output follows a pointer change by one
 edge. The ``sts_*`` pulses come from registers.
+
+8. Changes from Release 1.0
+===========================
+
+ECO 1 changed the behaviours below. Release 1.0 stays buildable as it was
+signed off, and behaves as the left column says.
+
+=====================================  ========================================  ========================================
+Behaviour                              Release 1.0                               Release 1.1 (ECO 1)
+=====================================  ========================================  ========================================
+rate of an FC port                     set by the first completed window after   set by the first window in which the
+                                       a reset or enable, even a partly filled   port was enabled and locked in all 1024
+                                       one; a 32GFC client that starts late      cycles; later changes need two such
+                                       shows 16GFC for about two windows         windows in a row (section 3.4)
+frame cut by a disable                 not marked; a pending error block is      closed by one error block after the
+                                       discarded                                 last stored block (section 3.7)
+lock loss at a disable                 a block cut before the disable can still  none counted from the first cycle in
+                                       count one lock loss in the first          which the port sees ``ENABLE`` = 0
+                                       disabled cycle
+=====================================  ========================================  ========================================
+
+The ports, pins and registers of both levels are unchanged. Register fields,
+reset values and the register map are the same; only the behaviours above
+differ.
