@@ -53,3 +53,33 @@ input_ns  = [-0.025, 4.5]
 output_ns = [-0.025, 4.5]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
+
+# ECO against the routed release database
+# The start is Release 1.0's routed partition. The ECO keeps its ports,
+# pins, pin order and outline, so the LEF view is unchanged, and leaves
+# every start cell where it was. The clock tree gains the four new registers
+# as sinks on existing leaves and nothing else.
+[frozen]
+start  = "build/cfe_part/8_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_port0.u_classifier.window_whole$_SDFF_PP0_", "u_port1.u_classifier.window_whole$_SDFF_PP0_",
+          "u_port0.u_adapter.in_frame$_SDFF_PP0_", "u_port1.u_adapter.in_frame$_SDFF_PP0_"]
+reason = "the four registers that ECO 1 adds are new sinks of the clock tree, on the leaves of their neighbours"
+
+# Size of the ECO, derived in the design specification (section 11) from the
+# patch's own synthesis before the stage was run on the database.
+[[goal]]
+figure = "cells_added"
+max = 120
+
+[[goal]]
+figure = "cells_removed"
+max = 10
+
+[[goal]]
+figure = "cells_moved"
+max = 10
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400

@@ -7,8 +7,10 @@ source flow/common/scan.tcl
 source $::env(CHECK_SETTINGS)
 set out $::env(PART_DIR)
 
+# The placed database by default, or the one that CHECK_DB names.
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$out/5_place.odb"}]
 read_libraries ss
-read_db $out/5_place.odb
+read_db $database
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
@@ -29,6 +31,7 @@ set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
     if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
@@ -182,6 +185,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 verdict [expr {[llength $lengths] == $scan_chains && $reached == [llength $flops]}] \
     "$scan_chains chains hold all [llength $flops] scan flops ($lengths)"
+
+# The chains are cut from one ordered list, and an ECO puts each new flop
+# beside a neighbour, so the lengths may differ by one flop at most.
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+verdict [expr {$spread <= 1}] "chain lengths differ by $spread, at most 1"
 
 puts "check_floorplan: $failures failure(s)"
 if {$failures > 0} { exit 1 }

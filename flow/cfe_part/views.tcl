@@ -29,8 +29,8 @@ set built [expr {$stage ne "5_place"}]
 if {$built} { set ::clock_tree_built 1 }
 load_stage $out/$stage.odb $view_sdc $corner
 if {$built} { set_propagated_clock [all_clocks] }
-if {$stage eq "8_final"} {
-    read_spef $out/8_final.spef
+if {$stage ne "5_place"} {
+    read_spef $out/$stage.spef
 } else {
     estimate_parasitics -placement
 }

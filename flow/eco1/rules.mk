@@ -72,3 +72,85 @@ ECO1_APPLY := flow/eco1/patch_apply.py flow/eco1/netlist_diff.py
 $(ECO1_PART_DIR)/1_synth.v $(ECO1_PART_DIR)/patch/apply.tcl &: $(ECO1_PATCH_NET) $(PART_DIR)/1_synth.v $(ECO1_APPLY)
 	python3 flow/eco1/patch_apply.py --patch $(ECO1_PATCH_NET) --release $(PART_DIR)/1_synth.v \
 	  --tcl $(ECO1_PART_DIR)/patch/apply.tcl --verilog $(ECO1_PART_DIR)/1_synth.v
+
+# -----------------------------------------------------------------------------
+# ECO stage on the routed release database
+# -----------------------------------------------------------------------------
+ECO1_STAGE_INPUTS := $(PART_DIR)/8_final.odb $(PART_DIR)/8_final.spef $(ECO1_PART_DIR)/patch/apply.tcl \
+                     flow/eco1/9_eco.tcl flow/eco1/eco.tcl $(PART_SETTINGS) $(COMMON_TCL) $(PART_SDC)
+
+export ECO1_RELEASE_DIR := $(PART_DIR)
+export ECO1_PART_DIR
+
+.PHONY: eco1-part eco1-part-stage
+eco1-part: eco1-part-stage
+
+eco1-part-stage: $(ECO1_PART_DIR)/9_eco.odb
+
+$(ECO1_PART_DIR)/stamps/9_eco.md5: $(ECO1_STAGE_INPUTS) FORCE
+	$(content_stamp)
+
+$(ECO1_PART_DIR)/9_eco.odb $(ECO1_PART_DIR)/9_eco.def $(ECO1_PART_DIR)/9_eco.v $(ECO1_PART_DIR)/9_eco.spef &: $(ECO1_PART_DIR)/stamps/9_eco.md5
+	@mkdir -p $(ECO1_PART_DIR)/logs $(ECO1_PART_DIR)/reports
+	$(call pnr,flow/eco1/9_eco.tcl,$(ECO1_PART_DIR)/logs/9_eco.log) > /dev/null \
+	  || { tail -30 $(ECO1_PART_DIR)/logs/9_eco.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Views and GDS of the ECO partition
+# -----------------------------------------------------------------------------
+# The same scripts as the release's, on the ECO stage's database and
+# extraction, one corner a session.
+ECO1_VIEW_ENV := PART_DIR=$(ECO1_PART_DIR) VIEW_STAGE=9_eco
+
+eco1-part: $(ECO1_PART_DIR)/cfe_part.lef $(ECO1_PART_DIR)/cfe_part_ss.lib $(ECO1_PART_DIR)/cfe_part_tt.lib \
+           $(ECO1_PART_DIR)/cfe_part_ff.lib $(ECO1_PART_DIR)/9_eco.gds
+
+$(ECO1_PART_DIR)/stamps/views.md5: $(ECO1_PART_DIR)/9_eco.odb $(ECO1_PART_DIR)/9_eco.spef $(PART_FLOW)/views.tcl \
+                                   $(PART_SETTINGS) $(COMMON_TCL) $(PART_SDC_FUNC) FORCE
+	$(content_stamp)
+
+$(ECO1_PART_DIR)/cfe_part.lef $(ECO1_PART_DIR)/cfe_part_ss.lib &: $(ECO1_PART_DIR)/stamps/views.md5
+	$(ECO1_VIEW_ENV) VIEW_CORNER=ss $(call pnr,$(PART_FLOW)/views.tcl,$(ECO1_PART_DIR)/logs/views_ss.log) > /dev/null \
+	  || { tail -30 $(ECO1_PART_DIR)/logs/views_ss.log; exit 1; }
+
+$(ECO1_PART_DIR)/cfe_part_ff.lib: $(ECO1_PART_DIR)/stamps/views.md5
+	$(ECO1_VIEW_ENV) VIEW_CORNER=ff $(call pnr,$(PART_FLOW)/views.tcl,$(ECO1_PART_DIR)/logs/views_ff.log) > /dev/null \
+	  || { tail -30 $(ECO1_PART_DIR)/logs/views_ff.log; exit 1; }
+
+$(ECO1_PART_DIR)/cfe_part_tt.lib: $(ECO1_PART_DIR)/stamps/views.md5
+	$(ECO1_VIEW_ENV) VIEW_CORNER=tt $(call pnr,$(PART_FLOW)/views.tcl,$(ECO1_PART_DIR)/logs/views_tt.log) > /dev/null \
+	  || { tail -30 $(ECO1_PART_DIR)/logs/views_tt.log; exit 1; }
+
+ECO1_GDS_INPUTS := $(ECO1_PART_DIR)/9_eco.def $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(SC_GDS)
+
+$(ECO1_PART_DIR)/stamps/gds.md5: $(ECO1_GDS_INPUTS) $(GDS_MERGE) FORCE
+	$(content_stamp)
+
+$(ECO1_PART_DIR)/9_eco.gds: $(ECO1_PART_DIR)/stamps/gds.md5
+	python3 $(GDS_MERGE) --def $(ECO1_PART_DIR)/9_eco.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --cells $(SC_GDS) \
+	  --allow-empty 'fakeregfile_.*' --out $@ > $(ECO1_PART_DIR)/logs/9_gds.log 2>&1 \
+	  || { tail -30 $(ECO1_PART_DIR)/logs/9_gds.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Floorplan and scan check of the ECO database
+# -----------------------------------------------------------------------------
+# Equivalence holds scan_en at 0 and the shift simulation counts scan flops
+# only, so neither sees a new register left as a plain flop. This check
+# does, on the database that the ECO stage wrote.
+.PHONY: check-floorplan-eco1
+check-floorplan-eco1: $(ECO1_PART_DIR)/9_eco.odb
+	CHECK_DB=$(ECO1_PART_DIR)/9_eco.odb CHECK_SETTINGS=$(PART_SETTINGS) \
+	  $(call pnr,$(PART_FLOW)/check_floorplan.tcl,$(ECO1_PART_DIR)/logs/check_floorplan.log)
+
+# The same check on a copy with one new flop left plain must fail.
+.PHONY: check-floorplan-eco1-fault
+check-floorplan-eco1-fault: $(ECO1_PART_DIR)/9_eco.odb
+	@mkdir -p $(ECO1_PART_DIR)/fault
+	$(call pnr,flow/eco1/plain_flop.tcl,$(ECO1_PART_DIR)/logs/plain_flop.log) > /dev/null
+	@if CHECK_DB=$(ECO1_PART_DIR)/fault/plain_flop.odb CHECK_SETTINGS=$(PART_SETTINGS) \
+	    $(call pnr,$(PART_FLOW)/check_floorplan.tcl,$(ECO1_PART_DIR)/logs/check_plain_flop.log) > /dev/null; then \
+	  echo "check-floorplan-eco1-fault: the check passed a database with a plain flop" >&2; exit 1; \
+	else \
+	  grep FAIL $(ECO1_PART_DIR)/logs/check_plain_flop.log; \
+	fi
