@@ -542,3 +542,133 @@ lock time              within ceil(66/P) windows of 64 blocks          testbench
 size                   about 310,000 cells planned; measured 8 x       synthesis
                        7,533 + 17,359 = 77,623, with 32 SRAM macros
 =====================  ==============================================  ===================================
+
+12. ECO 1 (Release 1.1)
+=======================
+
+Release 1.1 is Release 1.0 with ECO 1, which changes three behaviours at a
+port's enable and disable (interface specification, section 8). The RTL and
+testbench of Release 1.0 stay as they were signed off. The change is held as
+patches in ``eco/``, which make applies to copies under ``build/eco1``, and
+the layout is changed by scripted stages on the routed Release 1.0
+databases, never by running the flow again from the start.
+
+12.1 Logic
+----------
+
+All three behaviours are inside the port, so only the partition changes. The
+changes are listed in the table below.
+
+==========  ===================  ==========================================================
+Behaviour   Unit                 Change
+==========  ===================  ==========================================================
+E1          classifier           new register ``window_whole`` (enabled and locked in every
+                                 cycle of the window so far); the rate registers take a
+                                 window's reading only when it counts, and a window that
+                                 does not count clears ``rate_changing``
+E2          rate adapter         new register ``in_frame``; ``error_pending`` is kept through
+                                 a disable and set by a frame that the disable cuts; a
+                                 disabled port that owes the error block asks for one more
+                                 arrival (``closing``), which the store path writes as the
+                                 error block
+E3          lock                 ``lock_loss`` gated by the port's enable
+==========  ===================  ==========================================================
+
+The closing write goes through the existing store path on purpose. The
+port ORs ``closing`` into the valid of the block leaving the descrambler, and
+the pending error block then replaces that arrival as after a drop, so the
+buffer's write port, data and pointers are not touched. ``closing`` needs a
+disabled port, a pending error block, a fill below 256 and no open gap, so
+such an arrival is never deleted, dropped or counted.
+
+12.2 Size
+---------
+
+A full synthesis of the patched RTL gives 7,222 cells against the release's
+7,533 (``make eco1-resynth``). The count falls because the synthesis
+restructures the whole partition: only 2,609 of its cells, the registers and
+a few gates, pair with the release netlist by function and inputs, so an ECO
+that followed it would replace about 4,900 placed and routed cells.
+
+ECO 1 is therefore applied as a written change of named gates. The patch
+logic of one port (``flow/eco1/cfe_part_patch.sv``) reads only the outputs
+and D-pin nets of named registers of the release netlist, and is synthesized
+alone. It gives 52 cells a port (18 of them inverters, since every register
+of the kit offers only QN), so the estimate of the change is:
+
+=============================  ========  ==================================================
+Item                           Cells     Derivation
+=============================  ========  ==================================================
+patch logic                    104       52 a port, from the patch's own synthesis
+new registers                  4         ``window_whole`` and ``in_frame`` in each port
+repair after routing           up to 12  sizes and hold cells on the new paths, a tenth
+                                         of the patch
+removed                        0         the patch only adds; no release cell loses its
+                                         function
+=============================  ========  ==================================================
+
+The release netlist with the patch (``build/cfe_part_eco1/1_synth.v``) is the
+patched RTL's synthesized netlist for equivalence and sign-off. The
+equivalence checker proves it, and the ECO's final netlist, equal to the
+patched RTL.
+
+12.3 Partition ECO stage
+------------------------
+
+The stage (``flow/eco1/9_eco.tcl``) starts from the routed Release 1.0
+database and its extraction. It joins each port's patch to the nets at the
+named register pins listed in the table below, places the new cells at the
+mean place of the cells that they connect to, and legalizes them with every
+other cell held where it stands. Fill is taken out first and put back last.
+
+=========================================  ==========================================
+Release pins read                          Pins driven by the patch
+=========================================  ==========================================
+``reset_n``, ``enable_q``, ``locked``,     D of ``rate_known``, ``rate_fast``,
+``cycle_count``, ``out_block[9:0]``,       ``rate_changing``, ``error_pending``,
+``in_gap``, ``fill[8]`` (QN of each)       ``sts_lock_loss``
+D of the rate registers,                   D of the new ``window_whole`` and
+``error_pending``, ``sts_overflow``,       ``in_frame``
+``sts_delete``, ``sts_lock_loss``
+QN of ``out_valid``                        every functional load of ``out_valid``'s
+                                           QN, which the patch's valid takes over
+=========================================  ==========================================
+
+A load of ``out_valid`` that reaches only scan inputs, directly or through
+hold buffers, stays on the chain, and one that reaches both stops the stage.
+Each new register is a scan flop from the start (``SDFHx1``), on the clock
+leaf and scan enable of the release register beside it. It joins the
+shortest chain at that moment, ahead of the nearest flop of that chain, so
+the two chains of a partition keep lengths within one flop of each other
+(908 and 907). The release has no spare cells, so the ECO uses new
+base-layer cells throughout.
+
+The touched nets are routed incrementally. Setup and hold are then repaired
+on the extracted wires, setup with a 20 ps aim since the patch puts one gate
+on the descrambler's valid ahead of the write pointer, and hold to the
+release's 10 ps margin. Repair only sizes cells and adds hold cells, and
+moves no cell.
+
+12.4 Frozen check and goals, partition
+--------------------------------------
+
+The partition's ECO configuration compares the stage's final database with
+the routed Release 1.0 database. It keeps ports, pins, pin order and outline,
+so the LEF view is unchanged, and placement (no start cell moved or removed)
+and the clock tree, with the four new registers allowed as new sinks. The
+goals on the size of the change come from the estimate of section 12.2 and
+are listed in the table below.
+
+=================  =====  ==========================================================
+Figure             Goal   Derivation
+=================  =====  ==========================================================
+``cells_added``    120    108 estimated, and a tenth of the patch for repair
+``cells_removed``  10     none estimated; repair may take out a few buffers it
+                          replaces
+``cells_moved``    10     none, since every start cell is held in legalization; ten
+                          for the fallback that lets neighbours move
+``nets_rerouted``  400    about 200 estimated (the patch's 112 new nets, some 70
+                          release nets that gain a patch input, 14 D-pin nets and
+                          the scan nets around four flops), doubled for the nets that
+                          the router moves aside to clear spacing
+=================  =====  ==========================================================
