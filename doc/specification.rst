@@ -667,7 +667,7 @@ Figure             Goal   Derivation
                           replaces
 ``cells_moved``    10     none, since every start cell is held in legalization; ten
                           for the fallback that lets neighbours move
-``nets_rerouted``  400    about 200 estimated (the patch's 112 new nets, some 70
+``nets_rerouted``  400    about 200 estimated (the patch's 108 new nets, some 70
                           release nets that gain a patch input, 14 D-pin nets and
                           the scan nets around four flops), doubled for the nets that
                           the router moves aside to clear spacing
