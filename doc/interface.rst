@@ -227,11 +227,25 @@ counted ends the row, so the next counted window starts a new one.
 
 The first decision therefore comes at the end of the first whole window that
 begins after lock is declared: after a core reset or an enable with the
-client present, lock takes up to 128 blocks (section 3.2) and the decision comes 1,024 to
-2,048 cycles after lock, about two windows after the reset or enable. A client
-that starts part way through a window, on a port that is already enabled, is
-decided at the end of the first window that begins after its lock, and never
-from a partly filled window.
+client present, lock takes up to 128 blocks (section 3.2) and the decision
+comes 1,024 to 2,047 cycles after lock, about two windows after the reset or
+enable. A client that starts part way through a window, on a port that is
+already enabled, is decided at the end of the first window that begins after
+its lock. The port sees lock some cycles after the lock block's words reach
+the pins, so a lock within a few cycles of a window's end can fall in either
+window, and the decision then comes at the end of one or the other.
+
+Lock is judged on arriving blocks, so a client that falls silent stays locked
+and its windows count with the words that they hold. A decided FC port whose
+client is silent for two windows therefore reads 16GFC, and after the client
+resumes, the window that holds the restart counts with the words that it
+holds. The rate then follows the client from the next two whole windows.
+
+Until the first decision ``map_proto`` is 0 and the adapter neither deletes
+nor inserts (section 3.5), so the buffer fills at the client's rate. At
+32GFC it reaches 256 blocks about 820 cycles after lock, before the first
+decision, so a mapper must drain a port from its lock on, and not wait for
+``map_proto``, to avoid drops at bring-up.
 
 ``map_proto`` shows 1 for the Ethernet family. For the FC family it shows 2 or
 3 from the rate, and 0 until the first counted window has completed. The
@@ -332,8 +346,10 @@ drop, then disable before a block is stored       The pending error block is kep
 disable inside a frame                            One error block is stored after the last
                                                   stored block, so that the mapper reads the
                                                   frame as ended by an error. See below.
-disable between frames, unlocked, or after a      Nothing is stored: the buffer keeps exactly
-lock loss that closed the frame                   the blocks stored before the disable.
+disable between frames, unlocked, or after a      Nothing is stored, unless an error block is
+lock loss that closed the frame                   pending after a drop: the buffer keeps
+                                                  exactly the blocks stored before the
+                                                  disable.
 ================================================  ==============================================
 
 A port is inside a frame while it is locked and a start block (``0x78``,
@@ -347,10 +363,11 @@ cycle (section 5.3) is handled as usual and counts: a start opens a frame, a
 terminate closes one, a drop makes the error block owed, and a stored block
 pays an error block that was already pending by being replaced by it. The
 owed error block is then stored after the last stored block, in the first
-cycle in which the port is out of any gap and the buffer holds fewer than 256
-blocks, normally the cycle after the port first sees 0. It is written like any
-stored block: the fill rises by one and it can be read. No event is counted
-for it.
+cycle in which the port is disabled, out of any gap, the buffer holds fewer
+than 256 blocks and no block arrives. For an error block owed after a drop
+this can be the first disabled cycle itself; for a frame that the disable
+cuts it is the cycle after. It is written like any stored block: the fill
+rises by one and it can be read. No event is counted for it.
 
 - At a full buffer the error block waits, with the port disabled, until the
   mapper has read a block, and is then stored. If the port is enabled again
@@ -362,6 +379,10 @@ for it.
   ``ENABLE`` one edge after its own reset ends, so a port sees ``ENABLE`` = 0
   in that first cycle; it is then unlocked with nothing owed, and stores
   nothing and counts nothing.
+- A port that is enabled again while its error block waits at a full buffer,
+  and then never locks again, keeps the error block pending, so the cut frame
+  that the mapper drains ends without a mark until the port stores its next
+  block.
 - A port that is disabled and enabled again stores at most one error block for
   the disable. An enable in the cycle right after a disable cannot come from
   the register interface, whose transfers take tens of core cycles
@@ -596,8 +617,9 @@ field written with its current value              Nothing changes, and the port 
                                                   restarted.
 ``ENABLE`` written to 0 while blocks arrive       In the cycle in which the port first sees 0,
                                                   the adapter still handles at most one block
-                                                  (the block leaving the descrambler, or an
-                                                  inserted idle block). No lock loss event is
+                                                  (the block leaving the descrambler, an
+                                                  inserted idle block, or an error block owed
+                                                  after a drop). No lock loss event is
                                                   counted from that cycle on. If the port was
                                                   inside a frame or held a pending error block,
                                                   one error block is stored after the last
