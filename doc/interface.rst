@@ -243,9 +243,10 @@ holds. The rate then follows the client from the next two whole windows.
 
 Until the first decision ``map_proto`` is 0 and the adapter neither deletes
 nor inserts (section 3.5), so the buffer fills at the client's rate. At
-32GFC it reaches 256 blocks about 820 cycles after lock, before the first
-decision, so a mapper must drain a port from its lock on, and not wait for
-``map_proto``, to avoid drops at bring-up.
+32GFC, 665 words of 32 bits per 1024 cycles are 0.32 blocks a cycle, so 256
+blocks arrive about 810 cycles after lock, before the first decision. A
+mapper must drain a port from its lock on, and not wait for ``map_proto``, to
+avoid drops at bring-up.
 
 ``map_proto`` shows 1 for the Ethernet family. For the FC family it shows 2 or
 3 from the rate, and 0 until the first counted window has completed. The
