@@ -190,6 +190,7 @@ def main():
     parser.add_argument("--stage", choices=("final", "place"), required=True)
     parser.add_argument("--min-slack", type=float, default=0.0)
     parser.add_argument("--rst", type=Path)
+    parser.add_argument("--layout", help="name of the layout, given in the run table")
     options = parser.parse_args()
 
     summary = {corner: read_summary(options.results / f"{corner}_summary.txt") for corner in CORNERS}
@@ -327,6 +328,7 @@ def write_rst(options, stage_label, summary, bus_rows, sections):
     run_rows = [
         ("commit", run_name()),
         ("data", stage_label),
+        *([("layout", options.layout)] if options.layout else []),
         ("setup WNS at SS", f"{summary['ss']['setup_wns']:.1f} ps"),
         ("setup TNS at SS", f"{summary['ss']['setup_tns']:.1f} ps"),
         ("hold WNS at SS", f"{summary['ss']['hold_wns']:.1f} ps"),

@@ -2,9 +2,24 @@
 # checks.mk : project checks beyond sign-off
 # =============================================================================
 
-CHECKS_DIR     := build/checks
+CHECKS_DIR     ?= build/checks
 CHECKS_THREADS ?= 4
 CHECKS_PYTHON  ?= python3
+
+# Layout under check: each level's folder and the name of its final files.
+# The partition's floorplan is the one of RTL freeze, which an ECO keeps.
+CHECK_TOP_DIR        ?= build/cfe_top
+CHECK_PART_DIR       ?= build/cfe_part
+CHECK_TOP_FINAL      ?= 8_final
+CHECK_PART_FINAL     ?= 8_final
+CHECK_PART_LIB_SS    ?= $(CHECK_PART_DIR)/cfe_part_ss.lib
+CHECK_PART_FLOORPLAN ?= build/cfe_part/2_floorplan.odb
+CHECK_PART_CONFIG    ?= signoff/cfe_part.toml
+CHECK_LAYOUT         ?=
+CHECK_SIGNOFF_SUFFIX ?=
+CHECK_TOP_RTL        ?= $(TOP_RTL)
+CHECK_PKG            ?= rtl/cfe_pkg.sv
+CHECK_BENCH          ?= tb/cfe_tb.sv
 
 .PHONY: flat-timing scan-sim xprop-sim gate-latency targets gate-netlists
 
@@ -24,19 +39,21 @@ BUDGETS        ?= doc/budgets.rst
 
 # A level's extraction of one corner (8_final_ss.spef) is taken where it
 # exists, else its single 8_final.spef.
-# $(call final_spef,LEVEL,CORNER)
-final_spef = $(firstword $(wildcard build/$(1)/8_final_$(2).spef) build/$(1)/8_final.spef)
+# $(call final_spef,FOLDER,FINAL,CORNER)
+final_spef = $(firstword $(wildcard $(1)/$(2)_$(3).spef) $(1)/$(2).spef)
+top_spef   = $(call final_spef,$(CHECK_TOP_DIR),$(CHECK_TOP_FINAL),$(1))
+part_spef  = $(call final_spef,$(CHECK_PART_DIR),$(CHECK_PART_FINAL),$(1))
 
 ifeq ($(FLAT_STAGE),final)
-FLAT_TOP_V     := build/cfe_top/8_final.v
-FLAT_PART_V    := build/cfe_part/8_final.v
-FLAT_TOP_DEF   := build/cfe_top/8_final.def
-flat_top_spef   = $(call final_spef,cfe_top,$(1))
-flat_part_spef  = $(call final_spef,cfe_part,$(1))
+FLAT_TOP_V     := $(CHECK_TOP_DIR)/$(CHECK_TOP_FINAL).v
+FLAT_PART_V    := $(CHECK_PART_DIR)/$(CHECK_PART_FINAL).v
+FLAT_TOP_DEF   := $(CHECK_TOP_DIR)/$(CHECK_TOP_FINAL).def
+flat_top_spef   = $(call top_spef,$(1))
+flat_part_spef  = $(call part_spef,$(1))
 else
-FLAT_TOP_V     := build/cfe_top/5_place.v
-FLAT_PART_V    := build/cfe_part/5_place.v
-FLAT_TOP_DEF   := build/cfe_top/5_place.def
+FLAT_TOP_V     := $(CHECK_TOP_DIR)/5_place.v
+FLAT_PART_V    := $(CHECK_PART_DIR)/5_place.v
+FLAT_TOP_DEF   := $(CHECK_TOP_DIR)/5_place.def
 flat_top_spef   = $(FLAT_DIR)/cfe_top_estimate.spef
 flat_part_spef  = $(FLAT_DIR)/cfe_part_estimate.spef
 endif
@@ -86,9 +103,9 @@ endif
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/*.tsv $(FLAT_DIR)/*.txt
 ifneq ($(FLAT_STAGE),final)
-	CHECK_DB=build/cfe_part/5_place.odb CHECK_SPEF=$(call flat_part_spef,ss) \
+	CHECK_DB=$(CHECK_PART_DIR)/5_place.odb CHECK_SPEF=$(call flat_part_spef,ss) \
 	  $(call pnr,checks/estimate_parasitics.tcl,$(FLAT_DIR)/estimate_part.log) > /dev/null
-	CHECK_DB=build/cfe_top/5_place.odb CHECK_SPEF=$(call flat_top_spef,ss) CHECK_EXTRA_LIBS=build/cfe_part/cfe_part_ss.lib \
+	CHECK_DB=$(CHECK_TOP_DIR)/5_place.odb CHECK_SPEF=$(call flat_top_spef,ss) CHECK_EXTRA_LIBS=$(CHECK_PART_LIB_SS) \
 	  $(call pnr,checks/estimate_parasitics.tcl,$(FLAT_DIR)/estimate_top.log) > /dev/null
 endif
 	$(call flat_corner,ss)
@@ -98,17 +115,17 @@ endif
 	$(call boundary_corner,ss,shift,$(FLAT_SHIFT_SDC))
 	$(call boundary_corner,ff,shift,$(FLAT_SHIFT_SDC))
 	$(CHECKS_PYTHON) checks/bus_plan.py --results $(FLAT_DIR) --def $(FLAT_TOP_DEF) \
-	  --stage $(FLAT_STAGE) --min-slack $(FLAT_MIN_SLACK) --rst $(BUS_PLAN)
-	$(CHECKS_PYTHON) checks/budget_table.py --results $(FLAT_DIR) --config signoff/cfe_part.toml \
-	  --stage $(FLAT_STAGE) --rst $(BUDGETS)
+	  --stage $(FLAT_STAGE) --min-slack $(FLAT_MIN_SLACK) --rst $(BUS_PLAN) $(if $(CHECK_LAYOUT),--layout "$(CHECK_LAYOUT)")
+	$(CHECKS_PYTHON) checks/budget_table.py --results $(FLAT_DIR) --config $(CHECK_PART_CONFIG) \
+	  --stage $(FLAT_STAGE) --rst $(BUDGETS) $(if $(CHECK_LAYOUT),--layout "$(CHECK_LAYOUT)")
 
 # =============================================================================
 # Gate-level netlists for simulation
 # =============================================================================
 # Each level's routed netlist is taken where it exists, else its placed one,
 # which already holds the stitched chains.
-PART_GATE_NETLIST ?= $(firstword $(wildcard build/cfe_part/8_final.v) build/cfe_part/5_place.v)
-TOP_GATE_NETLIST  ?= $(firstword $(wildcard build/cfe_top/8_final.v) build/cfe_top/5_place.v)
+PART_GATE_NETLIST ?= $(firstword $(wildcard $(CHECK_PART_DIR)/$(CHECK_PART_FINAL).v) $(CHECK_PART_DIR)/5_place.v)
+TOP_GATE_NETLIST  ?= $(firstword $(wildcard $(CHECK_TOP_DIR)/$(CHECK_TOP_FINAL).v) $(CHECK_TOP_DIR)/5_place.v)
 CELL_MODEL_DIR    := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS       := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/empty.v
 SRAM_MODEL        := tb/sram/fakeregfile_128x64.sv
@@ -155,7 +172,7 @@ XPROP_DIR := $(CHECKS_DIR)/xprop
 xprop-sim: THREADS = $(CHECKS_THREADS)
 xprop-sim: gate-netlists
 	@mkdir -p $(XPROP_DIR)
-	$(call simulate,$(TOP_RTL) $(SRAM_MODEL) checks/clock_gate_model.v checks/reset_cell_models.v checks/xprop_tb.sv,xprop_tb,) \
+	$(call simulate,$(CHECK_TOP_RTL) $(SRAM_MODEL) checks/clock_gate_model.v checks/reset_cell_models.v checks/xprop_tb.sv,xprop_tb,) \
 	  > $(XPROP_DIR)/rtl.log 2>&1 \
 	  || { tail -30 $(XPROP_DIR)/rtl.log; exit 1; }
 	@tail -2 $(XPROP_DIR)/rtl.log
@@ -170,14 +187,14 @@ xprop-sim: gate-netlists
 # =============================================================================
 LATENCY_DIR      := $(CHECKS_DIR)/latency
 READ_LATENCY     ?= 8
-LATENCY_NETLISTS ?= build/cfe_top/8_final.v build/cfe_part/8_final.v
+LATENCY_NETLISTS ?= $(CHECK_TOP_DIR)/$(CHECK_TOP_FINAL).v $(CHECK_PART_DIR)/$(CHECK_PART_FINAL).v
 
 gate-latency: THREADS = $(CHECKS_THREADS)
 gate-latency: gate-netlists
 	@$(call require,$(LATENCY_NETLISTS))
 	@mkdir -p $(LATENCY_DIR)
-	$(call simulate,$(call sim_libraries,$(CELL_MODELS)) rtl/cfe_pkg.sv $(SRAM_MODEL) \
-	  $(GATE_DIR)/cfe_part.v $(GATE_DIR)/cfe_top.v tb/cfe_tb.sv,cfe_tb, \
+	$(call simulate,$(call sim_libraries,$(CELL_MODELS)) $(CHECK_PKG) $(SRAM_MODEL) \
+	  $(GATE_DIR)/cfe_part.v $(GATE_DIR)/cfe_top.v $(CHECK_BENCH),cfe_tb, \
 	  $(SIM_NETLIST_OPTIONS) +test=workload) > $(LATENCY_DIR)/workload.log 2>&1 \
 	  || { tail -30 $(LATENCY_DIR)/workload.log; exit 1; }
 	$(CHECKS_PYTHON) checks/latency_check.py --expect $(READ_LATENCY) \
@@ -188,32 +205,34 @@ gate-latency: gate-netlists
 # Targets that sign-off does not measure
 # =============================================================================
 TARGETS_DIR   := $(CHECKS_DIR)/targets
-TOP_FINAL_DB  := $(wildcard build/cfe_top/8_final.odb)
-TOP_TARGET_DB := $(firstword $(TOP_FINAL_DB) build/cfe_top/5_place.odb)
+TOP_FINAL_DB  := $(wildcard $(CHECK_TOP_DIR)/$(CHECK_TOP_FINAL).odb)
+TOP_TARGET_DB := $(firstword $(TOP_FINAL_DB) $(CHECK_TOP_DIR)/5_place.odb)
+PART_FINAL_DB := $(CHECK_PART_DIR)/$(CHECK_PART_FINAL).odb
 
 targets: THREADS = $(CHECKS_THREADS)
 targets:
-	@$(call require,build/cfe_part/2_floorplan.odb build/cfe_part/8_final.odb $(call final_spef,cfe_part,ss) $(TOP_TARGET_DB))
-	@$(call not_older,$(call final_spef,cfe_part,ss),build/cfe_part/8_final.odb)
-	@$(if $(TOP_FINAL_DB),$(call not_older,$(call final_spef,cfe_top,ss),$(TOP_FINAL_DB)))
+	@$(call require,$(CHECK_PART_FLOORPLAN) $(PART_FINAL_DB) $(call part_spef,ss) $(TOP_TARGET_DB))
+	@$(call not_older,$(call part_spef,ss),$(PART_FINAL_DB))
+	@$(if $(TOP_FINAL_DB),$(call not_older,$(call top_spef,ss),$(TOP_FINAL_DB)))
 	@mkdir -p $(TARGETS_DIR)
 	@rm -f $(TARGETS_DIR)/*.txt
-	TARGET_LEVEL=part TARGET_DB=build/cfe_part/2_floorplan.odb TARGET_EXTRA_LIBS= \
+	TARGET_LEVEL=part TARGET_DB=$(CHECK_PART_FLOORPLAN) TARGET_EXTRA_LIBS= \
 	  TARGET_OUT=$(TARGETS_DIR)/floorplan.txt \
 	  $(call pnr,checks/targets.tcl,$(TARGETS_DIR)/floorplan.log) > /dev/null
-	TARGET_LEVEL=part TARGET_DB=build/cfe_part/8_final.odb TARGET_EXTRA_LIBS= \
-	  TARGET_SPEF=$(call final_spef,cfe_part,ss) TARGET_SDC=constraints/cfe_part_func.sdc \
+	TARGET_LEVEL=part TARGET_DB=$(PART_FINAL_DB) TARGET_EXTRA_LIBS= \
+	  TARGET_SPEF=$(call part_spef,ss) TARGET_SDC=constraints/cfe_part_func.sdc \
 	  TARGET_INPUTS="client_* rd_req_* cfg_* core_rst_n" TARGET_OUTPUTS="rd_blk_* fill* proto* sts_*" \
 	  TARGET_OUT=$(TARGETS_DIR)/part.txt \
 	  $(call pnr,checks/targets.tcl,$(TARGETS_DIR)/part.log) > /dev/null
-	TARGET_LEVEL=top TARGET_DB=$(TOP_TARGET_DB) TARGET_EXTRA_LIBS=build/cfe_part/cfe_part_ss.lib \
-	  $(if $(TOP_FINAL_DB),TARGET_SPEF=$(call final_spef,cfe_top,ss) TARGET_SDC=constraints/cfe_top_func.sdc) \
+	TARGET_LEVEL=top TARGET_DB=$(TOP_TARGET_DB) TARGET_EXTRA_LIBS=$(CHECK_PART_LIB_SS) \
+	  $(if $(TOP_FINAL_DB),TARGET_SPEF=$(call top_spef,ss) TARGET_SDC=constraints/cfe_top_func.sdc) \
 	  TARGET_INPUTS="client_* map_req_*" TARGET_OUTPUTS="map_*" \
 	  TARGET_OUT=$(TARGETS_DIR)/top.txt \
 	  $(call pnr,checks/targets.tcl,$(TARGETS_DIR)/top.log) > /dev/null
 	$(CHECKS_PYTHON) checks/targets.py --part-floorplan $(TARGETS_DIR)/floorplan.txt \
 	  --part $(TARGETS_DIR)/part.txt --top $(TARGETS_DIR)/top.txt \
-	  --latency $(LATENCY_DIR)/summary.txt --signoff build/signoff --table $(TARGETS_DIR)/targets.rst
+	  --latency $(LATENCY_DIR)/summary.txt --signoff build/signoff --table $(TARGETS_DIR)/targets.rst \
+	  $(if $(CHECK_SIGNOFF_SUFFIX),--signoff-suffix $(CHECK_SIGNOFF_SUFFIX))
 
 # =============================================================================
 # Nothing of the top in the notch
@@ -221,9 +240,9 @@ targets:
 # The routed DEF gives the die only as its box, so the L is read from the
 # OVERLAP shape of the top's LEF abstract.
 NOTCH_DIR := $(CHECKS_DIR)/notch
-NOTCH_GDS ?= build/cfe_top/8_final.gds
-NOTCH_DEF ?= build/cfe_top/8_final.def
-NOTCH_LEF ?= build/cfe_top/cfe_top.lef
+NOTCH_GDS ?= $(CHECK_TOP_DIR)/$(CHECK_TOP_FINAL).gds
+NOTCH_DEF ?= $(CHECK_TOP_DIR)/$(CHECK_TOP_FINAL).def
+NOTCH_LEF ?= $(CHECK_TOP_DIR)/cfe_top.lef
 
 .PHONY: gds-notch
 gds-notch: checks/gds_notch.py

@@ -15,6 +15,9 @@ SLVT_LIMIT          = 0.32
 READ_LATENCY        = 8
 IR_LIMIT_PERCENT    = {"cfe_top": 2.5, "cfe_part": 0.5}
 
+# Routed netlists of the release flow and of an ECO stage
+FINAL_NETLISTS      = ("8_final.v", "9_eco.v")
+
 # Side-by-side partitions with a plain channel between them. The pairs
 # across the spine and across the hub column are not plain channels.
 PLAIN_CHANNELS = (("u_part0", "u_part2"), ("u_part2", "u_part4"),
@@ -40,6 +43,7 @@ def main():
     parser.add_argument("--top", type=Path, required=True)
     parser.add_argument("--latency", type=Path, required=True)
     parser.add_argument("--signoff", type=Path, required=True)
+    parser.add_argument("--signoff-suffix", default="", help="suffix of the runs' folders, such as _eco1")
     parser.add_argument("--table", type=Path, required=True)
     options = parser.parse_args()
 
@@ -108,7 +112,7 @@ def main():
             row(f"port register clock, {name}", "measured", "-", "NOT MEASURED", "no routed layout")
 
     # Read latency
-    routed = all(latency.get(level, "").endswith("8_final.v") for level in ("partition", "top"))
+    routed = all(Path(latency.get(level, "")).name in FINAL_NETLISTS for level in ("partition", "top"))
     if latency.get("verdict") in ("PASS", "FAIL"):
         low, high = int(latency["latency_min"]), int(latency["latency_max"])
         verdict = "pass" if latency["verdict"] == "PASS" and low == high == READ_LATENCY else "FAIL"
@@ -130,7 +134,7 @@ def main():
 
     # IR drop
     for name, limit in IR_LIMIT_PERCENT.items():
-        report = options.signoff / name / "report.json"
+        report = options.signoff / (name + options.signoff_suffix) / "report.json"
         ir = None
         if report.exists():
             ir = json.loads(report.read_text()).get("checks", {}).get("ir")

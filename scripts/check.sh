@@ -43,6 +43,19 @@ step top_gate       python3 scripts/flow_gate.py cfe_top
 step top_notch      make gds-notch
 step equivalence    make equivalence
 
+# ECO 1 on the release layout
+step eco1_sources    make eco1-sources
+step eco1_part       make eco1-part
+step eco1_floorplan  make check-floorplan-eco1
+step eco1_plain_flop make check-floorplan-eco1-fault
+step eco1_top        make eco1-top
+step eco1_bench_part signoff run signoff/cfe_part_eco1.toml --only lock,design,bench --out build/signoff/check_part_eco1_function
+step eco1_bench_top  signoff run signoff/cfe_top_eco1.toml  --only lock,design,bench --out build/signoff/check_top_eco1_function
+step eco1_equiv      make equivalence-eco1
+step eco1_early_part make eco1-early-part
+step eco1_early_top  make eco1-early-top
+step eco1_notch      make eco1-gds-notch
+
 echo
 [ -n "$failures" ] && echo "failed steps:$failures"
 echo "$passed passed, $failed failed"

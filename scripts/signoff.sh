@@ -7,6 +7,12 @@ cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
 record=${SIGNOFF_RECORD:-}
+release=${SIGNOFF_RELEASE:-1.1}
+case $release in
+    1.0|1.1) ;;
+    *) echo "signoff.sh: SIGNOFF_RELEASE is $release, not 1.0 or 1.1" >&2; exit 2 ;;
+esac
+
 logs=build/signoff/steps
 mkdir -p "$logs"
 summary=$logs/summary.txt
@@ -30,17 +36,32 @@ step() {
 # Layout of both levels
 step build          make part top top-gds
 
-# Sign-off, the partition first because the top's levels check reads it
-step signoff_part   signoff run signoff/cfe_part.toml -j "$jobs" $record
-step signoff_top    signoff run signoff/cfe_top.toml -j "$jobs" $record
+if [ "$release" = 1.0 ]; then
+    # Release 1.0 as it was signed off, the partition first because the top's
+    # levels check reads it
+    step signoff_part   signoff run signoff/cfe_part.toml -j "$jobs" $record
+    step signoff_top    signoff run signoff/cfe_top.toml -j "$jobs" $record
+    for target in flat-timing scan-sim xprop-sim gate-latency targets gds-notch; do
+        step "$target" make "$target"
+    done
+    step handoff        make handoff
+else
+    # ECO 1 on the release layout
+    step eco1_part      make eco1-part
+    step eco1_top       make eco1-top
 
-# The project's own checks on the same layout
-for target in flat-timing scan-sim xprop-sim gate-latency targets gds-notch; do
-    step "$target" make "$target"
-done
+    # Sign-off of the ECO layout, the partition first
+    step signoff_part   signoff run signoff/cfe_part_eco1.toml -j "$jobs" $record
+    step signoff_top    signoff run signoff/cfe_top_eco1.toml -j "$jobs" $record
 
-# Hand-off views, with the bus plan and budgets that flat timing wrote
-step handoff        make handoff
+    # The project's own checks on the ECO layout
+    for target in flat-timing scan-sim xprop-sim gate-latency targets gds-notch; do
+        step "$target" make "eco1-$target"
+    done
+
+    # Hand-off views, with the bus plan and budgets that flat timing wrote
+    step handoff        make eco1-handoff
+fi
 
 echo "wall time $SECONDS s" | tee -a "$summary"
 exit $failed

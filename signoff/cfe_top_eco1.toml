@@ -200,3 +200,31 @@ sources.VSS = [
     ["M9", 402.300, 24.218], ["M9", 402.300, 30.618], ["M9", 402.300, 37.018], ["M9", 396.900, 24.218], ["M9", 396.900, 30.618], ["M9", 396.900, 37.018],
     ["M9", 402.300, 65.042], ["M9", 402.300, 71.442], ["M9", 402.300, 77.842], ["M9", 396.900, 65.042], ["M9", 396.900, 71.442], ["M9", 396.900, 77.842],
 ]
+
+# ECO against the routed release database
+# Flat timing with the ECO partition's views gives the release's boundary
+# hold (+5.0 ps at FF) and setup, so the top's ECO stage repairs nothing and
+# writes its own database from the release's. Everything is kept. The start
+# is the release's routed DEF read into a database of the timer's schema
+# (make eco1-top-start), since the ECO's DEF equals it byte for byte.
+[frozen]
+start = "build/cfe_top_eco1/start/8_final.odb"
+keep  = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+
+# Size of the top's ECO, derived in the design specification (section 12.5)
+# from flat timing with the ECO partition's views: no hold cell is needed.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0

@@ -40,7 +40,7 @@ ECO1_PART_ENV = PART_LEF=$(ECO1_PART_LEF) PART_LIB_SS=$(ECO1_PART_LIB_SS) PART_L
 
 .PHONY: eco1-top eco1-top-final eco1-top-gds eco1-handoff
 
-eco1-top: eco1-top-final eco1-top-gds
+eco1-top: eco1-top-final eco1-top-gds eco1-top-start
 eco1-top-final: $(ECO1_TOP_FINAL) $(ECO1_TOP_SPEF) $(ECO1_TOP_DIR)/cfe_top.lef
 eco1-top-gds: $(ECO1_TOP_DIR)/9_eco.gds
 
@@ -186,7 +186,8 @@ eco1-checks:
 # names it in the plan's run table.
 ECO1_HANDOFF_DIR := build/handoff_eco1
 ECO1_PART_NETLIST = $(ECO1_PART_SOURCE)/$(ECO1_PART_FINAL).v
-ECO1_PART_SPEFS   = $(wildcard $(ECO1_PART_SOURCE)/$(ECO1_PART_FINAL)*.spef)
+ECO1_PART_SPEFS   = $(wildcard $(foreach name,$(ECO1_PART_FINAL) $(addprefix $(ECO1_PART_FINAL)_,ss tt ff), \
+                                $(ECO1_PART_SOURCE)/$(name).spef))
 ECO1_HANDOFF_READ = $(ECO1_PART_LEF) $(ECO1_PART_LIB_SS) $(ECO1_PART_LIB_TT) $(ECO1_PART_LIB_FF) \
                     $(ECO1_PART_NETLIST) $(ECO1_BUS_PLAN) $(ECO1_BUDGETS)
 
@@ -222,3 +223,17 @@ eco1-early-part:
 eco1-early-top:
 	@$(call eco1_require,$(ECO1_TOP_DIR)/9_eco.def)
 	signoff run signoff/cfe_top_eco1.toml --early $(ECO1_TOP_DIR)/9_eco.def
+
+# -----------------------------------------------------------------------------
+# Start database of the top's frozen check
+# -----------------------------------------------------------------------------
+ECO1_TOP_START := $(ECO1_TOP_DIR)/start/8_final.odb
+
+.PHONY: eco1-top-start
+eco1-top-start: $(ECO1_TOP_START)
+
+$(ECO1_TOP_START): $(TOP_DIR)/8_final.def $(PART_DIR)/cfe_part.lef flow/eco1/start_db.tcl
+	@mkdir -p $(@D) $(ECO1_TOP_DIR)/logs
+	START_DEF=$(TOP_DIR)/8_final.def START_DB=$@ PART_LEF=$(PART_DIR)/cfe_part.lef \
+	  $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(ECO1_TOP_DIR)/logs/start_db.log \
+	  flow/eco1/start_db.tcl > /dev/null || { tail -30 $(ECO1_TOP_DIR)/logs/start_db.log; exit 1; }
