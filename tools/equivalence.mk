@@ -11,36 +11,49 @@ EQ_TOP_NETLIST  ?= $(lastword $(TOP_SYNTH_NETLIST) $(wildcard build/cfe_top/5_pl
 EQ_PART_STAGES := $(PART_DIR)/synth/stages
 EQ_TOP_STAGES  := $(TOP_SYNTH_DIR)/stages
 
-.PHONY: equivalence equivalence-part equivalence-top
+.PHONY: equivalence equivalence-part equivalence-top equivalence-eco1
 equivalence: equivalence-part equivalence-top
 equivalence-part: $(EQ_DIR)/cfe_part/pass
 equivalence-top: $(EQ_DIR)/cfe_top/pass
+equivalence-eco1: $(EQ_DIR)/cfe_part_eco1/pass
 
-# $(call equivalence,TOP,RTL,NETLIST,STAGES,BLACKBOXES)
+# $(call equivalence,TOP,RTL,NETLIST,STAGES,BLACKBOXES,FOLDER) runs in
+# $(EQ_DIR)/FOLDER.
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs in in/.
 define equivalence
-	rm -rf $(EQ_DIR)/$(1)
-	mkdir -p $(EQ_DIR)/$(1)/in
+	rm -rf $(EQ_DIR)/$(6)
+	mkdir -p $(EQ_DIR)/$(6)/in
 	gatesyn ref --top $(1) $(addprefix --lib ,$(LIBS_SS)) $(addprefix --blackbox ,$(5)) \
-	  --remove-port scan_out --findings $(EQ_DIR)/$(1)/ref.findings \
-	  -o $(EQ_DIR)/$(1)/in/ref.v $(2) > $(EQ_DIR)/$(1)/ref.log 2>&1 \
-	  || { tail -20 $(EQ_DIR)/$(1)/ref.log; exit 1; }
-	python3 tools/eqcheck/remove_ports.py $(1) scan_out < $(3) > $(EQ_DIR)/$(1)/in/net.v
-	cp -r $(4) $(EQ_DIR)/$(1)/in/stages
+	  --remove-port scan_out --findings $(EQ_DIR)/$(6)/ref.findings \
+	  -o $(EQ_DIR)/$(6)/in/ref.v $(2) > $(EQ_DIR)/$(6)/ref.log 2>&1 \
+	  || { tail -20 $(EQ_DIR)/$(6)/ref.log; exit 1; }
+	python3 tools/eqcheck/remove_ports.py $(1) scan_out < $(3) > $(EQ_DIR)/$(6)/in/net.v
+	cp -r $(4) $(EQ_DIR)/$(6)/in/stages
 	sed -e "s|@LIBS@|'$(subst $(space),'$(comma) ',$(LIBS_SS))'|" -e 's|@THREADS@|$(THREADS)|' \
-	    -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' tools/eqcheck/$(1).yaml > $(EQ_DIR)/$(1)/job.yaml
-	cd $$(realpath $(EQ_DIR)/$(1)) && $(EQUIV) --config job.yaml > run.log 2>&1; \
+	    -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' tools/eqcheck/$(1).yaml > $(EQ_DIR)/$(6)/job.yaml
+	cd $$(realpath $(EQ_DIR)/$(6)) && $(EQUIV) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; \
 	  if [ $$status -ne 0 ]; then echo "eqcheck $(1): exit $$status, not a pass" >&2; exit 1; fi
-	touch $(EQ_DIR)/$(1)/pass
+	touch $(EQ_DIR)/$(6)/pass
 endef
 
 space := $(subst ,, )
 comma := ,
 
 $(EQ_DIR)/cfe_part/pass: $(EQ_PART_NETLIST) $(PART_RTL) tools/eqcheck/cfe_part.yaml tools/eqcheck/remove_ports.py
-	$(call equivalence,cfe_part,$(PART_RTL),$(EQ_PART_NETLIST),$(EQ_PART_STAGES),)
+	$(call equivalence,cfe_part,$(PART_RTL),$(EQ_PART_NETLIST),$(EQ_PART_STAGES),,cfe_part)
 
 $(EQ_DIR)/cfe_top/pass: $(EQ_TOP_NETLIST) $(TOP_RTL) tools/eqcheck/cfe_top.yaml tools/eqcheck/remove_ports.py
-	$(call equivalence,cfe_top,$(TOP_RTL),$(EQ_TOP_NETLIST),$(EQ_TOP_STAGES),cfe_part)
+	$(call equivalence,cfe_top,$(TOP_RTL),$(EQ_TOP_NETLIST),$(EQ_TOP_STAGES),cfe_part,cfe_top)
+
+# -----------------------------------------------------------------------------
+# ECO 1: the partition's ECO netlist against the patched RTL
+# -----------------------------------------------------------------------------
+# The ECO netlist is the release's with a patch joined to it, so the
+# release's synthesis stages serve as hints.
+EQ_ECO1_NETLIST ?= $(ECO1_PART_DIR)/9_eco.v
+EQ_ECO1_STAGES  ?= $(EQ_PART_STAGES)
+
+$(EQ_DIR)/cfe_part_eco1/pass: $(EQ_ECO1_NETLIST) $(ECO1_PART_RTL) tools/eqcheck/cfe_part.yaml tools/eqcheck/remove_ports.py
+	$(call equivalence,cfe_part,$(ECO1_PART_RTL),$(EQ_ECO1_NETLIST),$(EQ_ECO1_STAGES),,cfe_part_eco1)
