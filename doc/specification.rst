@@ -672,3 +672,37 @@ Figure             Goal   Derivation
                           the scan nets around four flops), doubled for the nets that
                           the router moves aside to clear spacing
 =================  =====  ==========================================================
+
+12.5 Top
+--------
+
+The top's routed database stays the release's. Flat timing of both levels
+with the ECO partition's views, before the top's stage was written
+(``make eco1-flat-timing``), is listed in the table below against the
+release's.
+
+===================  ============  ==========
+Figure               Release 1.0   ECO 1
+===================  ============  ==========
+flat setup, SS       +26.6 ps      +22.5 ps
+flat hold, SS        +22.7 ps      +22.7 ps
+flat hold, FF        +5.0 ps       +5.0 ps
+===================  ============  ==========
+
+The worst setup path is the same in both (``core_rst_n`` into the reset
+synchronizer). It moves by 4 ps because the port budgets count from the mean
+clock arrival, which the partition's four new registers enter. The
+partition's boundary registers are not touched by the ECO, so boundary hold
+is unchanged and the top needs no hold cell. The top's stage
+(``flow/eco1/top_eco.tcl``) times the release database with the new views,
+repairs only where that shows a miss, and writes its own final database,
+views and GDS.
+
+The top's frozen check therefore keeps everything: ports, netlist, logic,
+clock tree, placement, base layers, pins, pin order and outline. The goals on
+``cells_added``, ``cells_removed``, ``cells_moved`` and ``nets_rerouted`` are
+all 0, with no allowance for hold cells, since flat timing shows none needed.
+The stage's DEF then equals the release's byte for byte, which the check
+refuses as the final layout itself. Its start is therefore the release's
+routed DEF read into a database of the timer's own schema
+(``make eco1-top-start``).
