@@ -171,7 +171,95 @@ into the interface specification.
      - The threshold range is stated; other values act as written.
      - none
 
-3. Status
+3. Review of ECO 1
+==================
+
+ECO 1 changes three behaviours at a port's enable and disable (interface
+specification, section 8). The request was reviewed before it was written,
+and its findings ER1 to ER5 are fixed in the change as specified. The change
+was then reviewed from the requirements, the changed specification and the
+RTL patch, by working the cases of a client start, an enable and a disable at
+each phase of a rate window, a disable at a full buffer, with a frame open,
+with a drop pending, after a lock loss and of a port that never locked, a
+core reset during a disable, and an APB write of ``ENABLE`` that meets
+traffic. Its findings are EV1 to EV7. Both sets are listed in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 40 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - ER1
+     - high
+     - A 32GFC client that starts part way through a window on an enabled port (plugged in late, or locking after a core reset) got its rate from a partly filled window and showed 16GFC for about two windows, so a change keyed to ``ENABLE`` alone misses the commonest case.
+     - A window counts only if the port was enabled and locked in all 1024 cycles; the first counted window sets the rate (interface specification, section 3.4).
+     - ``+test=protocols``: a client at a different window phase on each of the 16 enabled ports, and all 16 from the end of a core reset
+   * - ER2
+     - medium
+     - The port's enable register resets to 0 and loads one edge after the core reset ends, so every core reset looked like an enable, and under a disable rule like a disable.
+     - A core reset is neither a disable nor an enable: nothing is owed after it, and every buffer is empty (sections 3.7 and 6.1).
+     - ``+test=overflow``: core reset while an error block waits, every fill 0 and the first read of every port empty
+   * - ER3
+     - medium
+     - The design had no inside-a-frame state, and not being between frames is also true of an unlocked port, so disabling an unused port, or one whose frame a lock loss had closed, would have stored an error block.
+     - Inside a frame is defined (locked, with a start stored or dropped since the last terminate, lock or reset), and the error block is owed only then or after a drop (section 3.7).
+     - ``+test=registers``: disables mid-frame, between frames, after a lock loss and of never-locked ports; ``+test=overflow``: disable with a drop pending
+   * - ER4
+     - medium
+     - New flops of the ECO come from synthesis as plain flops. Equivalence (functional mode) and the scan shift simulation (scan flops only) both pass with one left plain.
+     - The ECO makes each new register a scan flop and stitches it; the floorplan and scan check runs on the ECO's final database in CI and in make signoff, and fails on a copy with one plain flop.
+     - ``make check-floorplan-eco1``, ``make check-floorplan-eco1-fault``, ``make eco1-scan-sim``
+   * - ER5
+     - medium
+     - Goals and keep list of the top's frozen table fixed before flat timing with the ECO partition's views would forbid hold cells that the thin top hold may need, and an unchanged top judged against its own start file gives the check nothing to compare.
+     - The top's goals are set after flat timing with the ECO partition's views (design specification, section 12.5); the top's ECO stage writes its own final database, compared with the release's.
+     - ``make eco1-flat-timing``; frozen check at both levels
+   * - EV1
+     - medium
+     - Lock is judged on arriving blocks, so a decided FC port whose client falls silent stays locked, and its silent windows count: after two, a 32GFC port reads 16GFC until the client has been back for two windows.
+     - Outcome stated in section 3.4. Not changed by ECO 1, whose rule counts enabled and locked windows as the change asks; a minimum word count for a counted window would need its own change.
+     - none (listed weakness)
+   * - EV2
+     - medium
+     - Until the first decision an FC port neither deletes nor inserts, and the decision now comes up to 2,047 cycles after lock, so a mapper that waits for ``map_proto`` before reading overflows a 32GFC port at bring-up.
+     - The fill before the first decision and the need to drain from lock on are stated (section 3.4).
+     - none: the adapt run keeps its FC clients below line rate until ``map_proto`` shows the protocol, and no run checks the overflow itself
+   * - EV3
+     - high
+     - Without a bench and model change the patched RTL ran against Release 1.0 expectations, and none of the three behaviours had a test.
+     - Bench and model patches in ``eco/``; every new test fails on the release RTL and passes on the patched RTL.
+     - all eight runs of the ECO bench
+   * - EV4
+     - low
+     - Section 3.7 said nothing is stored for an unlocked port at a disable, but an error block pending after a drop is owed there too.
+     - The row now excepts a pending error block.
+     - ``+test=overflow``: disable with a drop pending
+   * - EV5
+     - low
+     - With a drop pending, the port out of a gap and room in the buffer, the owed error block is written in the first disabled cycle, which sections 3.7 and 5.3 did not list.
+     - Both sections now list it.
+     - none: the bench checks that the block comes after the stored ones, not its cycle
+   * - EV6
+     - low
+     - A port re-enabled while its error block waits at a full buffer, whose client never returns, leaves the drained cut frame without a mark.
+     - Outcome stated in section 3.7.
+     - ``+test=overflow`` covers the re-enable with the client back (the error block replaces the first block of the new stream); the case with no client is not run
+   * - EV7
+     - low
+     - The first decision depends on the cycle of lock, which the pins do not show, so a lock near a window's end moves the decision by a whole window. The bound was also given as 2,048 cycles.
+     - Either window is allowed for such a lock, and the bound is 2,047 cycles (section 3.4).
+     - ``+test=protocols``: the bench allows 0 to 32 cycles for lock and places its clients away from window ends
+
+No RTL fault was found in the cases worked through; the findings are gaps in
+the rules and the text, and the missing bench change. V10 of section 2 is
+answered by ECO 1 in Release 1.1.
+
+4. Status
 =========
 
 One weakness of R1 is left. After deletion the shortest Ethernet gap is four
