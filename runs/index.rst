@@ -549,3 +549,62 @@ all             --       3,177
 Not run in this sequence: the mutant draws other than the default one that
 sign-off runs (R22), and the CI landing checks, which run separately.
 
+
+R27: ECO 1 on the partition
+===========================
+
+The patched RTL was synthesized once in full, as the release was
+(``make eco1-resynth``). It gave 7,222 cells against the release's 7,533, and
+only 2,609 of them, the registers and a few gates, pair with the release
+netlist by function and inputs, so an ECO that followed it would have
+replaced about 4,900 routed cells. ECO 1 was written instead as a patch
+module on the nets of named registers, 52 cells a port. The release netlist
+with the patch was proved equal to the patched RTL by the equivalence checker
+in 11 s, and the release netlist alone was not proved equal (exit 2).
+
+The first runs of the stage on the routed database showed two faults, both
+found by the floorplan and scan check on the ECO database. A hold buffer that
+repair had put ahead of a scan input was taken for a functional load of
+``out_valid`` and moved onto the patch's valid, so chain 0 ended after 489
+flops; loads that reach only scan inputs through buffers now stay on the
+chain. All four new flops then joined chain 0 (910 against 905); each now
+joins the shortest chain. The check failed, as it must, on a copy of the
+final database with one new flop left plain (``make
+check-floorplan-eco1-fault``: ``FAIL no plain flop left (1)``).
+
+A sign-off run of the ECO configuration without the function checks, before
+the bench patch existed, passed all 23 checks that it ran, frozen and goals
+among them.
+
+==========================  ===========  =========
+Figure                      Release 1.0  ECO 1
+==========================  ===========  =========
+cells, synthesized netlist  7,533        7,641
+cells added, removed        --           108, 0
+cells resized, moved        --           8, 0
+nets rerouted               --           233
+scan chains                 906, 905     908, 907
+setup, sign-off SS          +31.0 ps     +31.2 ps
+hold, sign-off              +12.6 ps     +9.5 ps
+power                       43.79 mW     43.81 mW
+==========================  ===========  =========
+
+R28: ECO 1 at the top
+=====================
+
+Flat timing of both levels with the ECO partition's views gave setup +22.5 ps
+at SS (release +26.6 ps), and hold +22.7 ps at SS and +5.0 ps at FF, the
+release's. The setup path is the release's (``core_rst_n`` into the reset
+synchronizer); the 4 ps come from the partition's new registers entering the
+mean clock arrival that the port budgets count from. The top's stage saw no
+miss on the new views and repaired nothing. Its DEF, netlist and SPEF equal
+the release's byte for byte.
+
+The frozen check then refused the release DEF as its start (``frozen.start is
+the final layout itself``), and the layout tool's own database of the release
+could not be read by the check's timer (``incompatible database schema
+revision 0.139 > 0.129``). The start is the release's routed DEF read into a
+database by the timer itself (``make eco1-top-start``). With it the check
+passed with every item kept and all four figures 0. A sign-off run without
+the function checks passed all 21 checks that it ran, with setup +77.6 ps and
+hold +3.3 ps, the release's.
