@@ -46,8 +46,11 @@ if [ "$release" = 1.0 ]; then
     done
     step handoff        make handoff
 else
-    # ECO 1 on the release layout
+    # ECO 1 on the release layout, with the floorplan and scan check of the
+    # ECO's final database and its bad copy, which must fail
     step eco1_part      make eco1-part
+    step eco1_floorplan make check-floorplan-eco1
+    step eco1_plain     make check-floorplan-eco1-fault
     step eco1_top       make eco1-top
 
     # Sign-off of the ECO layout, the partition first
