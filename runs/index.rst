@@ -608,3 +608,64 @@ database by the timer itself (``make eco1-top-start``). With it the check
 passed with every item kept and all four figures 0. A sign-off run without
 the function checks passed all 21 checks that it ran, with setup +77.6 ps and
 hold +3.3 ps, the release's.
+
+R29: ECO 1 bench and mutants
+============================
+
+The released bench failed five of its eight runs on the patched RTL
+(protocols, lock, adapt, overflow and registers), because it expected the
+Release 1.0 rate and nothing stored at a disable. The bench and model patches
+move those expectations to the changed specification and add the tests of
+the three behaviours. Each new test was run on the patched RTL and, with the
+patched bench, on the Release 1.0 RTL, with the results in the table below.
+Every check covers all 16 ports.
+
+=========  ==================================================  =================================  =========
+Run        New test                                            Release 1.0 RTL                    Patched
+=========  ==================================================  =================================  =========
+protocols  32GFC client from the end of a core reset           fails: 3 one window early          passes
+protocols  client at a different window phase on each port     fails: 2 shown on 16 ports         passes
+protocols  disable and enable at the phases writes fall on     fails: 0 of 48 decisions           passes
+registers  disables mid-frame, after a lock loss, between      fails: 5 cut frames unmarked       passes
+           frames and of never-locked ports
+overflow   disable at a full buffer, then one read             fails on 16 ports                  passes
+overflow   the same, enabled again before any read             fails on 16 ports                  passes
+overflow   drop, then disable keeps the error block            fails on 16 ports                  passes
+overflow   core reset while the error block waits              passes (same in 1.0)               passes
+lock       disable swept around the block that makes lock      fails: no cut frame closed         passes
+           lost
+adapt      ordered set first after lock keeps the gap's idle   passes (same in 1.0)               passes
+resets     APB reset held with a write in its access phase     passes (same in 1.0)               passes
+=========  ==================================================  =================================  =========
+
+The lock test fails on the release RTL through the missing error block, not
+through its lock-loss count: the specification fixes no delay from the lock
+unit to the rate adapter, so at the pins a disable that meets the lost block
+looks like a loss counted in the last enabled cycle. Not tested are a window
+that ends the row on its own (no FC case loses lock), the blocks stored after
+``ENABLE`` is written to 1 during traffic, and the cycle of the closing block.
+The eight runs take 13.3 s together, and 472 us of simulated time against
+386 us.
+
+Of the four survivors of the third draw of Release 1.0, 96 (``gap_idle_block``
+of port 1) is answered by the new ordered-set test, which fails on that
+mutation on all 16 ports; the ECO draw does not hold it. 12 (the APB reset
+synchronizer's second stage never reset) moves the APB side's reset from the
+third to the fourth edge, which section 6.2 allows. 92 (the condition of
+``ack`` in the APB core) raises ``ack`` four core cycles early, which the APB
+side samples only after the response has settled. 99 (the reset of
+``word_count`` in the classifier) leaves a count only in a window that no
+longer counts. No test from the specification tells these three apart, and
+they stay survivors. The draws on the ECO configuration are listed in the
+table below.
+
+=================  ========  ========  ==================  ========  ========
+Draw               All       Control   Survivors           Lines     Branches
+=================  ========  ========  ==================  ========  ========
+default            30 of 30  19 of 20  93                  99.66%    98.68%
+``--seed 2``       27 of 30  19 of 20  8, 22, 25, 96       99.66%    98.68%
+``--seed 3``       29 of 30  18 of 20  12, 92, 99          99.66%    98.68%
+=================  ========  ========  ==================  ========  ========
+
+The bars are 26 of 30 and 14 of 20. These draws ran on the bench patch as
+committed for the release build.
