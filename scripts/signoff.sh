@@ -48,6 +48,7 @@ if [ "$release" = 1.0 ]; then
 else
     # ECO 1 on the release layout, with the floorplan and scan check of the
     # ECO's final database and its bad copy, which must fail
+    step eco1_sources   make eco1-sources
     step eco1_part      make eco1-part
     step eco1_floorplan make check-floorplan-eco1
     step eco1_plain     make check-floorplan-eco1-fault

@@ -85,7 +85,7 @@ export ECO1_PART_DIR
 .PHONY: eco1-part eco1-part-stage
 eco1-part: eco1-part-stage
 
-eco1-part-stage: $(ECO1_PART_DIR)/9_eco.odb
+eco1-part-stage: $(ECO1_DIR)/applied $(ECO1_PART_DIR)/9_eco.odb
 
 $(ECO1_PART_DIR)/stamps/9_eco.md5: $(ECO1_STAGE_INPUTS) FORCE
 	$(content_stamp)
