@@ -634,18 +634,30 @@ overflow   drop, then disable keeps the error block            fails on 16 ports
 overflow   core reset while the error block waits              passes (same in 1.0)               passes
 lock       disable swept around the block that makes lock      fails: no cut frame closed         passes
            lost
+lock       decided FC port keeps its rate every cycle          passes (same in 1.0)               passes
+           through a lock loss and relock, at both rates
 adapt      ordered set first after lock keeps the gap's idle   passes (same in 1.0)               passes
 resets     APB reset held with a write in its access phase     passes (same in 1.0)               passes
 =========  ==================================================  =================================  =========
 
-The lock test fails on the release RTL through the missing error block, not
-through its lock-loss count: the specification fixes no delay from the lock
+The partition's mutant draw in the first sign-off run of Release 1.1 left one
+new survivor, 19: on a window that does not count, ``rate_fast`` forced to 0,
+so that a decided 32GFC port shows 16GFC after a lock loss. No FC case had a
+lock loss. A new case (``eco1_fc_loss``) and a check in the lock run, on all
+16 ports at 665 and at 332 words a window, now require ``map_proto`` to keep
+its code in every cycle through the loss and relock until two whole windows
+after it. The check fails on that mutation made by hand (16 of 16 ports show
+2) and passes on the patched RTL. The 16GFC variant cannot catch it, since
+the mutant forces the code that 16GFC already shows.
+
+The sweep of a disable around the lost block fails on the release RTL through
+the missing error block, not through its lock-loss count: the specification fixes no delay from the lock
 unit to the rate adapter, so at the pins a disable that meets the lost block
 looks like a loss counted in the last enabled cycle. Not tested are a window
-that ends the row on its own (no FC case loses lock), the blocks stored after
-``ENABLE`` is written to 1 during traffic, and the cycle of the closing block.
-The eight runs take 13.3 s together, and 472 us of simulated time against
-386 us.
+that ends a row of the other rate (the FC lock-loss case reads one rate
+throughout), the blocks stored after ``ENABLE`` is written to 1 during
+traffic, and the cycle of the closing block. The eight runs take 14.4 s
+together.
 
 Of the four survivors of the third draw of Release 1.0, 96 (``gap_idle_block``
 of port 1) is answered by the new ordered-set test, which fails on that
@@ -667,5 +679,5 @@ default            30 of 30  19 of 20  93                  99.66%    98.68%
 ``--seed 3``       29 of 30  18 of 20  12, 92, 99          99.66%    98.68%
 =================  ========  ========  ==================  ========  ========
 
-The bars are 26 of 30 and 14 of 20. These draws ran on the bench patch as
-committed for the release build.
+The bars are 26 of 30 and 14 of 20. These three draws ran before the FC
+lock-loss check was added; the draws of the release build are in R30.
