@@ -42,6 +42,10 @@ R23    cfe_top    33      bus plan     --      --     --      --        --     -
 R24    cfe_top    33      GDS          --      --     --      --        --     --         --      L outline, nothing in the notch (R24)
 R25    both       33      sign-off 10  +77.6   0      +3.3    0         0      3,929      24,024  make signoff from a clone: pending row (R25)
 R26    both       33      sign-off 11  +77.6   0      +3.3    0         0      3,929      24,024  SIGNOFF PASS at both levels, Release 1.0
+R27    cfe_part   33      ECO 1        +31.2   0      +9.5    0         0      1,446      9,763   108 cells on the routed release (R27)
+R28    cfe_top    33      ECO 1        +77.6   0      +3.3    0         0      3,929      24,024  no change at the top, frozen start (R28)
+R29    cfe_top    33      mutants 4    --      --     --      --        --     --         --      ECO 1 tests; three draws pass (R29)
+R30    both       33      sign-off 12  +77.6   0      +3.3    0         0      3,929      24,024  SIGNOFF PASS at both levels, Release 1.1
 =====  =========  ======  ===========  ======  =====  ======  ========  =====  =========  ======  ========================================
 
 R01: first synthesis of the partition
@@ -681,3 +685,67 @@ default            30 of 30  19 of 20  93                  99.66%    98.68%
 
 The bars are 26 of 30 and 14 of 20. These three draws ran before the FC
 lock-loss check was added; the draws of the release build are in R30.
+
+R30: Release 1.1 sign-off
+=========================
+
+``make signoff SIGNOFF_RECORD=--record`` was run in a fresh clone of commit
+53f9cd1 with an empty build folder. It rebuilt Release 1.0, applied ECO 1 at
+both levels, gave SIGNOFF PASS under both ECO configurations, and every own
+check passed on the ECO layout, in 3,535 s. The check lines of both runs and
+the steps of the run are kept in ``runs/reports``, and the runs' figures in
+``runs/signoff.csv``.
+
+Four earlier attempts from fresh clones were stopped or failed, and each
+cause was fixed before the next. The first lacked the floorplan and scan
+check of the ECO database in ``make signoff``. In the second, ``make
+signoff`` never applied the ECO patches, so design, bench and power failed on
+missing files. In the third, gate-level runs of the partition failed the
+registers run: the bench took the highest fill of a port disabled without
+lock from before the reset had acted, when the netlist's registers still
+held their random start values. The fourth gave SIGNOFF PASS for the
+partition (29 passed) with a new mutant survivor, and was stopped during the
+top's run to answer it (R29).
+
+::
+
+   SIGNOFF PASS cfe_part_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cfe_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The figures of Release 1.0 (R26) and Release 1.1 are compared in the table
+below.
+
+======================================  ==============  ==============
+Figure                                  Release 1.0     Release 1.1
+======================================  ==============  ==============
+cells, partition (synthesized, placed)  7,533, 9,655    7,641, 9,763
+cells, top (synthesized, placed)        17,359, 24,024  17,359, 24,024
+setup, partition, sign-off SS           +31.0 ps        +31.2 ps
+hold, partition, sign-off               +12.6 ps        +9.5 ps
+setup, top, sign-off SS                 +77.6 ps        +77.6 ps
+hold, top, sign-off                     +3.3 ps         +3.3 ps
+setup, flat, SS                         +26.6 ps        +22.5 ps
+hold, flat, SS and FF                   +22.7, +5.0 ps  +22.7, +5.0 ps
+frozen, partition: added, removed       --              108, 0
+frozen, partition: resized, moved       --              8, 0
+frozen, partition: nets rerouted        --              233
+frozen, top: added, removed, moved      --              0, 0, 0
+frozen, top: nets rerouted              --              0
+power, partition                        43.79 mW        43.81 mW
+power, top                              372.31 mW       372.47 mW
+IR drop, partition, VDD and VSS         0.34%, 0.30%    0.34%, 0.30%
+IR drop, top, VDD and VSS               1.89%, 2.20%    1.89%, 2.20%
+======================================  ==============  ==============
+
+The draws of mutants in the two runs are listed in the table below.
+
+==================  ========  ========  =========
+Draw                All       Control   Survivors
+==================  ========  ========  =========
+partition, default  28 of 30  20 of 20  3, 8
+top, default        30 of 30  19 of 20  93
+==================  ========  ========  =========
+
+The bars are 26 of 30 and 14 of 20. The survivors of the partition are those of
+Release 1.0 (R22).
+

@@ -20,6 +20,27 @@ cfe_part,setup_slack_ns,0.03097
 cfe_part,synth_cells,7533
 cfe_part,timed_endpoints,8102
 cfe_part,wire_length_um,52969.1
+cfe_part_eco1,bench_adapt_deletions_b2b,17
+cfe_part_eco1,bench_channel_blocks_per_kcycle,1000
+cfe_part_eco1,bench_cycles,18581
+cfe_part_eco1,bench_fill_overdraw_m0,6
+cfe_part_eco1,bench_fill_overdraw_m23,29
+cfe_part_eco1,bench_fill_overdraw_m7,13
+cfe_part_eco1,bench_overflow_dropped_blocks,77
+cfe_part_eco1,bench_read_latency_max_cycles,8
+cfe_part_eco1,bench_read_latency_spread_cycles,0
+cfe_part_eco1,cell_area_um2,1446.5
+cfe_part_eco1,core_area_um2,3639.17
+cfe_part_eco1,die_area_um2,3906.86
+cfe_part_eco1,excepted_endpoints,0
+cfe_part_eco1,exceptions,2
+cfe_part_eco1,hold_slack_ns,0.009548
+cfe_part_eco1,period_ns,0.74
+cfe_part_eco1,power_mw,43.8127
+cfe_part_eco1,setup_slack_ns,0.031213
+cfe_part_eco1,synth_cells,7641
+cfe_part_eco1,timed_endpoints,8118
+cfe_part_eco1,wire_length_um,53843.8
 cfe_top,bench_adapt_deletions_b2b,17
 cfe_top,bench_channel_blocks_per_kcycle,1000
 cfe_top,bench_cycles,18581
@@ -42,3 +63,25 @@ cfe_top,setup_slack_ns,0.077613
 cfe_top,synth_cells,17359
 cfe_top,timed_endpoints,28902
 cfe_top,wire_length_um,342255
+cfe_top_eco1,bench_adapt_deletions_b2b,17
+cfe_top_eco1,bench_channel_blocks_per_kcycle,1000
+cfe_top_eco1,bench_cycles,18581
+cfe_top_eco1,bench_fill_overdraw_m0,6
+cfe_top_eco1,bench_fill_overdraw_m23,29
+cfe_top_eco1,bench_fill_overdraw_m7,13
+cfe_top_eco1,bench_overflow_dropped_blocks,77
+cfe_top_eco1,bench_read_latency_max_cycles,8
+cfe_top_eco1,bench_read_latency_spread_cycles,0
+cfe_top_eco1,cell_area_um2,3928.97
+cfe_top_eco1,core_area_um2,83329.9
+cfe_top_eco1,die_area_um2,83329.9
+cfe_top_eco1,excepted_endpoints,1816
+cfe_top_eco1,exceptions,27
+cfe_top_eco1,hold_slack_ns,0.003321
+cfe_top_eco1,max_delays_ns,5.74
+cfe_top_eco1,period_ns,0.74
+cfe_top_eco1,power_mw,372.467
+cfe_top_eco1,setup_slack_ns,0.077613
+cfe_top_eco1,synth_cells,17359
+cfe_top_eco1,timed_endpoints,28902
+cfe_top_eco1,wire_length_um,342255
