@@ -63,7 +63,7 @@ class Netlist:
 
 
 def register_key(name):
-    """Register instances keep their RTL name before gatesyn's '$' suffix."""
+    """Register instances keep their RTL name before the synthesis suffix after '$'."""
     return name.split('$')[0]
 
 
@@ -162,9 +162,8 @@ if __name__ == '__main__':
     net_map, gate_map = pair(old, new)
     added = [n for n in new.insts if n not in gate_map]
     removed = [o for o in old.insts if o not in set(gate_map.values())]
-    print('old cells', len(old.insts), 'new cells', len(new.insts))
-    print('paired', len(gate_map), 'added', len(added), 'removed', len(removed))
-    from collections import Counter
-    print(Counter(base_function(new.insts[n][0]) for n in added).most_common(20))
-    print([n for n in added if anchored(n, new.insts[n][0])])
-    print([o for o in removed if anchored(o, old.insts[o][0])])
+    print(f'cells: {len(old.insts)} in {sys.argv[1]}, {len(new.insts)} in {sys.argv[2]}')
+    print(f'paired {len(gate_map)}, to add {len(added)}, to remove {len(removed)}')
+    for name in added:
+        if anchored(name, new.insts[name][0]):
+            print(f'new register or named cell: {name}')
