@@ -66,7 +66,7 @@ except = ["u_port0.u_classifier.window_whole$_SDFF_PP0_", "u_port1.u_classifier.
           "u_port0.u_adapter.in_frame$_SDFF_PP0_", "u_port1.u_adapter.in_frame$_SDFF_PP0_"]
 reason = "the four registers that ECO 1 adds are new sinks of the clock tree, on the leaves of their neighbours"
 
-# Size of the ECO, derived in the design specification (section 11) from the
+# Size of the ECO, derived in the design specification (section 12.4) from the
 # patch's own synthesis before the stage was run on the database.
 [[goal]]
 figure = "cells_added"
