@@ -20,6 +20,7 @@ include flow/cfe_part/rules.mk
 include flow/eco1/rules.mk
 include flow/eco1/top.mk
 include tools/equivalence.mk
+include flow/grade1500/rules.mk
 
 # -----------------------------------------------------------------------------
 # cfe_top synthesis, with cfe_part as a black box

@@ -20,6 +20,8 @@ CHECK_SIGNOFF_SUFFIX ?=
 CHECK_TOP_RTL        ?= $(TOP_RTL)
 CHECK_PKG            ?= rtl/cfe_pkg.sv
 CHECK_BENCH          ?= tb/cfe_tb.sv
+CHECK_PART_SDC       ?= constraints/cfe_part_func.sdc
+CHECK_TOP_SDC        ?= constraints/cfe_top_func.sdc
 
 .PHONY: flat-timing scan-sim xprop-sim gate-latency targets gate-netlists
 
@@ -220,12 +222,12 @@ targets:
 	  TARGET_OUT=$(TARGETS_DIR)/floorplan.txt \
 	  $(call pnr,checks/targets.tcl,$(TARGETS_DIR)/floorplan.log) > /dev/null
 	TARGET_LEVEL=part TARGET_DB=$(PART_FINAL_DB) TARGET_EXTRA_LIBS= \
-	  TARGET_SPEF=$(call part_spef,ss) TARGET_SDC=constraints/cfe_part_func.sdc \
+	  TARGET_SPEF=$(call part_spef,ss) TARGET_SDC=$(CHECK_PART_SDC) \
 	  TARGET_INPUTS="client_* rd_req_* cfg_* core_rst_n" TARGET_OUTPUTS="rd_blk_* fill* proto* sts_*" \
 	  TARGET_OUT=$(TARGETS_DIR)/part.txt \
 	  $(call pnr,checks/targets.tcl,$(TARGETS_DIR)/part.log) > /dev/null
 	TARGET_LEVEL=top TARGET_DB=$(TOP_TARGET_DB) TARGET_EXTRA_LIBS=$(CHECK_PART_LIB_SS) \
-	  $(if $(TOP_FINAL_DB),TARGET_SPEF=$(call top_spef,ss) TARGET_SDC=constraints/cfe_top_func.sdc) \
+	  $(if $(TOP_FINAL_DB),TARGET_SPEF=$(call top_spef,ss) TARGET_SDC=$(CHECK_TOP_SDC)) \
 	  TARGET_INPUTS="client_* map_req_*" TARGET_OUTPUTS="map_*" \
 	  TARGET_OUT=$(TARGETS_DIR)/top.txt \
 	  $(call pnr,checks/targets.tcl,$(TARGETS_DIR)/top.log) > /dev/null

@@ -39,10 +39,17 @@ if {[llength $srams] != $sram_count} {
 set site_width 0.054
 set row_height 0.270
 
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width  [expr {sqrt($core_area / $core_aspect)}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $core_aspect / (2 * $row_height)) * 2 * $row_height}]
+# A grade that keeps the release's outline gives its core size as
+# core_size {WIDTH HEIGHT} in its settings; otherwise the core follows the
+# synthesized area.
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+} else {
+    set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
+    set core_width  [expr {sqrt($core_area / $core_aspect)}]
+    set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+    set core_height [expr {ceil($core_width * $core_aspect / (2 * $row_height)) * 2 * $row_height}]
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
@@ -132,6 +139,13 @@ foreach {group ports} $groups {
     set at [expr {$at + $span}]
 }
 place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance $core_margin
+
+# A grade that keeps the release's pins names the release's routed DEF as
+# pin_source in its settings, and every signal pin takes its place there.
+if {[info exists pin_source]} {
+    source [file join [file dirname [info script]] pin_places.tcl]
+    copy_pin_places $pin_source
+}
 
 run_hook post_floorplan
 save_stage $out/2_floorplan

@@ -327,3 +327,11 @@ proc set_layer_parasitics {} {
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
+
+# =============================================================================
+# Grade
+# =============================================================================
+# A speed grade's own settings are read last, over these.
+if {[info exists ::env(TOP_GRADE_SETTINGS)] && $::env(TOP_GRADE_SETTINGS) ne ""} {
+    source $::env(TOP_GRADE_SETTINGS)
+}

@@ -1,0 +1,121 @@
+# =============================================================================
+# rules.mk : the 1.5 GHz grade (speed grade 1500, Release 1.2)
+# =============================================================================
+# The grade is Release 1.1's RTL (the locked rtl/ with ECO 1's patch, from
+# build/eco1) synthesized afresh against 666.6 ps and laid out by the same
+# stage rules and scripts as the release, with the grade's constraints and
+# settings and its own build folders. make runs those rules again with the
+# grade's names in place of the release's, so each grade stage has its own
+# content stamp and never touches the release's folders.
+
+G1500_PART_DIR := build/cfe_part_1500
+G1500_TOP_DIR  := build/cfe_top_1500
+
+G1500_PART_SDC_FUNC  := constraints/cfe_part_1500_func.sdc
+G1500_PART_SDC_SHIFT := constraints/cfe_part_shift.sdc
+G1500_TOP_SDC_FUNC   := constraints/cfe_top_1500_func.sdc
+G1500_TOP_SDC_SHIFT  := constraints/cfe_top_1500_shift.sdc
+
+# The grade's settings are read after the release's. They are stamp inputs
+# of every stage along with the release's settings that they start from.
+G1500_PART_SETTINGS := flow/cfe_part/settings_1500.tcl
+G1500_TOP_SETTINGS  := flow/cfe_top/settings_1500.tcl
+
+# The partition's stages also wait on the release's settings, the pin script
+# and the release's routed DEF, whose pins the grade keeps.
+G1500_PIN_SOURCE   := build/cfe_part/8_final.def
+G1500_PART_INPUTS  := flow/cfe_part/settings.tcl flow/cfe_part/pin_places.tcl $(G1500_PIN_SOURCE)
+
+G1500_VARS := \
+    PART_DIR=$(G1500_PART_DIR) \
+    PART_SETTINGS=$(G1500_PART_SETTINGS) \
+    PART_SDC_FUNC=$(G1500_PART_SDC_FUNC) \
+    PART_SDC_SHIFT=$(G1500_PART_SDC_SHIFT) \
+    'PART_SDC=$(G1500_PART_SDC_FUNC) $(G1500_PART_SDC_SHIFT)' \
+    'PART_RTL=$(ECO1_PART_RTL)' \
+    'COMMON_TCL=$(wildcard flow/common/*.tcl) $(G1500_PART_INPUTS)' \
+    TOP_DIR=$(G1500_TOP_DIR) \
+    TOP_NETLIST=$(G1500_TOP_DIR)/1_synth.v \
+    TOP_SYNTH_NETLIST=$(G1500_TOP_DIR)/1_synth.v \
+    TOP_SYNTH_DIR=$(G1500_TOP_DIR)/synth \
+    TOP_SYNTH_SDC=$(G1500_TOP_SDC_FUNC) \
+    'TOP_RTL=$(ECO1_DIR)/rtl/cfe_pkg.sv $(filter-out $(ECO1_DIR)/rtl/cfe_pkg.sv,$(patsubst rtl/%,$(ECO1_DIR)/rtl/%,$(sort $(wildcard rtl/*.sv))))' \
+    TOP_SDC_FUNC=$(G1500_TOP_SDC_FUNC) \
+    TOP_SDC_SHIFT=$(G1500_TOP_SDC_SHIFT) \
+    TOP_GRADE_SETTINGS=$(G1500_TOP_SETTINGS) \
+    'TOP_COMMON_TCL=$(wildcard flow/common/*.tcl) $(G1500_TOP_SETTINGS)' \
+    PART_LEF=$(G1500_PART_DIR)/cfe_part.lef \
+    PART_LIB_SS=$(G1500_PART_DIR)/cfe_part_ss.lib \
+    PART_LIB_FF=$(G1500_PART_DIR)/cfe_part_ff.lib \
+    PART_GDS=$(G1500_PART_DIR)/8_final.gds \
+    TOP_PICTURE=doc/images/cfe_top_1500_routed.png \
+    HANDOFF_DIR=build/handoff_1500
+
+export TOP_GRADE_SETTINGS
+
+# $(call g1500,GOALS) runs the release's rules for GOALS with the grade's names.
+g1500 = $(MAKE) --no-print-directory $(1) $(G1500_VARS)
+
+.PHONY: part-1500 part-1500-place top-1500 top-1500-place check-floorplan-part-1500 \
+        check-floorplan-top-1500 early-part-1500 early-top-1500 top-1500-picture
+
+part-1500: eco1-sources $(G1500_PIN_SOURCE)
+	$(call g1500,part)
+
+part-1500-place: eco1-sources $(G1500_PIN_SOURCE)
+	$(call g1500,$(G1500_PART_DIR)/5_place.odb $(G1500_PART_DIR)/5_place.def)
+
+top-1500: part-1500
+	$(call g1500,top top-gds)
+
+top-1500-place: part-1500
+	$(call g1500,synth-top $(G1500_TOP_DIR)/5_place.odb)
+
+check-floorplan-part-1500: part-1500
+	$(call g1500,check-floorplan-part)
+
+check-floorplan-top-1500: top-1500
+	$(call g1500,check-floorplan-top)
+
+early-part-1500: part-1500-place
+	signoff run signoff/cfe_part_1500.toml --early $(G1500_PART_DIR)/5_place.def --out build/signoff/early_part_1500
+
+early-top-1500: top-1500-place
+	signoff run signoff/cfe_top_1500.toml --early $(G1500_TOP_DIR)/5_place.def --out build/signoff/early_top_1500
+
+top-1500-picture: top-1500
+	$(call g1500,top-picture)
+
+# -----------------------------------------------------------------------------
+# Project checks on the grade's layout
+# -----------------------------------------------------------------------------
+# Each runs the release's check with the grade's folders, constraints,
+# patched sources and sign-off runs. Flat timing writes the grade's own bus
+# plan and budgets.
+G1500_CHECKS_DIR := build/checks_1500
+G1500_CHECKS     := flat-timing scan-sim xprop-sim gate-latency targets gds-notch
+G1500_LAYOUT     := 1.5 GHz grade, Release 1.2
+G1500_CHECK_VARS  = CHECKS_DIR=$(G1500_CHECKS_DIR) \
+                    CHECK_TOP_DIR=$(G1500_TOP_DIR) CHECK_TOP_FINAL=8_final \
+                    CHECK_PART_DIR=$(G1500_PART_DIR) CHECK_PART_FINAL=8_final \
+                    CHECK_PART_LIB_SS=$(G1500_PART_DIR)/cfe_part_ss.lib \
+                    CHECK_PART_FLOORPLAN=$(G1500_PART_DIR)/2_floorplan.odb \
+                    CHECK_PART_CONFIG=signoff/cfe_part_1500.toml \
+                    CHECK_TOP_RTL="$(patsubst rtl/%,$(ECO1_DIR)/rtl/%,$(TOP_RTL))" \
+                    CHECK_PKG=$(ECO1_DIR)/rtl/cfe_pkg.sv CHECK_BENCH=$(ECO1_DIR)/tb/cfe_tb.sv \
+                    CHECK_PART_SDC=$(G1500_PART_SDC_FUNC) CHECK_TOP_SDC=$(G1500_TOP_SDC_FUNC) \
+                    FLAT_SDC=$(G1500_TOP_SDC_FUNC) FLAT_SHIFT_SDC=$(G1500_TOP_SDC_SHIFT) \
+                    CHECK_SIGNOFF_SUFFIX=_1500 CHECK_LAYOUT="$(G1500_LAYOUT)" \
+                    BUS_PLAN=doc/bus_plan_1500.rst BUDGETS=doc/budgets_1500.rst
+
+.PHONY: checks-1500 $(addprefix g1500-,$(G1500_CHECKS))
+$(addprefix g1500-,$(G1500_CHECKS)): g1500-%: eco1-sources
+	$(MAKE) --no-print-directory $* $(G1500_CHECK_VARS)
+
+# Every check runs, and the target fails if any one failed.
+checks-1500:
+	@failed=""; for check in $(G1500_CHECKS); do \
+	  $(MAKE) --no-print-directory g1500-$$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "checks-1500: failed:$$failed" >&2; exit 1; fi
+
+-include flow/grade1500/handoff.mk
