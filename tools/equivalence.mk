@@ -57,3 +57,27 @@ EQ_ECO1_STAGES  ?= $(EQ_PART_STAGES)
 
 $(EQ_DIR)/cfe_part_eco1/pass: $(EQ_ECO1_NETLIST) $(ECO1_PART_RTL) tools/eqcheck/cfe_part.yaml tools/eqcheck/remove_ports.py
 	$(call equivalence,cfe_part,$(ECO1_PART_RTL),$(EQ_ECO1_NETLIST),$(EQ_ECO1_STAGES),,cfe_part_eco1)
+
+# -----------------------------------------------------------------------------
+# The 1.5 GHz grade: both levels' routed netlists against the patched RTL
+# -----------------------------------------------------------------------------
+# The grade is synthesized afresh from the patched RTL, so each level's own
+# synthesis stages serve as hints. The top keeps cfe_part as a black box, as
+# the release's top does. The netlists are read as the grade's flow left
+# them (make top-1500) and never rebuilt from here.
+EQ_1500_PART_NETLIST ?= $(G1500_PART_DIR)/8_final.v
+EQ_1500_TOP_NETLIST  ?= $(G1500_TOP_DIR)/8_final.v
+EQ_1500_PART_STAGES  ?= $(G1500_PART_DIR)/synth/stages
+EQ_1500_TOP_STAGES   ?= $(G1500_TOP_DIR)/synth/stages
+EQ_1500_TOP_RTL      := $(ECO1_DIR)/rtl/cfe_pkg.sv $(filter-out $(ECO1_DIR)/rtl/cfe_pkg.sv,$(patsubst rtl/%,$(ECO1_DIR)/rtl/%,$(sort $(wildcard rtl/*.sv))))
+
+.PHONY: equivalence-1500
+equivalence-1500: $(EQ_DIR)/cfe_part_1500/pass $(EQ_DIR)/cfe_top_1500/pass
+
+$(EQ_DIR)/cfe_part_1500/pass: $(EQ_1500_PART_NETLIST) $(ECO1_PART_RTL) tools/eqcheck/cfe_part.yaml tools/eqcheck/remove_ports.py
+	$(call equivalence,cfe_part,$(ECO1_PART_RTL),$(EQ_1500_PART_NETLIST),$(EQ_1500_PART_STAGES),,cfe_part_1500)
+
+# The top's patched sources other than the partition's have no rule, so the
+# patches are applied first.
+$(EQ_DIR)/cfe_top_1500/pass: $(EQ_1500_TOP_NETLIST) $(ECO1_DIR)/applied $(EQ_1500_TOP_RTL) tools/eqcheck/cfe_top.yaml tools/eqcheck/remove_ports.py
+	$(call equivalence,cfe_top,$(EQ_1500_TOP_RTL),$(EQ_1500_TOP_NETLIST),$(EQ_1500_TOP_STAGES),cfe_part,cfe_top_1500)
