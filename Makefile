@@ -19,8 +19,8 @@ include flow/cfe_part/rules.mk
 -include checks/checks.mk
 include flow/eco1/rules.mk
 include flow/eco1/top.mk
-include tools/equivalence.mk
 include flow/grade1500/rules.mk
+include tools/equivalence.mk
 
 # -----------------------------------------------------------------------------
 # cfe_top synthesis, with cfe_part as a black box
@@ -41,7 +41,8 @@ $(TOP_SYNTH_NETLIST): $(TOP_SYNTH_DIR)/inputs.md5
 
 help:
 	@echo "make check                 landing checks: bench, flow as far as it goes, equivalence, early sign-off"
-	@echo "make signoff               every level to GDS, the sign-off command at both levels, the project's own checks"
+	@echo "make signoff               Release 1.2: Release 1.1's sign-off sequence, then the 1.5 GHz grade's"
+	@echo "                           (SIGNOFF_RELEASE=1.1 or 1.0 for an earlier release's alone)"
 	@echo "make synth                 synthesis of cfe_part and cfe_top"
 	@echo "make part                  cfe_part from synthesis to routing, GDS, abstract and timing views"
 	@echo "make top                   cfe_top flow (flow/cfe_top/rules.mk)"
@@ -53,6 +54,8 @@ help:
 	@echo "make eco1-checks           the project's own checks on the ECO 1 layout"
 	@echo "make eco1-handoff          hand-off views of the ECO 1 layout"
 	@echo "make equivalence-eco1      equivalence of the ECO partition's netlist with the patched RTL"
+	@echo "make equivalence-1500      equivalence of the 1.5 GHz grade's netlists with the patched RTL"
+	@echo "make handoff-1500          hand-off views of the 1.5 GHz grade"
 
 synth: synth-part synth-top
 synth-part: $(PART_DIR)/1_synth.v
@@ -84,15 +87,20 @@ check:
 # -----------------------------------------------------------------------------
 # Sign-off of both levels and the project's own checks
 # -----------------------------------------------------------------------------
-# scripts/signoff.sh builds both levels and applies ECO 1, runs the sign-off
-# command at both ECO levels (the partition first, since the top's levels
-# check reads it), then every own check and the hand-off views of the ECO
-# layout, and fails if any step failed. SIGNOFF_RELEASE=1.0 signs off the
-# release layout instead. SIGNOFF_RECORD=--record adds the runs to
-# runs/signoff.csv.
+# scripts/signoff.sh signs off Release 1.2 by default: it builds both levels
+# and applies ECO 1, runs the sign-off command at both ECO levels (the
+# partition first, since the top's levels check reads it), every own check
+# and the hand-off views of the ECO layout, as Release 1.1 did; then it lays
+# out the 1.5 GHz grade at both levels with their floorplan checks, runs the
+# sign-off command on both (the partition first), the grade's own checks,
+# equivalence, early sign-off and hand-off views. It fails if any step
+# failed.
+# SIGNOFF_RELEASE=1.1 stops after Release 1.1's sequence, and
+# SIGNOFF_RELEASE=1.0 signs off the release layout instead.
+# SIGNOFF_RECORD=--record adds the runs to runs/signoff.csv.
 signoff:
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) scripts/signoff.sh
 
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_RECORD  ?=
-SIGNOFF_RELEASE ?= 1.1
+SIGNOFF_RELEASE ?= 1.2

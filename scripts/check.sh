@@ -2,61 +2,163 @@
 # ============================================================================
 # check.sh : landing checks, run by make check
 # ============================================================================
+# The lock, the patched sources and the release partition come first, one
+# after another. Three groups then run side by side, each in its own order:
+# A the release and ECO 1 on its layout, B the 1.5 GHz grade, which reads
+# the release partition and the patched sources, and C the function runs of
+# the sign-off command, which build nothing.
+#
+# Every make run evaluates the content stamps of the release partition and
+# of the patched sources, so the make steps of A and B take turns under one
+# lock and two make processes never run at the same time. The make steps
+# have the first cores of the machine and the function runs the others.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 logs=build/check
 mkdir -p "$logs"
-passed=0
-failed=0
-failures=""
+rm -f "$logs"/results_*.txt
+
+# -----------------------------------------------------------------------------
+# Cores and threads
+# -----------------------------------------------------------------------------
+# Of 15 cores, 8 for the make steps (the flow's 8 threads, 6 at the top, and
+# the early sign-off runs, which take the cores that they are given) and 7
+# for the function runs (-j).
+cores=$(nproc)
+function_cores=$(( cores / 2 ))
+make_cores=$(( cores - function_cores ))
+[ "$function_cores" -ge 1 ] || function_cores=1
+[ "$make_cores" -ge 1 ] || make_cores=1
+export THREADS=$(( make_cores < 8 ? make_cores : 8 ))
+export TOP_THREADS=$(( make_cores < 6 ? make_cores : 6 ))
+make_cpus=0-$(( make_cores - 1 ))
+function_cpus=$make_cores-$(( cores - 1 ))
+[ "$cores" -ge 2 ] || function_cpus=0
+
+# pin CPUS keeps the calling group, and what it starts, on CPUS.
+pin() {
+    taskset -pc "$1" "$BASHPID" > /dev/null \
+      || { echo "check.sh: the $group group cannot be kept on CPUs $1" >&2; return 1; }
+}
+
+# -----------------------------------------------------------------------------
+# Steps
+# -----------------------------------------------------------------------------
+# step NAME COMMAND... runs COMMAND with its output in $logs/NAME.log and
+# prints one line, with the last lines of the log for a failure. A group's
+# results go to $logs/results_GROUP.txt, and printing takes a lock so that
+# the groups' lines never mix. A make step waits for the make lock first,
+# and its time counts from when it has the lock.
+group=serial
 
 step() {
     local name=$1
     shift
-    local start=$SECONDS
-    if "$@" >"$logs/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name  ($((SECONDS - start)) s)"
+    local start status
+    if [ "$1" = make ]; then
+        exec 9>> "$logs/make.lock"
+        flock 9
+    fi
+    start=$SECONDS
+    "$@" > "$logs/$name.log" 2>&1 9>&-
+    status=$?
+    exec 9>&-
+    {
+        flock 8
+        if [ $status -eq 0 ]; then
+            echo "PASS  $name  ($((SECONDS - start)) s)"
+        else
+            echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+            tail -n 25 "$logs/$name.log" | sed 's/^/      /'
+        fi
+    } 8>> "$logs/print.lock"
+    if [ $status -eq 0 ]; then
+        echo "PASS $name" >> "$logs/results_$group.txt"
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $logs/$name.log:"
-        tail -n 25 "$logs/$name.log" | sed 's/^/      /'
+        echo "FAIL $name" >> "$logs/results_$group.txt"
     fi
 }
 
-# Function (a run exits 0 on PASS, OPEN and PARTIAL)
+# -----------------------------------------------------------------------------
+# First, one after another
+# -----------------------------------------------------------------------------
 step lock           signoff lock
-step bench_top      signoff run signoff/cfe_top.toml  --only lock,design,bench,mutants,coverage --out build/signoff/check_top_function
-step bench_part     signoff run signoff/cfe_part.toml --only lock,design,bench --out build/signoff/check_part_function
-
-# Flow at full size through routing and GDS, at both levels
+step eco1_sources   make eco1-sources
 step part_flow      make part
-step part_floorplan make check-floorplan-part
-step part_early     make early-part
-step part_gate      python3 scripts/flow_gate.py cfe_part
-step top_flow       make top top-gds
-step top_floorplan  make check-floorplan-top
-step top_early      make early-top
-step top_gate       python3 scripts/flow_gate.py cfe_top
-step top_notch      make gds-notch
-step equivalence    make equivalence
 
-# ECO 1 on the release layout
-step eco1_sources    make eco1-sources
-step eco1_part       make eco1-part
-step eco1_floorplan  make check-floorplan-eco1
-step eco1_plain_flop make check-floorplan-eco1-fault
-step eco1_top        make eco1-top
-step eco1_bench_part signoff run signoff/cfe_part_eco1.toml --only lock,design,bench --out build/signoff/check_part_eco1_function
-step eco1_bench_top  signoff run signoff/cfe_top_eco1.toml  --only lock,design,bench --out build/signoff/check_top_eco1_function
-step eco1_equiv      make equivalence-eco1
-step eco1_early_part make eco1-early-part
-step eco1_early_top  make eco1-early-top
-step eco1_notch      make eco1-gds-notch
+# -----------------------------------------------------------------------------
+# A: the release, and ECO 1 on the release layout
+# -----------------------------------------------------------------------------
+group_release() {
+    # Flow at full size through routing and GDS, at both levels
+    step part_floorplan make check-floorplan-part
+    step part_early     make early-part
+    step part_gate      python3 scripts/flow_gate.py cfe_part
+    step top_flow       make top top-gds
+    step top_floorplan  make check-floorplan-top
+    step top_early      make early-top
+    step top_gate       python3 scripts/flow_gate.py cfe_top
+    step top_notch      make gds-notch
+    step equivalence    make equivalence
+
+    # ECO 1 on the release layout
+    step eco1_part       make eco1-part
+    step eco1_floorplan  make check-floorplan-eco1
+    step eco1_plain_flop make check-floorplan-eco1-fault
+    step eco1_top        make eco1-top
+    step eco1_equiv      make equivalence-eco1
+    step eco1_early_part make eco1-early-part
+    step eco1_early_top  make eco1-early-top
+    step eco1_notch      make eco1-gds-notch
+}
+
+# -----------------------------------------------------------------------------
+# B: the 1.5 GHz grade, through routing and GDS at both levels
+# -----------------------------------------------------------------------------
+group_grade() {
+    step g1500_flow           make top-1500
+    step g1500_part_floorplan make check-floorplan-part-1500
+    step g1500_top_floorplan  make check-floorplan-top-1500
+    step g1500_part_gate      python3 scripts/flow_gate.py cfe_part --reports build/cfe_part_1500/reports
+    step g1500_top_gate       python3 scripts/flow_gate.py cfe_top --reports build/cfe_top_1500/reports
+    step g1500_equiv          make equivalence-1500
+    step g1500_early_part     make early-part-1500
+    step g1500_early_top      make early-top-1500
+    step g1500_notch          make g1500-gds-notch
+}
+
+# -----------------------------------------------------------------------------
+# C: function (a run exits 0 on PASS, OPEN and PARTIAL)
+# -----------------------------------------------------------------------------
+group_function() {
+    local jobs=(-j "$function_cores")
+    step bench_top        signoff run signoff/cfe_top.toml  "${jobs[@]}" --only lock,design,bench,mutants,coverage --out build/signoff/check_top_function
+    step bench_part       signoff run signoff/cfe_part.toml "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_function
+    step eco1_bench_part  signoff run signoff/cfe_part_eco1.toml "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_eco1_function
+    step eco1_bench_top   signoff run signoff/cfe_top_eco1.toml  "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_eco1_function
+    step g1500_bench_part signoff run signoff/cfe_part_1500.toml "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_1500_function
+    step g1500_bench_top  signoff run signoff/cfe_top_1500.toml  "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_1500_function
+}
+
+pids=()
+names=()
+( group=release;  pin "$make_cpus" && group_release )      & pids+=($!); names+=(release)
+( group=grade;    pin "$make_cpus" && group_grade )        & pids+=($!); names+=(grade)
+( group=function; pin "$function_cpus" && group_function ) & pids+=($!); names+=(function)
+
+# A group that stops before its last step fails the run.
+broken=""
+for i in "${!pids[@]}"; do
+    wait "${pids[$i]}" || broken="$broken ${names[$i]}"
+done
+
+passed=$(cat "$logs"/results_*.txt | grep -c '^PASS ')
+failed=$(cat "$logs"/results_*.txt | grep -c '^FAIL ')
+failures=$(cat "$logs"/results_*.txt | sed -n 's/^FAIL / /p' | tr -d '\n')
 
 echo
+[ -n "$broken" ] && echo "groups that did not finish:$broken"
 [ -n "$failures" ] && echo "failed steps:$failures"
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ "$failed" -eq 0 ] && [ -z "$broken" ]

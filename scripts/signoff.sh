@@ -2,15 +2,18 @@
 # ============================================================================
 # signoff.sh : both levels to GDS, sign-off of both, the project's checks
 # ============================================================================
+# SIGNOFF_RELEASE=1.2, the default, runs Release 1.1's sequence and then the
+# 1.5 GHz grade's. 1.1 signs off ECO 1 on the release layout, and 1.0 the
+# release layout as it was signed off. One sign-off run at a time.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
 record=${SIGNOFF_RECORD:-}
-release=${SIGNOFF_RELEASE:-1.1}
+release=${SIGNOFF_RELEASE:-1.2}
 case $release in
-    1.0|1.1) ;;
-    *) echo "signoff.sh: SIGNOFF_RELEASE is $release, not 1.0 or 1.1" >&2; exit 2 ;;
+    1.0|1.1|1.2) ;;
+    *) echo "signoff.sh: SIGNOFF_RELEASE is $release, not 1.0, 1.1 or 1.2" >&2; exit 2 ;;
 esac
 
 logs=build/signoff/steps
@@ -29,8 +32,8 @@ step() {
         verdict=FAIL
         failed=1
     fi
-    printf '%-14s %-5s %6d s  %s\n' "$name" "$verdict" $((SECONDS - start)) "$*" | tee -a "$summary"
-    tail -n 1 "$logs/$name.log" | sed 's/^/               /' | tee -a "$summary"
+    printf '%-19s %-5s %6d s  %s\n' "$name" "$verdict" $((SECONDS - start)) "$*" | tee -a "$summary"
+    tail -n 1 "$logs/$name.log" | sed 's/^/                    /' | tee -a "$summary"
 }
 
 # Layout of both levels
@@ -65,6 +68,31 @@ else
 
     # Hand-off views, with the bus plan and budgets that flat timing wrote
     step handoff        make eco1-handoff
+
+    if [ "$release" = 1.2 ]; then
+        # The 1.5 GHz grade at both levels, with the floorplan and scan
+        # checks of both
+        step top_1500            make top-1500
+        step part_floorplan_1500 make check-floorplan-part-1500
+        step top_floorplan_1500  make check-floorplan-top-1500
+
+        # Sign-off of the grade, the partition first
+        step signoff_part_1500   signoff run signoff/cfe_part_1500.toml -j "$jobs" $record
+        step signoff_top_1500    signoff run signoff/cfe_top_1500.toml -j "$jobs" $record
+
+        # The project's own checks on the grade's layout
+        for target in flat-timing scan-sim xprop-sim gate-latency targets gds-notch; do
+            step "g1500-$target" make "g1500-$target"
+        done
+
+        step equivalence_1500    make equivalence-1500
+        step early_part_1500     make early-part-1500
+        step early_top_1500      make early-top-1500
+
+        # Hand-off views, with the bus plan and budgets that flat timing of
+        # the grade wrote
+        step handoff_1500        make handoff-1500
+    fi
 fi
 
 echo "wall time $SECONDS s" | tee -a "$summary"

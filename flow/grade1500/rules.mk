@@ -119,3 +119,37 @@ checks-1500:
 	  if [ -n "$$failed" ]; then echo "checks-1500: failed:$$failed" >&2; exit 1; fi
 
 -include flow/grade1500/handoff.mk
+
+# -----------------------------------------------------------------------------
+# Drop-in check against Release 1.1
+# -----------------------------------------------------------------------------
+# Both abstracts, the partitions' places and orientations at the top and the
+# banks' places in the partition must equal Release 1.1's. Each comparison
+# fails on any difference and on a file or a placement line that is missing.
+G1500_RELEASE_PART_LEF ?= build/cfe_part_eco1/cfe_part.lef
+G1500_RELEASE_TOP_LEF  ?= build/cfe_top_eco1/cfe_top.lef
+G1500_RELEASE_PART_DEF ?= build/cfe_part_eco1/9_eco.def
+G1500_RELEASE_TOP_DEF  ?= build/cfe_top_eco1/9_eco.def
+G1500_SAME_DIR         := $(G1500_CHECKS_DIR)/same
+
+# $(call g1500_same,WHAT,RELEASE,GRADE,FILTER) compares the FILTER output of two files
+define g1500_same
+	@test -s $(2) && test -s $(3) || { echo "$(1): $(2) or $(3) is missing" >&2; exit 1; }
+	@$(4) $(2) > $(G1500_SAME_DIR)/$(1).release
+	@$(4) $(3) > $(G1500_SAME_DIR)/$(1).grade
+	@test -s $(G1500_SAME_DIR)/$(1).release || { echo "$(1): nothing to compare in $(2)" >&2; exit 1; }
+	@diff $(G1500_SAME_DIR)/$(1).release $(G1500_SAME_DIR)/$(1).grade > $(G1500_SAME_DIR)/$(1).diff \
+	  || { echo "FAIL $(1): $(3) differs from $(2)" >&2; head -10 $(G1500_SAME_DIR)/$(1).diff >&2; exit 1; }
+	@echo "PASS $(1): $$(wc -l < $(G1500_SAME_DIR)/$(1).grade) lines equal to $(2)"
+endef
+
+g1500_lef_lines   = grep -v '^\#'
+g1500_macro_lines = grep -E '^ +- \S+ (cfe_part|fakeregfile_128x64) '
+
+.PHONY: check-same-1500
+check-same-1500:
+	@mkdir -p $(G1500_SAME_DIR)
+	$(call g1500_same,part_lef,$(G1500_RELEASE_PART_LEF),$(G1500_PART_DIR)/cfe_part.lef,$(g1500_lef_lines))
+	$(call g1500_same,top_lef,$(G1500_RELEASE_TOP_LEF),$(G1500_TOP_DIR)/cfe_top.lef,$(g1500_lef_lines))
+	$(call g1500_same,banks,$(G1500_RELEASE_PART_DEF),$(G1500_PART_DIR)/8_final.def,$(g1500_macro_lines))
+	$(call g1500_same,partitions,$(G1500_RELEASE_TOP_DEF),$(G1500_TOP_DIR)/8_final.def,$(g1500_macro_lines))
