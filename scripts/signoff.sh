@@ -75,6 +75,7 @@ else
         step top_1500            make top-1500
         step part_floorplan_1500 make check-floorplan-part-1500
         step top_floorplan_1500  make check-floorplan-top-1500
+        step same_1500           make check-same-1500
 
         # Sign-off of the grade, the partition first
         step signoff_part_1500   signoff run signoff/cfe_part_1500.toml -j "$jobs" $record
