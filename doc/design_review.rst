@@ -15,6 +15,8 @@ alone, and each finding is a fault shown with a failing case.
 The findings are listed in the table below. DR1 to DR10 come from the review
 of the first plan, R1 to R4 from a second review with those fixes in place,
 and V1 to V11 from a review of the rules that R1 to R4 changed (section 2).
+ER1 to ER5 and EV1 to EV7 come from the review of ECO 1 (section 3), and GR1
+and GR2 from the review of the 1.5 GHz grade's plan (section 4).
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +261,34 @@ No RTL fault was found in the cases worked through; the findings are gaps in
 the rules and the text, and the missing bench change. V10 of section 2 is
 answered by ECO 1 in Release 1.1.
 
-4. Status
+4. Review of the 1.5 GHz grade
+==============================
+
+The plan of the 1.5 GHz grade (Release 1.2, design specification, section
+13) was reviewed, and its findings GR1 and GR2 are listed in the table
+below. What the grade's trial run (R31) showed is given with each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 40 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - GR1
+     - high
+     - The plan put every limiting path inside the partition, but read the worst flat path at 740 ps as the raw ``core_rst_n`` into the top's reset synchronizer, +22.5 ps under a bound of one core period. That is about -51 ps at 666.6 ps, which no partition work touches, and relaxing the bound would break the reset latencies that the interface specification counts in core cycles. The plan also claimed at least 171 ps on every spine hop, while sts hop 2 of ``u_part0`` has +102.3 ps (about +29 ps at 666.6 ps).
+     - The reset path is a closing item of the top with its one-period bound kept, and the status hops are watched with it. The hop figure is corrected. In R31 the reset path reads +556.0 ps at SS, and the +22.5 ps of Release 1.1 is a path inside the partitions. sts hop 2 of ``u_part0`` reads +96.9 ps, and the thinnest sts hop for hold at SS +28.8 ps (design specification, section 13.5).
+     - flat timing of both levels at SS and FF on the grade's layout (``make g1500-flat-timing``), and the per-hop slack of the grade's bus plan from it
+   * - GR2
+     - medium
+     - The draft limits raised the cell ceilings from 15,000 and 35,000 to 16,000 and 40,000, which loosens the size bar of the released levels, while a fresh synthesis of the Release 1.1 RTL gave 7,222 partition cells and the top's 17,359 fit the old ceiling.
+     - The grade's limits keep 15,000 and 35,000.
+     - the sign-off size check of both grade configurations (``signoff run signoff/cfe_part_1500.toml``, ``signoff run signoff/cfe_top_1500.toml``). The grade's partition synthesized to 7,926 cells (R31).
+
+5. Status
 =========
 
 One weakness of R1 is left. After deletion the shortest Ethernet gap is four

@@ -12,8 +12,9 @@ The client front end (CFE) of the 400G muxponder is built as one top level,
 eight read channels of the mapper. The top holds the landing registers at the
 pins, the spine that carries the buses between the pins and the partitions,
 and the hub with the register block, the APB4 slave and the clock and reset
-roots. The design is taken to layout in the ASAP7 PDK at 1.35 GHz. What is
-seen at the ports and registers is given in the interface specification,
+roots. The design is taken to layout in the ASAP7 PDK at 1.35 GHz, and
+Release 1.2 adds a 1.5 GHz speed grade of the same design (section 13). What
+is seen at the ports and registers is given in the interface specification,
 which governs wherever the two documents differ.
 
 1. Levels, clocks and modes
@@ -689,14 +690,15 @@ flat hold, SS        +22.7 ps      +22.7 ps
 flat hold, FF        +5.0 ps       +5.0 ps
 ===================  ============  ==========
 
-The worst setup path is the same in both (``core_rst_n`` into the reset
-synchronizer). It moves by 4 ps because the port budgets count from the mean
-clock arrival, which the partition's four new registers enter. The
-partition's boundary registers are not touched by the ECO, so boundary hold
-is unchanged and the top needs no hold cell. The top's stage
-(``flow/eco1/top_eco.tcl``) times the release database with the new views,
-repairs only where that shows a miss, and writes its own final database,
-views and GDS.
+The worst setup path lies inside the partitions in both. In Release 1.0 it
+starts at the lock's block count (``u_part0/u_port1.u_lock.block_count[0]``),
+and in ECO 1 it runs from ``u_part4/enable_q[0]`` through the patch's gates
+to the rate adapter's fill count (``u_part4/u_port0.u_adapter.fill[8]``). The
+4 ps are therefore lost on a path through the patch. The partition's
+boundary registers are not touched by the ECO, so boundary hold is unchanged
+and the top needs no hold cell. The top's stage (``flow/eco1/top_eco.tcl``)
+times the release database with the new views, repairs only where that
+shows a miss, and writes its own final database, views and GDS.
 
 The top's frozen check therefore keeps everything: ports, netlist, logic,
 clock tree, placement, base layers, pins, pin order and outline. The goals on
@@ -706,3 +708,235 @@ The stage's DEF then equals the release's byte for byte, which the check
 refuses as the final layout itself. Its start is therefore the release's
 routed DEF read into a database of the timer's own schema
 (``make eco1-top-start``).
+
+13. Speed grade 1500 (Release 1.2)
+==================================
+
+Speed grade 1500 is the block of Release 1.1 closed at 666.6 ps (1.5 GHz)
+instead of 740 ps, and it is a drop-in for the 1.35 GHz grade. Its function
+is that of Release 1.1. The locked ``rtl/`` with the patch of ECO 1 is
+synthesized afresh against the shorter period, and the RTL is not changed.
+The outline, pins, pin order, bump plan, partition placements, spine,
+stations, layers and the registers seen at the pins are kept, so the read
+latency is 8 cycles on all 16 ports and the fill loop is 8 + m cycles
+(sections 4.1 and 4.2). Only the implementation and the sign-off figures
+differ.
+
+Release 1.2 is Release 1.1 with this grade added. The 1.35 GHz layouts stay
+buildable and rebuild bit-identical. Run R31 is the grade's trial run.
+
+13.1 Period
+-----------
+
+``core_clk`` runs at 666.6 ps in ``func`` mode and is signed off at SS
+(0.63 V, 100 C). The corners and margins of section 1.3 are kept: a 5% OCV
+derate early and late, 22 ps of setup and 8 ps of hold uncertainty, and hold
+closed at SS and FF. ``apb_pclk`` and scan shift stay at 100 MHz.
+
+The top's pin budgets stay in picoseconds, counted from the mean clock
+arrival as in section 10.1, so the share of the period left outside the
+block grows. The scan ports keep 30% of a core period in ``func`` mode. The
+bound on ``core_rst_n`` (``set_max_delay`` from the port) and the bounds of
+the APB crossing stay at one core period in both modes. The clocks, budgets
+and bounds of both grades are listed in the table below.
+
+==================================  ==============  ==============
+Item                                1.35 GHz grade  1.5 GHz grade
+==================================  ==============  ==============
+``core_clk``, ``func``              740 ps          666.6 ps
+``apb_pclk``, scan shift            10 ns           10 ns
+client inputs                       260 ps (35%)    260 ps (39%)
+mapper inputs and outputs           335 ps (45%)    335 ps (50%)
+APB inputs and outputs              5 ns            5 ns
+scan ports, ``func``                222 ps (30%)    200 ps (30%)
+``core_rst_n`` to its synchronizer  740 ps          666.6 ps
+APB crossing                        740 ps          666.6 ps
+==================================  ==============  ==============
+
+After the 22 ps uncertainty the block keeps 384.6 ps for the client inputs
+and 309.6 ps for the mapper ports, for one buffer and a short wire to each
+landing register.
+
+13.2 Partition port budgets
+---------------------------
+
+The partition's budgets are derived again for the shorter period. The top's
+side of a boundary path is a station's clock-to-output and the spine wire,
+so its length in picoseconds does not shrink with the period. Flat timing of
+the 1.35 GHz layout measured it at up to 339.4 ps, on the client inputs of
+``u_part6`` (102% of the 333 ps budget, run R30). The grade therefore gives
+the top's side 54% of the period, as derived in the table below.
+
+==================  ========  ===================================================
+Budget              Value     Derivation
+==================  ========  ===================================================
+outside, ``func``   360 ps    0.54 x 666.6, above the 339.4 ps measured at 740 ps
+inside, ``func``    284.6 ps  666.6 - 360 - 22
+hold allowance      -25 ps    as at 1.35 GHz
+outside, ``shift``  4.5 ns    as at 1.35 GHz
+==================  ========  ===================================================
+
+Flat timing of the grade (R31) measures the top's share of each port group.
+The worst placement of each group is listed in the table below.
+
+=========================  ==============  =========  ===========
+Group                      Top share (ps)  Of 360 ps  Placement
+=========================  ==============  =========  ===========
+client inputs              330.7           92%        ``u_part7``
+status outputs             193.7           54%        ``u_part0``
+read requests              191.9           53%        ``u_part2``
+block outputs              183.5           51%        ``u_part4``
+configuration inputs       183.1           51%        ``u_part7``
+reset                      117.9           33%        ``u_part7``
+fill and protocol outputs  75.5            21%        ``u_part0``
+=========================  ==============  =========  ===========
+
+The scan inputs reach 441.9 ps in ``func`` mode (``u_part7``), but the
+chains do not shift in that mode, so these paths carry no data
+(``doc/budgets_1500.rst``, section 3).
+
+13.3 VT plan
+------------
+
+LVT is the base library at both levels, and flops, clock buffers, ties and
+port buffers are LVT. SLVT is allowed to synthesis and to every repair step,
+and is taken only where a path needs it. The targets check
+(``make g1500-targets``) measures the SLVT share of each level against the
+32% ceiling of section 11. The shares at the flow's final stage are listed in
+the table below.
+
+=========  ==================  ===================
+Level      1.5 GHz grade, R31  1.35 GHz grade, R30
+=========  ==================  ===================
+partition  1.0%                0.8%
+top        see section 13.7    2.5%
+=========  ==================  ===================
+
+13.4 Power and IR drop
+----------------------
+
+Power and IR drop are estimates, as in section 8. The SRAM is counted at
+2.78 mW per bank, the 2.5 mW of the 1.35 GHz grade scaled by 1.5/1.35, and
+this is added to the power that the kit's Liberty states. The partition's
+sign-off figures are listed in the table below.
+
+===========================  ==================  ===================
+Figure                       1.5 GHz grade, R31  1.35 GHz grade, R30
+===========================  ==================  ===================
+SRAM power per bank          2.78 mW             2.5 mW
+partition power              48.47 mW            43.81 mW
+static IR drop, VDD and VSS  0.36%, 0.36%        0.34%, 0.30%
+===========================  ==================  ===================
+
+The partition's drop stays within its 0.5% share. The top's sign-off counts
+each partition at the power of the grade partition's own sign-off, and the
+top's drop is expected near 2.45% against its 2.5% share. The bump plan is
+the chip's and is kept, so any strengthening goes into the top's M8 and M9
+grid. The top's measured figures are given in section 13.7.
+
+13.5 Closing items of the top
+-----------------------------
+
+The raw ``core_rst_n`` into the reset synchronizer keeps its bound of one
+core period, because the reset latencies of the interface specification
+(section 6) are counted in core cycles. The grade's plan read this path at
++22.5 ps at 740 ps and expected about -51 ps at 666.6 ps, so it was made a
+closing item of the top, with the status hops watched beside it (design
+review, finding GR1). Flat timing shows otherwise. The path from
+``core_rst_n`` to ``u_core_reset_sync`` (recovery at ``release_meta``) keeps
+ample slack under its one-period bound at both periods, and the +22.5 ps of
+Release 1.1 is a path inside the partitions (section 12.5). The expected and
+measured setup slacks at SS are listed in the table below. The Release 1.1
+figures come from flat timing of its layout (``make eco1-flat-timing``) as
+built in run R30.
+
+==================================  ============  =============  ===========
+Path                                Expected      Grade, R31     Release 1.1
+==================================  ============  =============  ===========
+``core_rst_n`` to the synchronizer  about -51 ps  +556.0 ps      +679.4 ps
+sts hop 2 of ``u_part0``            about +29 ps  +96.9 ps       +102.3 ps
+worst flat setup                    --            +6.8 ps        +22.5 ps
+==================================  ============  =============  ===========
+
+The grade's worst flat setup path runs from ``scan_in[13]`` into the head
+of a scan chain in ``u_part6`` in ``func`` mode, and carries no data there.
+Flat hold is +15.1 ps at SS and +6.1 ps at FF (R31). On the sts bus the
+thinnest hold at SS is hop 1 of ``u_part5`` (``u_st_sts_p5_0`` to
+``u_st_sts_p5_1``), at +28.8 ps (R31).
+
+13.6 Kept items and their checks
+--------------------------------
+
+Every item that the grade keeps from Release 1.1 is listed in the table
+below with the check that covers it.
+
+===============================  ======================================================
+Kept item                        Check
+===============================  ======================================================
+function                         the same patched RTL, testbench, model and cases,
+                                 with the same bench tests, mutant draws and
+                                 coverage in the grade's configurations
+ports, pins, pin order, outline  at both levels, the sign-off frozen check against
+                                 Release 1.1's routed DEFs (keep ``ports``, ``pins``,
+                                 ``pin_order`` and ``outline``, pin shapes
+                                 included), and ``make check-same-1500``, which
+                                 compares both LEF abstracts with Release 1.1's line
+                                 by line
+bank places                      ``make check-same-1500``, on the partition's DEF
+partition places                 ``make check-same-1500``, places and orientations on
+                                 the top's DEF
+top floorplan                    spine, stations, channels, layers and pin sides from
+                                 the same floorplan settings, checked by
+                                 ``make check-floorplan-top-1500``
+scan chains                      ``make check-floorplan-part-1500``, two chains of 908
+                                 and 907 flops
+bump plan                        the same power sources in the top's sign-off
+                                 configuration and the same grid settings
+read latency                     8 on every port, by the bench goals and the
+                                 routed-netlist latency check
+released layouts                 the final DEFs and netlists of both levels of
+                                 Release 1.1 rebuild bit-identical, compared by
+                                 checksum in a clean clone
+===============================  ======================================================
+
+The partition's outline is not sized from the synthesized area as in
+section 5.2. The grade's settings give the release core size of 52.65 x
+69.12 um instead. Its pins are taken from the routed release DEF by
+``flow/cfe_part/pin_places.tcl``, because the pin placer's choice follows the
+netlist and would move them for a fresh synthesis.
+
+The grade is built by the release's make rules, run again with the grade's
+names (``flow/grade1500/rules.mk``). The grade's settings
+(``flow/cfe_part/settings_1500.tcl`` and ``flow/cfe_top/settings_1500.tcl``)
+are read after the release's, and the grade's constraints stand beside the
+release's in ``constraints/``. The grade builds into ``build/cfe_part_1500``
+and ``build/cfe_top_1500`` and never writes the release's folders.
+
+13.7 Results
+------------
+
+The sign-off figures of both levels of the grade are listed in the table
+below, beside those of the 1.35 GHz grade (Release 1.1, run R30).
+
+======================================  ====================  ====================
+Figure                                  1.5 GHz grade         1.35 GHz grade
+======================================  ====================  ====================
+cells, partition (synthesized, placed)  --                    7,641, 9,763
+cells, top (synthesized, placed)        --                    17,359, 24,024
+SLVT share, partition                   --                    0.8%
+SLVT share, top                         --                    2.5%
+setup and hold, partition, sign-off     --                    +31.2 ps, +9.5 ps
+setup and hold, top, sign-off           --                    +77.6 ps, +3.3 ps
+setup, flat, SS                         --                    +22.5 ps
+hold, flat, SS and FF                   --                    +22.7 ps, +5.0 ps
+power, partition                        --                    43.81 mW
+power, top                              --                    372.47 mW
+IR drop, partition, VDD and VSS         --                    0.34%, 0.30%
+IR drop, top, VDD and VSS               --                    1.89%, 2.20%
+partition utilization                   --                    61.5% (70.6% routed)
+read latency                            --                    8 on all 16 ports
+======================================  ====================  ====================
+
+The synthesized partition of the 1.35 GHz grade is the release netlist with
+the patch of ECO 1. A fresh synthesis of the same RTL against 740 ps gives
+7,222 cells (section 12.2).
