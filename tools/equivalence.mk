@@ -59,12 +59,11 @@ $(EQ_DIR)/cfe_part_eco1/pass: $(EQ_ECO1_NETLIST) $(ECO1_PART_RTL) tools/eqcheck/
 	$(call equivalence,cfe_part,$(ECO1_PART_RTL),$(EQ_ECO1_NETLIST),$(EQ_ECO1_STAGES),,cfe_part_eco1)
 
 # -----------------------------------------------------------------------------
-# The 1.5 GHz grade: both levels' routed netlists against the patched RTL
+# 1.5 GHz grade routed netlists against the patched RTL
 # -----------------------------------------------------------------------------
 # The grade is synthesized afresh from the patched RTL, so each level's own
-# synthesis stages serve as hints. The top keeps cfe_part as a black box, as
-# the release's top does. The netlists are read as the grade's flow left
-# them (make top-1500) and never rebuilt from here.
+# synthesis stages serve as hints. The netlists are read as make top-1500
+# left them and are never rebuilt from here.
 EQ_1500_PART_NETLIST ?= $(G1500_PART_DIR)/8_final.v
 EQ_1500_TOP_NETLIST  ?= $(G1500_TOP_DIR)/8_final.v
 EQ_1500_PART_STAGES  ?= $(G1500_PART_DIR)/synth/stages
