@@ -40,9 +40,9 @@ $(TOP_SYNTH_NETLIST): $(TOP_SYNTH_DIR)/inputs.md5
 .PHONY: help check signoff synth synth-part synth-top part top check-floorplan-part early-part early-top
 
 help:
-	@echo "make check                 landing checks: bench, flow as far as it goes, equivalence, early sign-off"
-	@echo "make signoff               Release 1.2: Release 1.1's sign-off sequence, then the 1.5 GHz grade's"
-	@echo "                           (SIGNOFF_RELEASE=1.1 or 1.0 for an earlier release's alone)"
+	@echo "make check                 landing checks of the bench, flow, equivalence and early sign-off"
+	@echo "make signoff               sign-off of Release 1.2, which is Release 1.1 and then the 1.5 GHz grade"
+	@echo "                           (SIGNOFF_RELEASE=1.1 or 1.0 signs off an earlier release alone)"
 	@echo "make synth                 synthesis of cfe_part and cfe_top"
 	@echo "make part                  cfe_part from synthesis to routing, GDS, abstract and timing views"
 	@echo "make top                   cfe_top flow (flow/cfe_top/rules.mk)"
@@ -51,7 +51,7 @@ help:
 	@echo "make early-part            early sign-off of the placed cfe_part"
 	@echo "make early-top             early sign-off of the placed cfe_top"
 	@echo "make eco1-top              ECO 1 at the top, from the routed release database to GDS"
-	@echo "make eco1-checks           the project's own checks on the ECO 1 layout"
+	@echo "make eco1-checks           project checks on the ECO 1 layout"
 	@echo "make eco1-handoff          hand-off views of the ECO 1 layout"
 	@echo "make equivalence-eco1      equivalence of the ECO partition's netlist with the patched RTL"
 	@echo "make equivalence-1500      equivalence of the 1.5 GHz grade's netlists with the patched RTL"
@@ -85,19 +85,13 @@ check:
 	scripts/check.sh
 
 # -----------------------------------------------------------------------------
-# Sign-off of both levels and the project's own checks
+# Sign-off of both levels and the project checks
 # -----------------------------------------------------------------------------
-# scripts/signoff.sh signs off Release 1.2 by default: it builds both levels
-# and applies ECO 1, runs the sign-off command at both ECO levels (the
-# partition first, since the top's levels check reads it), every own check
-# and the hand-off views of the ECO layout, as Release 1.1 did; then it lays
-# out the 1.5 GHz grade at both levels with their floorplan checks, runs the
-# sign-off command on both (the partition first), the grade's own checks,
-# equivalence, early sign-off and hand-off views. It fails if any step
-# failed.
-# SIGNOFF_RELEASE=1.1 stops after Release 1.1's sequence, and
-# SIGNOFF_RELEASE=1.0 signs off the release layout instead.
-# SIGNOFF_RECORD=--record adds the runs to runs/signoff.csv.
+# By default Release 1.2 is signed off, which is Release 1.1's sequence
+# followed by the 1.5 GHz grade's, and the goal fails if any step failed.
+# SIGNOFF_RELEASE=1.1 stops after Release 1.1, and SIGNOFF_RELEASE=1.0 signs
+# off the release layout instead. SIGNOFF_RECORD=--record adds the runs to
+# runs/signoff.csv.
 signoff:
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) scripts/signoff.sh
 

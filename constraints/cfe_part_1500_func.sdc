@@ -40,11 +40,11 @@ set_load 4 [all_outputs]
 # =============================================================================
 # Every port is registered inside the partition and again by a station of
 # the top, so a boundary path runs from one register to the other across the
-# edge. The top's side keeps its length in picoseconds from the 1.35 GHz
-# grade, where flat timing measured it at up to 339.4 ps (client inputs of
-# u_part6), so its share of the shorter period grows:
-#   outside share   0.54 x 666.6 = 360 ps  (station clock-to-Q, spine wire)
-#   inside share    666.6 - 360 - 22 = 284.6 ps  (edge wire, buffers, setup)
+# edge. The top's side does not shrink with the period, and flat timing of
+# the 1.35 GHz layout measured it at up to 339.4 ps (client inputs of
+# u_part6). The top's side therefore gets 54% of the period:
+#   outside share  360 ps    0.54 x 666.6      station clock-to-Q, spine wire
+#   inside share   284.6 ps  666.6 - 360 - 22  edge wire, buffers, setup
 # Delays count from the mean clock arrival at the registers, so the budget
 # holds once the tree is built. The minimum delays keep 25 ps of hold margin
 # on the boundary registers beyond a zero-delay neighbour.

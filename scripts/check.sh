@@ -2,16 +2,6 @@
 # ============================================================================
 # check.sh : landing checks, run by make check
 # ============================================================================
-# The lock, the patched sources and the release partition come first, one
-# after another. Three groups then run side by side, each in its own order:
-# A the release and ECO 1 on its layout, B the 1.5 GHz grade, which reads
-# the release partition and the patched sources, and C the function runs of
-# the sign-off command, which build nothing.
-#
-# Every make run evaluates the content stamps of the release partition and
-# of the patched sources, so the make steps of A and B take turns under one
-# lock and two make processes never run at the same time. The make steps
-# have the first cores of the machine and the function runs the others.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -19,12 +9,12 @@ logs=build/check
 mkdir -p "$logs"
 rm -f "$logs"/results_*.txt
 
-# -----------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Cores and threads
-# -----------------------------------------------------------------------------
-# Of 15 cores, 8 for the make steps (the flow's 8 threads, 6 at the top, and
-# the early sign-off runs, which take the cores that they are given) and 7
-# for the function runs (-j).
+# ----------------------------------------------------------------------------
+# The make steps take the first half of the cores, rounded up, and the
+# function runs take the rest (8 and 7 of 15). The early sign-off runs use
+# whatever cores they are given, so they share the make steps' half.
 cores=$(nproc)
 function_cores=$(( cores / 2 ))
 make_cores=$(( cores - function_cores ))
@@ -36,20 +26,20 @@ make_cpus=0-$(( make_cores - 1 ))
 function_cpus=$make_cores-$(( cores - 1 ))
 [ "$cores" -ge 2 ] || function_cpus=0
 
-# pin CPUS keeps the calling group, and what it starts, on CPUS.
+# Keep a group on CPUS
 pin() {
     taskset -pc "$1" "$BASHPID" > /dev/null \
       || { echo "check.sh: the $group group cannot be kept on CPUs $1" >&2; return 1; }
 }
 
-# -----------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Steps
-# -----------------------------------------------------------------------------
-# step NAME COMMAND... runs COMMAND with its output in $logs/NAME.log and
-# prints one line, with the last lines of the log for a failure. A group's
-# results go to $logs/results_GROUP.txt, and printing takes a lock so that
-# the groups' lines never mix. A make step waits for the make lock first,
-# and its time counts from when it has the lock.
+# ----------------------------------------------------------------------------
+# step NAME COMMAND... logs to $logs/NAME.log and records PASS or FAIL
+#
+# Every make run evaluates the content stamps of the release partition and
+# of the patched sources, so two make processes must never run at the same
+# time. A make step waits for the make lock, and its time counts from then.
 group=serial
 
 step() {
@@ -64,6 +54,7 @@ step() {
     "$@" > "$logs/$name.log" 2>&1 9>&-
     status=$?
     exec 9>&-
+    # One group prints at a time
     {
         flock 8
         if [ $status -eq 0 ]; then
@@ -80,18 +71,20 @@ step() {
     fi
 }
 
-# -----------------------------------------------------------------------------
-# First, one after another
-# -----------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
+# Lock, patched sources and release partition
+# ----------------------------------------------------------------------------
+# The grade reads the release partition and the patched sources, so these
+# run before the groups.
 step lock           signoff lock
 step eco1_sources   make eco1-sources
 step part_flow      make part
 
-# -----------------------------------------------------------------------------
-# A: the release, and ECO 1 on the release layout
-# -----------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
+# Release and ECO 1 group
+# ----------------------------------------------------------------------------
 group_release() {
-    # Flow at full size through routing and GDS, at both levels
+    # Release flow at both levels
     step part_floorplan make check-floorplan-part
     step part_early     make early-part
     step part_gate      python3 scripts/flow_gate.py cfe_part
@@ -113,9 +106,9 @@ group_release() {
     step eco1_notch      make eco1-gds-notch
 }
 
-# -----------------------------------------------------------------------------
-# B: the 1.5 GHz grade, through routing and GDS at both levels
-# -----------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
+# 1.5 GHz grade group
+# ----------------------------------------------------------------------------
 group_grade() {
     step g1500_flow           make top-1500
     step g1500_part_floorplan make check-floorplan-part-1500
@@ -129,19 +122,22 @@ group_grade() {
     step g1500_notch          make g1500-gds-notch
 }
 
-# -----------------------------------------------------------------------------
-# C: function (a run exits 0 on PASS, OPEN and PARTIAL)
-# -----------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
+# Function group
+# ----------------------------------------------------------------------------
+# These runs build nothing, so they take no make lock. A sign-off run exits
+# 0 on PASS, OPEN and PARTIAL alike.
 group_function() {
     local jobs=(-j "$function_cores")
-    step bench_top        signoff run signoff/cfe_top.toml  "${jobs[@]}" --only lock,design,bench,mutants,coverage --out build/signoff/check_top_function
-    step bench_part       signoff run signoff/cfe_part.toml "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_function
+    step bench_top        signoff run signoff/cfe_top.toml       "${jobs[@]}" --only lock,design,bench,mutants,coverage --out build/signoff/check_top_function
+    step bench_part       signoff run signoff/cfe_part.toml      "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_function
     step eco1_bench_part  signoff run signoff/cfe_part_eco1.toml "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_eco1_function
     step eco1_bench_top   signoff run signoff/cfe_top_eco1.toml  "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_eco1_function
     step g1500_bench_part signoff run signoff/cfe_part_1500.toml "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_1500_function
     step g1500_bench_top  signoff run signoff/cfe_top_1500.toml  "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_1500_function
 }
 
+# Groups side by side
 pids=()
 names=()
 ( group=release;  pin "$make_cpus" && group_release )      & pids+=($!); names+=(release)
@@ -154,6 +150,7 @@ for i in "${!pids[@]}"; do
     wait "${pids[$i]}" || broken="$broken ${names[$i]}"
 done
 
+# Summary
 passed=$(cat "$logs"/results_*.txt | grep -c '^PASS ')
 failed=$(cat "$logs"/results_*.txt | grep -c '^FAIL ')
 failures=$(cat "$logs"/results_*.txt | sed -n 's/^FAIL / /p' | tr -d '\n')

@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # =============================================================================
-# Core size from the synthesized area
+# Core size
 # =============================================================================
 set cell_area  0.0
 set macro_area 0.0
@@ -39,8 +39,8 @@ if {[llength $srams] != $sram_count} {
 set site_width 0.054
 set row_height 0.270
 
-# A grade that keeps the release's outline gives its core size as
-# core_size {WIDTH HEIGHT} in its settings; otherwise the core follows the
+# A core_size {WIDTH HEIGHT} in the settings fixes the core, so that a grade
+# can keep the release's outline. Without it the core follows the
 # synthesized area.
 if {[info exists core_size]} {
     lassign $core_size core_width core_height
@@ -140,8 +140,9 @@ foreach {group ports} $groups {
 }
 place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance $core_margin
 
-# A grade that keeps the release's pins names the release's routed DEF as
-# pin_source in its settings, and every signal pin takes its place there.
+# A pin_source DEF in the settings overrides the pins placed above, so that
+# a grade can keep the release's pins. Every signal pin then takes its layer,
+# shape and place from that DEF.
 if {[info exists pin_source]} {
     source [file join [file dirname [info script]] pin_places.tcl]
     copy_pin_places $pin_source

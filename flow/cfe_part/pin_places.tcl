@@ -1,20 +1,23 @@
 # =============================================================================
-# pin_places.tcl : signal pins of cfe_part at the places a routed DEF gives
+# pin_places.tcl : cfe_part signal pins copied from a routed DEF
 # =============================================================================
-# A grade that keeps the release's abstract takes every signal pin's layer,
-# shape and place from the release's routed DEF, in place of the pin
-# placer's choice, which follows the netlist. A pin missing on either side,
-# a second shape or a line that does not parse stops the floorplan.
 
+# Every signal pin takes its layer, shape and place from DEF_FILE. A pin
+# missing on either side, a pin with more than one shape or a pin entry that
+# cannot be read stops the floorplan.
 proc copy_pin_places {def_file} {
     set block [ord::get_db_block]
     set tech  [ord::get_db_tech]
+
+    # PINS section of the DEF
     set channel [open $def_file]
     set text [read $channel]
     close $channel
     set start [string first "\nPINS " $text]
     set end   [string first "\nEND PINS" $text]
     if {$start < 0 || $end < 0} { error "pin_places: no PINS section in $def_file" }
+
+    # Signal pin shapes by name
     set places [dict create]
     foreach entry [split [string range $text $start $end] ";"] {
         set entry [string trim $entry]
@@ -27,6 +30,8 @@ proc copy_pin_places {def_file} {
         }
         dict set places $name [list $status $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
     }
+
+    # Design signal pins
     set moved 0
     foreach bterm [$block getBTerms] {
         if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue

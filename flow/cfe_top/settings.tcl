@@ -331,7 +331,7 @@ proc set_layer_parasitics {} {
 # =============================================================================
 # Grade
 # =============================================================================
-# A speed grade's own settings are read last, over these.
+# Speed grade settings, read last
 if {[info exists ::env(TOP_GRADE_SETTINGS)] && $::env(TOP_GRADE_SETTINGS) ne ""} {
     source $::env(TOP_GRADE_SETTINGS)
 }

@@ -1,9 +1,6 @@
 # =============================================================================
-# handoff.mk : hand-off views of the 1.5 GHz grade (Release 1.2)
+# handoff.mk : hand-off views of the 1.5 GHz grade
 # =============================================================================
-# The same views as the ECO 1 hand-off, from the grade's own folders, with
-# the grade's constraints and the bus plan and budgets that flat timing of
-# the grade's layout wrote (make g1500-flat-timing).
 
 G1500_HANDOFF_DIR := build/handoff_1500
 G1500_BUS_PLAN    := doc/bus_plan_1500.rst
@@ -22,13 +19,15 @@ G1500_HANDOFF_READ = $(G1500_TOP_DIR)/8_final.gds $(G1500_TOP_DIR)/cfe_top.lef $
 
 .PHONY: top-1500-views handoff-1500
 
-# The top's timing views, one a corner, which top-1500 does not make: the
-# release's rules for $(TOP_DIR)/cfe_top_CORNER.lib in the grade's folder.
+# top-1500 does not make the top's timing views, so the release's rules for
+# cfe_top_CORNER.lib build them here in the grade's folder.
 top-1500-views: top-1500
 	$(call g1500,$(G1500_TOP_LIBS))
 
-# The bus plan must come from flat timing of the grade's layout, which names
-# it in the plan's run table.
+# The views are those of the ECO 1 hand-off, taken from the grade's folders.
+# The bus plan must come from flat timing of the grade's layout
+# (make g1500-flat-timing). A plan whose run table names another layout is
+# refused.
 handoff-1500: top-1500-views
 	@$(call eco1_require,$(G1500_HANDOFF_READ))
 	@grep -q "^layout  *$(subst .,\.,$(G1500_LAYOUT)) *$$" $(G1500_BUS_PLAN) \

@@ -1,12 +1,6 @@
 # =============================================================================
-# rules.mk : the 1.5 GHz grade (speed grade 1500, Release 1.2)
+# rules.mk : flow and checks of the 1.5 GHz grade
 # =============================================================================
-# The grade is Release 1.1's RTL (the locked rtl/ with ECO 1's patch, from
-# build/eco1) synthesized afresh against 666.6 ps and laid out by the same
-# stage rules and scripts as the release, with the grade's constraints and
-# settings and its own build folders. make runs those rules again with the
-# grade's names in place of the release's, so each grade stage has its own
-# content stamp and never touches the release's folders.
 
 G1500_PART_DIR := build/cfe_part_1500
 G1500_TOP_DIR  := build/cfe_top_1500
@@ -16,8 +10,8 @@ G1500_PART_SDC_SHIFT := constraints/cfe_part_shift.sdc
 G1500_TOP_SDC_FUNC   := constraints/cfe_top_1500_func.sdc
 G1500_TOP_SDC_SHIFT  := constraints/cfe_top_1500_shift.sdc
 
-# The grade's settings are read after the release's. They are stamp inputs
-# of every stage along with the release's settings that they start from.
+# The grade's settings are read after the release's, and both are stamp
+# inputs of every stage.
 G1500_PART_SETTINGS := flow/cfe_part/settings_1500.tcl
 G1500_TOP_SETTINGS  := flow/cfe_top/settings_1500.tcl
 
@@ -26,6 +20,9 @@ G1500_TOP_SETTINGS  := flow/cfe_top/settings_1500.tcl
 G1500_PIN_SOURCE   := build/cfe_part/8_final.def
 G1500_PART_INPUTS  := flow/cfe_part/settings.tcl flow/cfe_part/pin_places.tcl $(G1500_PIN_SOURCE)
 
+# The grade reruns the release's stage rules on the patched sources from
+# build/eco1, with its own names in place of the release's. Each grade stage
+# therefore has its own content stamp and never touches the release's folders.
 G1500_VARS := \
     PART_DIR=$(G1500_PART_DIR) \
     PART_SETTINGS=$(G1500_PART_SETTINGS) \
@@ -90,8 +87,8 @@ top-1500-picture: top-1500
 # Project checks on the grade's layout
 # -----------------------------------------------------------------------------
 # Each runs the release's check with the grade's folders, constraints,
-# patched sources and sign-off runs. Flat timing writes the grade's own bus
-# plan and budgets.
+# patched sources and sign-off runs. Flat timing writes the grade's bus plan
+# and budgets, which the hand-off reads.
 G1500_CHECKS_DIR := build/checks_1500
 G1500_CHECKS     := flat-timing scan-sim xprop-sim gate-latency targets gds-notch
 G1500_LAYOUT     := 1.5 GHz grade, Release 1.2
