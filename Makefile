@@ -54,6 +54,13 @@ help:
 	@echo "make eco1-checks           project checks on the ECO 1 layout"
 	@echo "make eco1-handoff          hand-off views of the ECO 1 layout"
 	@echo "make equivalence-eco1      equivalence of the ECO partition's netlist with the patched RTL"
+	@echo "make top-1500             the 1.5 GHz grade at both levels to GDS and views"
+	@echo "make check-floorplan-part-1500  floorplan and scan check of the grade's partition"
+	@echo "make check-floorplan-top-1500   floorplan and scan check of the grade's top"
+	@echo "make check-same-1500       the grade's abstracts and macro places against Release 1.1"
+	@echo "make checks-1500           the project's own checks on the grade's layout"
+	@echo "make early-part-1500       early sign-off of the grade's placed partition"
+	@echo "make early-top-1500        early sign-off of the grade's placed top"
 	@echo "make equivalence-1500      equivalence of the 1.5 GHz grade's netlists with the patched RTL"
 	@echo "make handoff-1500          hand-off views of the 1.5 GHz grade"
 
