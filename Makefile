@@ -54,7 +54,7 @@ help:
 	@echo "make eco1-checks           project checks on the ECO 1 layout"
 	@echo "make eco1-handoff          hand-off views of the ECO 1 layout"
 	@echo "make equivalence-eco1      equivalence of the ECO partition's netlist with the patched RTL"
-	@echo "make top-1500             the 1.5 GHz grade at both levels to GDS and views"
+	@echo "make top-1500              the 1.5 GHz grade at both levels to GDS and views"
 	@echo "make check-floorplan-part-1500  floorplan and scan check of the grade's partition"
 	@echo "make check-floorplan-top-1500   floorplan and scan check of the grade's top"
 	@echo "make check-same-1500       the grade's abstracts and macro places against Release 1.1"
