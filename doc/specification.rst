@@ -809,7 +809,7 @@ the table below.
 Level      1.5 GHz grade, R31  1.35 GHz grade, R30
 =========  ==================  ===================
 partition  1.0%                0.8%
-top        see section 13.7    2.5%
+top        3.4%                2.5%
 =========  ==================  ===================
 
 13.4 Power and IR drop
@@ -916,25 +916,26 @@ and ``build/cfe_top_1500`` and never writes the release's folders.
 ------------
 
 The sign-off figures of both levels of the grade are listed in the table
-below, beside those of the 1.35 GHz grade (Release 1.1, run R30).
+below, from run R32 (commit 5060631), beside those of the 1.35 GHz grade
+(Release 1.1, run R30).
 
 ======================================  ====================  ====================
 Figure                                  1.5 GHz grade         1.35 GHz grade
 ======================================  ====================  ====================
-cells, partition (synthesized, placed)  --                    7,641, 9,763
-cells, top (synthesized, placed)        --                    17,359, 24,024
-SLVT share, partition                   --                    0.8%
-SLVT share, top                         --                    2.5%
-setup and hold, partition, sign-off     --                    +31.2 ps, +9.5 ps
-setup and hold, top, sign-off           --                    +77.6 ps, +3.3 ps
-setup, flat, SS                         --                    +22.5 ps
-hold, flat, SS and FF                   --                    +22.7 ps, +5.0 ps
-power, partition                        --                    43.81 mW
-power, top                              --                    372.47 mW
-IR drop, partition, VDD and VSS         --                    0.34%, 0.30%
-IR drop, top, VDD and VSS               --                    1.89%, 2.20%
-partition utilization                   --                    61.5% (70.6% routed)
-read latency                            --                    8 on all 16 ports
+cells, partition (synthesized, final)   7,926, 10,021         7,641, 9,763
+cells, top (synthesized, final)         17,363, 23,713        17,359, 24,024
+SLVT share, partition                   1.0%                  0.8%
+SLVT share, top                         3.4%                  2.5%
+setup and hold, partition, sign-off     +23.7 ps, +11.8 ps    +31.2 ps, +9.5 ps
+setup and hold, top, sign-off           +15.2 ps, +4.8 ps     +77.6 ps, +3.3 ps
+setup, flat, SS                         +6.8 ps               +22.5 ps
+hold, flat, SS and FF                   +15.1 ps, +6.1 ps     +22.7 ps, +5.0 ps
+power, partition                        48.47 mW              43.81 mW
+power, top                              412.57 mW             372.47 mW
+IR drop, partition, VDD and VSS         0.36%, 0.36%          0.34%, 0.30%
+IR drop, top, VDD and VSS               2.09%, 2.43%          1.89%, 2.20%
+partition utilization                   62.0% (70.6% final)   61.5% (70.6% routed)
+read latency                            8 on all 16 ports     8 on all 16 ports
 ======================================  ====================  ====================
 
 The synthesized partition of the 1.35 GHz grade is the release netlist with

@@ -46,6 +46,8 @@ R27    cfe_part   33      ECO 1        +31.2   0      +9.5    0         0      1
 R28    cfe_top    33      ECO 1        +77.6   0      +3.3    0         0      3,929      24,024  no change at the top, frozen start (R28)
 R29    cfe_top    33      mutants 4    --      --     --      --        --     --         --      ECO 1 tests; three draws pass (R29)
 R30    both       33      sign-off 12  +77.6   0      +3.3    0         0      3,929      24,024  SIGNOFF PASS at both levels, Release 1.1
+R31    both       33      1500 trial   +15.2   0      +4.8    0         0      3,932      23,713  grade closes without an RTL change (R31)
+R32    both       33      sign-off 13  +15.2   0      +4.8    0         0      3,932      23,713  SIGNOFF PASS, all four, Release 1.2
 =====  =========  ======  ===========  ======  =====  ======  ========  =====  =========  ======  ========================================
 
 R01: first synthesis of the partition
@@ -749,3 +751,35 @@ top, default        30 of 30  19 of 20  93
 The bars are 26 of 30 and 14 of 20. The survivors of the partition are those of
 Release 1.0 (R22).
 
+R31: trial of the 1.5 GHz grade
+===============================
+
+Both levels were synthesized afresh against 666.6 ps from Release 1.1's
+patched RTL (7,926 partition cells, 17,363 top cells), placed on the Release
+1.1 floorplan with the release partition's pins, and taken through the tree,
+routing and views one corner a session. The partition's placed timing at SS
+(scan flops, clock gates, OCV and uncertainty in) closed without a fix of
+its own, so no RTL patch and no grade-only setting beyond the constraints
+and the outline was needed. The partition's sign-off gave setup +23.7 ps and
+hold +11.8 ps, and the top's run passed every check that it reached. Flat
+timing gave +6.8 ps of setup at SS on a ``scan_in`` path in ``func`` mode,
+and +556.0 ps on ``core_rst_n`` into its synchronizer, where the plan had
+expected about -51 ps (design specification, section 13.5). The figures of
+this run are the same as those of R32, whose build repeated it.
+
+R32: Release 1.2 sign-off
+=========================
+
+``make signoff SIGNOFF_RECORD=--record`` was run in a fresh clone of commit
+5060631 with an empty build folder. It rebuilt Release 1.1 and the 1.5 GHz
+grade, gave SIGNOFF PASS under all four configurations, and every own check
+passed on both layouts, in 6,556 s. The steps are kept in
+``runs/reports/make_signoff_1500.txt``, the grade's check lines in
+``runs/reports/cfe_part_1500_signoff.txt`` and
+``runs/reports/cfe_top_1500_signoff.txt``, its targets table in
+``runs/reports/targets_table_1500.txt``, and the figures in
+``runs/signoff.csv``. The lock item was not applicable in that clone, which
+stood outside the project's work folder. Release 1.1's final DEFs and
+netlists were compared by md5 checksum with a build of commit 53f9cd1 in a
+clean clone and are identical (``runs/reports/release11_identical.txt``).
+The figures of both grades are in the README's status section.

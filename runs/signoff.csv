@@ -20,6 +20,27 @@ cfe_part,setup_slack_ns,0.03097
 cfe_part,synth_cells,7533
 cfe_part,timed_endpoints,8102
 cfe_part,wire_length_um,52969.1
+cfe_part_1500,bench_adapt_deletions_b2b,17
+cfe_part_1500,bench_channel_blocks_per_kcycle,1000
+cfe_part_1500,bench_cycles,20285
+cfe_part_1500,bench_fill_overdraw_m0,6
+cfe_part_1500,bench_fill_overdraw_m23,29
+cfe_part_1500,bench_fill_overdraw_m7,13
+cfe_part_1500,bench_overflow_dropped_blocks,77
+cfe_part_1500,bench_read_latency_max_cycles,8
+cfe_part_1500,bench_read_latency_spread_cycles,0
+cfe_part_1500,cell_area_um2,1446.47
+cfe_part_1500,core_area_um2,3639.17
+cfe_part_1500,die_area_um2,3906.86
+cfe_part_1500,excepted_endpoints,0
+cfe_part_1500,exceptions,2
+cfe_part_1500,hold_slack_ns,0.011769
+cfe_part_1500,period_ns,0.6666
+cfe_part_1500,power_mw,48.4742
+cfe_part_1500,setup_slack_ns,0.023721
+cfe_part_1500,synth_cells,7926
+cfe_part_1500,timed_endpoints,8118
+cfe_part_1500,wire_length_um,50004
 cfe_part_eco1,bench_adapt_deletions_b2b,17
 cfe_part_eco1,bench_channel_blocks_per_kcycle,1000
 cfe_part_eco1,bench_cycles,18581
@@ -63,6 +84,28 @@ cfe_top,setup_slack_ns,0.077613
 cfe_top,synth_cells,17359
 cfe_top,timed_endpoints,28902
 cfe_top,wire_length_um,342255
+cfe_top_1500,bench_adapt_deletions_b2b,17
+cfe_top_1500,bench_channel_blocks_per_kcycle,1000
+cfe_top_1500,bench_cycles,20285
+cfe_top_1500,bench_fill_overdraw_m0,6
+cfe_top_1500,bench_fill_overdraw_m23,29
+cfe_top_1500,bench_fill_overdraw_m7,13
+cfe_top_1500,bench_overflow_dropped_blocks,77
+cfe_top_1500,bench_read_latency_max_cycles,8
+cfe_top_1500,bench_read_latency_spread_cycles,0
+cfe_top_1500,cell_area_um2,3931.8
+cfe_top_1500,core_area_um2,83329.9
+cfe_top_1500,die_area_um2,83329.9
+cfe_top_1500,excepted_endpoints,1816
+cfe_top_1500,exceptions,27
+cfe_top_1500,hold_slack_ns,0.004797
+cfe_top_1500,max_delays_ns,5.6666
+cfe_top_1500,period_ns,0.6666
+cfe_top_1500,power_mw,412.571
+cfe_top_1500,setup_slack_ns,0.015249
+cfe_top_1500,synth_cells,17363
+cfe_top_1500,timed_endpoints,28902
+cfe_top_1500,wire_length_um,344680
 cfe_top_eco1,bench_adapt_deletions_b2b,17
 cfe_top_eco1,bench_channel_blocks_per_kcycle,1000
 cfe_top_eco1,bench_cycles,18581

@@ -113,7 +113,7 @@ group_grade() {
     step g1500_flow           make top-1500
     step g1500_part_floorplan make check-floorplan-part-1500
     step g1500_top_floorplan  make check-floorplan-top-1500
-    step g1500_same           make check-same-1500
+    step g1500_same           make eco1-part check-same-1500
     step g1500_part_gate      python3 scripts/flow_gate.py cfe_part --reports build/cfe_part_1500/reports
     step g1500_top_gate       python3 scripts/flow_gate.py cfe_top --reports build/cfe_top_1500/reports
     step g1500_equiv          make equivalence-1500
