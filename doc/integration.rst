@@ -327,30 +327,31 @@ an MD5 manifest (``manifest.md5``). The grade's partition budgets and bus
 plan are ``doc/budgets_1500.rst`` and ``doc/bus_plan_1500.rst``, generated
 by flat timing of the grade's layout, and are shipped as ``budgets.rst`` and
 ``bus_plan.rst``. The partition's shift SDC is the same file as the 1.35 GHz
-grade's. The views are listed in the table below.
+grade's. The views are listed in the table below, with the checksums of the build of
+run R32 (commit 5060631).
 
 =====================  ===================================  ================================
 View                   File                                 MD5
 =====================  ===================================  ================================
-partition budgets      ``budgets.rst``                      --
-bus plan               ``bus_plan.rst``                     --
-LEF, partition         ``cfe_part/cfe_part.lef``            --
-SPEF, partition        ``cfe_part/cfe_part.spef``           --
-netlist, partition     ``cfe_part/cfe_part.v``              --
-Liberty FF, partition  ``cfe_part/cfe_part_ff.lib``         --
-SDC func, partition    ``cfe_part/cfe_part_1500_func.sdc``  --
-SDC shift, partition   ``cfe_part/cfe_part_shift.sdc``      --
-Liberty SS, partition  ``cfe_part/cfe_part_ss.lib``         --
-Liberty TT, partition  ``cfe_part/cfe_part_tt.lib``         --
-GDS, top               ``cfe_top/cfe_top.gds``              --
-LEF, top               ``cfe_top/cfe_top.lef``              --
-netlist, top           ``cfe_top/cfe_top.v``                --
-Liberty FF, top        ``cfe_top/cfe_top_ff.lib``           --
-SPEF FF, top           ``cfe_top/cfe_top_ff.spef``          --
-SDC func, top          ``cfe_top/cfe_top_1500_func.sdc``    --
-SDC shift, top         ``cfe_top/cfe_top_1500_shift.sdc``   --
-Liberty SS, top        ``cfe_top/cfe_top_ss.lib``           --
-SPEF SS, top           ``cfe_top/cfe_top_ss.spef``          --
+partition budgets      ``budgets.rst``                      eeea211b84695fa458ca8a5362163f5c
+bus plan               ``bus_plan.rst``                     d807d7715f48b906c42b687ee8e7fc1d
+LEF, partition         ``cfe_part/cfe_part.lef``            8b6547b19848a9c6aefa88396fbd6672
+SPEF, partition        ``cfe_part/cfe_part.spef``           899d8007e0646b0db952888471714c27
+netlist, partition     ``cfe_part/cfe_part.v``              4469ce15d56ac67c1b26c94ca8915ac6
+Liberty FF, partition  ``cfe_part/cfe_part_ff.lib``         860473af7a22de4f6517cbb6b57aa825
+SDC func, partition    ``cfe_part/cfe_part_1500_func.sdc``  10e43a074431c3956aedbb8344315173
+SDC shift, partition   ``cfe_part/cfe_part_shift.sdc``      26c29ddd6337c4670fcb16c7075ec49d
+Liberty SS, partition  ``cfe_part/cfe_part_ss.lib``         6685f67ce33cd1c72fbd8c5f3191eab7
+Liberty TT, partition  ``cfe_part/cfe_part_tt.lib``         1993e22c67cc0064d9dee37f37e2d05e
+GDS, top               ``cfe_top/cfe_top.gds``              209bc9a3bb94d19a57c2ab0b2d0d7856
+LEF, top               ``cfe_top/cfe_top.lef``              f515e7f7bd0d55a5f7cd3f6a20ccdba4
+netlist, top           ``cfe_top/cfe_top.v``                b17762d5648baf199424443e3c64e8bf
+Liberty FF, top        ``cfe_top/cfe_top_ff.lib``           82f97bcf9b1bf52ec7e46130002a85cf
+SPEF FF, top           ``cfe_top/cfe_top_ff.spef``          4e09d45cb8373072466fd276d66b8a51
+SDC func, top          ``cfe_top/cfe_top_1500_func.sdc``    c90ae81cfe04b4004a6238b085a2c916
+SDC shift, top         ``cfe_top/cfe_top_1500_shift.sdc``   f7dd0ed46c98605918d00882ffbc23ea
+Liberty SS, top        ``cfe_top/cfe_top_ss.lib``           2791b248be89d69637cc2eb8ded132dc
+SPEF SS, top           ``cfe_top/cfe_top_ss.spef``          018f6b561359d8571a56dd557a8ef006
 =====================  ===================================  ================================
 
 The manifest in the hand-off folder also holds these notes as shipped.
