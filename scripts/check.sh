@@ -113,7 +113,6 @@ group_grade() {
     step g1500_flow           make top-1500
     step g1500_part_floorplan make check-floorplan-part-1500
     step g1500_top_floorplan  make check-floorplan-top-1500
-    step g1500_same           make eco1-part check-same-1500
     step g1500_part_gate      python3 scripts/flow_gate.py cfe_part --reports build/cfe_part_1500/reports
     step g1500_top_gate       python3 scripts/flow_gate.py cfe_top --reports build/cfe_top_1500/reports
     step g1500_equiv          make equivalence-1500
@@ -149,6 +148,15 @@ broken=""
 for i in "${!pids[@]}"; do
     wait "${pids[$i]}" || broken="$broken ${names[$i]}"
 done
+
+# ----------------------------------------------------------------------------
+# Drop-in check of the grade
+# ----------------------------------------------------------------------------
+# It compares the grade's abstracts and placements with ECO 1's, so it runs
+# once both groups have built their layouts. Its make goals are then up to
+# date; a layout that a group failed to build is built again here or fails.
+group=serial
+step g1500_same make eco1-part eco1-top top-1500 check-same-1500
 
 # Summary
 passed=$(cat "$logs"/results_*.txt | grep -c '^PASS ')
