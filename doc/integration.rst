@@ -328,7 +328,10 @@ plan are ``doc/budgets_1500.rst`` and ``doc/bus_plan_1500.rst``, generated
 by flat timing of the grade's layout, and are shipped as ``budgets.rst`` and
 ``bus_plan.rst``. The partition's shift SDC is the same file as the 1.35 GHz
 grade's. The views are listed in the table below, with the checksums of the build of
-run R32 (commit 5060631).
+run R32 (commit 5060631). The build of run R33 (commit 5dd95c4) gave the same
+checksums except for three files: the budgets and the bus plan, which name
+the commit that they were generated at, and the top's GDS, whose library and
+structure records carry the time it was written.
 
 =====================  ===================================  ================================
 View                   File                                 MD5

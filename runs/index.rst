@@ -48,6 +48,7 @@ R29    cfe_top    33      mutants 4    --      --     --      --        --     -
 R30    both       33      sign-off 12  +77.6   0      +3.3    0         0      3,929      24,024  SIGNOFF PASS at both levels, Release 1.1
 R31    both       33      1500 trial   +15.2   0      +4.8    0         0      3,932      23,713  grade closes without an RTL change (R31)
 R32    both       33      sign-off 13  +15.2   0      +4.8    0         0      3,932      23,713  SIGNOFF PASS, all four, Release 1.2
+R33    both       33      sign-off 14  +15.2   0      +4.8    0         0      3,932      23,713  R32 repeated with the lock compared (R33)
 =====  =========  ======  ===========  ======  =====  ======  ========  =====  =========  ======  ========================================
 
 R01: first synthesis of the partition
@@ -783,3 +784,33 @@ stood outside the project's work folder. Release 1.1's final DEFs and
 netlists were compared by md5 checksum with a build of commit 53f9cd1 in a
 clean clone and are identical (``runs/reports/release11_identical.txt``).
 The figures of both grades are in the README's status section.
+
+R33: Release 1.2 sign-off with the lock compared
+================================================
+
+``make check`` (the CI test command) was run in a fresh clone of commit
+5dd95c4 under the project's work folder, with an empty build folder and an
+empty home folder: 36 steps passed, none failed, in about ten minutes. The
+grade's drop-in check ran there after both groups, as that commit orders it.
+Then ``make signoff SIGNOFF_RECORD=--record`` was run in a second fresh clone
+of the same commit, also under the work folder, with an empty build folder.
+Every step passed in 3,784 s, and the lock item, which was not applicable in
+R32, passed under all four configurations:
+
+::
+
+   SIGNOFF PASS cfe_part_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cfe_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS cfe_part_1500: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cfe_top_1500: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The steps are kept in ``runs/reports/make_signoff_1500.txt`` and the grade's
+check lines in ``runs/reports/cfe_part_1500_signoff.txt`` and
+``runs/reports/cfe_top_1500_signoff.txt``. The run wrote the same figures to
+``runs/signoff.csv`` as R32 (the file did not change), both targets tables
+equal R30's and R32's line for line, the eight Release 1.1 DEFs and netlists
+have R32's md5 checksums, and the grade's hand-off views have the checksums
+that the integration notes list, except the merged GDS of the top, whose
+library and structure records carry the time it was written (two builds of
+that GDS from this commit differ in those 182 records and nowhere else), and the generated budgets and bus
+plan, which differ only in the commit that they name.
