@@ -35,7 +35,9 @@ step() {
         failed=1
     fi
     printf '%-19s %-5s %6d s  %s\n' "$name" "$verdict" $((SECONDS - start)) "$*" | tee -a "$summary"
-    tail -n 1 "$logs/$name.log" | sed 's/^/                    /' | tee -a "$summary"
+    # The step's last line, leaving out the directory lines of make's sub-makes
+    grep -Ev '^make\[[0-9]+\]: (Entering|Leaving) directory' "$logs/$name.log" | tail -n 1 \
+      | sed 's/^/                    /' | tee -a "$summary"
 }
 
 # Layout of both levels
