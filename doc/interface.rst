@@ -14,11 +14,13 @@ each. This document gives everything that is seen at the ports of ``cfe_top``
 and of the partition ``cfe_part``, with the outcome wherever two requests can
 meet on one resource. It is written to be verified from.
 
-It describes Release 1.1, which is Release 1.0 with ECO 1. ECO 1 changes
-three behaviours at a port's enable and disable: the rate is taken only from
-whole windows (section 3.4), a frame cut by a disable is closed with an error
-block (sections 3.7 and 5.3), and a disabled port makes no lock loss event
-(sections 3.2 and 5.3). Section 8 lists what Release 1.0 did instead.
+It describes Release 1.3, which is Release 1.2 with ECO 2, at both speed
+grades. ECO 2 changes three behaviours of the write side: a 10GBASE-R port
+deletes idle columns and realigns the stream (section 3.5), an FC rate window
+counts only with a steady client (section 3.4), and an FC port adapts from its
+family decision (section 3.5). ECO 1 of Release 1.1 changed the behaviour at a
+port's enable and disable (sections 3.4, 3.7 and 5.3). Section 8 lists what
+earlier releases did instead.
 
 1. Conventions
 ==============
@@ -218,9 +220,17 @@ more reads as 32GFC, one with fewer as 16GFC (10GBASE-R gives about 244 words,
 the core reset; enabling a port does not move it.
 
 A window counts towards the rate only if the port was enabled and locked in
-every one of its 1024 cycles, as the port sees ``ENABLE`` and its own lock. A
-window in which the port was disabled, unlocked or lost lock in any cycle is
-not counted, whatever it read. The first counted window after a core reset or
+every one of its 1024 cycles, as the port sees ``ENABLE`` and its own lock,
+and the client was steady through it. The port counts the cycles since its
+last ``client_valid`` word; the count runs on across window boundaries and
+restarts at every word. The client is steady through a window when that count
+stays below 64 in every cycle of the window. A 16GFC client gives a word about
+every third cycle, so a steady client never reaches 64. A window in which the
+port was disabled, unlocked or lost lock in any cycle, or in which the count
+reached 64, is not counted, whatever it read. A silent window is therefore
+never counted, and a dropout of 820 cycles across a window boundary makes both
+windows that it touches uncounted (each would otherwise hold about 399 words
+and read 16GFC). The first counted window after a core reset or
 after the port is enabled sets the rate. After that the rate changes only
 when two counted windows in a row read the other rate; a window that is not
 counted ends the row, so the next counted window starts a new one.
@@ -235,66 +245,216 @@ its lock. The port sees lock some cycles after the lock block's words reach
 the pins, so a lock within a few cycles of a window's end can fall in either
 window, and the decision then comes at the end of one or the other.
 
-Lock is judged on arriving blocks, so a client that falls silent stays locked
-and its windows count with the words that they hold. A decided FC port whose
-client is silent for two windows therefore reads 16GFC, and after the client
-resumes, the window that holds the restart counts with the words that it
-holds. The rate then follows the client from the next two whole windows.
+Lock is judged on arriving blocks, so a client that falls silent stays
+locked. Its silent windows, and every window that a dropout of 64 cycles or
+more reaches, are not counted: they neither confirm nor change a decided rate,
+and they end the row. A decided FC port whose client stops and resumes keeps
+its rate, which then follows the client from the first two counted windows in
+a row that read the other rate.
 
-Until the first decision ``map_proto`` is 0 and the adapter neither deletes
-nor inserts (section 3.5), so the buffer fills at the client's rate. At
-32GFC, 665 words of 32 bits per 1024 cycles are 0.32 blocks a cycle, so 256
-blocks arrive about 810 cycles after lock, before the first decision. A
-mapper must drain a port from its lock on, and not wait for ``map_proto``, to
-avoid drops at bring-up.
+Until the first rate decision ``map_proto`` is 0 for an FC port. The adapter
+works by the FC rule from the family decision on (section 3.5), so an FC
+client whose stream carries idle blocks is held at ``HIGH`` before the rate is
+decided. A client in link initialization sends no idle block, and the buffer
+then fills at the client's rate. At 32GFC, 665 words of 32 bits per 1024
+cycles are 0.32 blocks a cycle, so 256 blocks arrive about 810 cycles after
+lock, before the first decision, which comes 1,024 to 2,047 cycles after lock.
+A mapper that waits for ``map_proto`` before it reads loses the blocks that
+arrive between the buffer filling and its first read, about 66 to 389 blocks
+at 665 words a window. A mapper must drain a port from its lock on, and not
+wait for ``map_proto``, to avoid drops at bring-up.
 
 ``map_proto`` shows 1 for the Ethernet family. For the FC family it shows 2 or
 3 from the rate, and 0 until the first counted window has completed. The
 decision is kept through lock loss, and windows while the port is unlocked
 neither confirm nor change it. It returns to unknown on core reset and while
 the port is disabled. When ``FORCE`` is 1, ``map_proto`` shows ``FORCE_PROTO`` and the
-rate adapter uses it, also while the port is disabled.
+rate adapter uses it, also while the port is disabled. The family decision that
+the adapter uses for the FC rule is kept and cleared with the family: through
+lock loss, and until a core reset or a disable.
 
 3.5 Rate adapter
 ----------------
 
 The rate adapter writes each block into the port's buffer, deletes idle
-blocks when the fill is high and inserts idle blocks when it is low. Both
-families use the idle block: Fibre Channel fill words arrive as /I/
-characters after transcoding, so one idle block is two fill words.
+characters when the fill is high and inserts idle blocks when it is low. An
+Ethernet port deletes idle columns, an FC port whole idle blocks. Fibre
+Channel fill words arrive as /I/ characters after transcoding, so one idle
+block is two fill words.
 
-A port is between frames from the block after a terminate block until the
-next start block (``0x78``, ``0x33`` or ``0x66``), and from the first stored
-block after lock until the first start or data block. A data block, a start
-and lock loss end the gap. Ordered sets, error blocks and the types ``0x2D``
-and ``0x55`` leave the gap as it is. For each gap the adapter counts the kept
-idle characters: 8 - k for a terminate block Tk (the /T/ and the idles that
-follow it), plus eight for each idle block written in the gap, inserted ones
-included.
+The adapter works by the protocol in use, which is ``FORCE_PROTO`` when
+``FORCE`` is 1 and otherwise follows the family decision: 10GBASE-R from the
+Ethernet decision on, and the FC rule from the FC decision on, before the
+rate is decided. It neither deletes nor inserts while the family is unknown.
+``map_proto`` still shows 0 for an FC port until its first counted window
+(section 3.4).
 
-An arriving idle block is deleted when all of these hold in the cycle of its
-arrival:
+The written stream is the sequence of blocks that the adapter writes or drops,
+in order. A port is between frames from the /T/ of a terminate until the next
+start (/S/ in lane 0 or lane 4) or data character, and from the first block
+after lock until the first start or data character. Lock loss ends the gap.
+Ordered sets, /E/ characters and other control characters leave the gap as it
+is. For each gap the adapter counts the kept characters: the /T/ and the
+control characters after it in its column, four for each idle column kept in
+the gap, and eight for each idle block kept or inserted in the gap. An idle or
+error block that is dropped, or written as the error block, adds nothing.
 
-- ``ADAPT`` is 1 and the protocol is known (1, 2 or 3);
+3.5.1 Deletion by column at 10GBASE-R
+'''''''''''''''''''''''''''''''''''''
+
+A column is lanes 0 to 3 (the lower column) or lanes 4 to 7 (the upper
+column) of a block. An idle column holds four /I/ characters. Idle columns
+lie in idle blocks (both columns), in the lower column of types ``0x2D`` and
+``0x33``, and in the upper column of ``0x4B`` and of T0 to T3. The lower
+column of an arriving block is taken first, then the upper one.
+
+An idle column of an arriving block is deleted when all of these hold in the
+cycle of the block's arrival:
+
+- ``ADAPT`` is 1 and the protocol in use is 10GBASE-R;
+- the fill is at or above ``HIGH``;
+- the port is between frames at that column;
+- the gap already keeps at least five characters before that column.
+
+Both columns of one block can be deleted when both qualify. A terminate's
+column keeps at most four characters (the /T/ and the control characters after
+it), so the column that follows it is never deleted, and no gap is cut below
+five characters.
+One deletion event is counted (``sts_delete`` and ``DELETE_COUNT``) for each
+block that loses one or both columns.
+
+A stream of 64-byte frames with 12-character gaps offers one deletable column
+in every gap. After a T0 block the next start is a ``0x33`` block, and its
+lower column, with eight characters before it, is deleted. After a T4 block
+the idle block that follows has its upper column deleted, with eight
+characters before it. Each gap then keeps eight characters. A gap of nine to
+15 characters from a transmitter with deficit idle count keeps at least five.
+Every Ethernet gap read at the mapper therefore keeps at least five
+characters, and 4 characters in 84 can be deleted, against the 8 in 40,000
+that a client 200 ppm faster than the mapper needs.
+
+3.5.2 Aligned and shifted states
+''''''''''''''''''''''''''''''''
+
+A 10GBASE-R port starts aligned: each block is written as it arrived, or not
+at all when both of its columns are deleted. Deleting one column moves the
+rest of the stream by half a block, and the port is then shifted. A shifted
+port holds one column of the last block, the held half. Each block that it
+writes is the held half in lanes 0 to 3 followed by the next kept column of
+the stream in lanes 4 to 7, encoded as the 64b/66b transmit encoder of IEEE
+802.3 Clause 49 would encode these eight characters. The outcomes of an
+arrival are given in the table below.
+
+=======  =====================  ========================  ==============  =======
+State    Columns deleted        Block written             Held after      State
+                                                                          after
+=======  =====================  ========================  ==============  =======
+aligned  none                   the block as it arrived   nothing         aligned
+aligned  lower                  none                      upper column    shifted
+aligned  upper                  none                      lower column    shifted
+aligned  both                   none                      nothing         aligned
+shifted  none                   held + lower column       upper column    shifted
+shifted  lower                  held + upper column       nothing         aligned
+shifted  upper                  held + lower column       nothing         aligned
+shifted  both                   none                      the same half   shifted
+=======  =====================  ========================  ==============  =======
+
+In the shifted state each arriving block is taken as two halves of the kinds
+in the table below. Characters are /S/ (start), /T/ (terminate), /O/ (ordered
+set), data bytes D and control characters C. A control block of any other
+type, and the error block, is taken as eight /E/ control characters.
+
+=================  ==================  ==================
+Arriving block     Lower half          Upper half
+=================  ==================  ==================
+data               D D D D             D D D D
+``0x1E``           C C C C             C C C C
+``0x2D``           C C C C             O D D D
+``0x33``           C C C C             S D D D
+``0x66``           O D D D             S D D D
+``0x55``           O D D D             O D D D
+``0x78``           S D D D             D D D D
+``0x4B``           O D D D             C C C C
+T0 to T3           terminate, k = 0-3  C C C C
+T4 to T7           D D D D             terminate, k - 4
+=================  ==================  ==================
+
+A terminate half with j data bytes holds j data bytes, the /T/ and 3 - j
+control characters. The block written for each pair of halves is given in the
+table below. The /E/ characters of a C half are kept wherever the written type
+carries control characters (``0x1E``, ``0x2D``, ``0x33`` and the control lanes
+of T0 to T3), so an error half in a gap never destroys the start that follows
+it.
+
+=================  =====================  ================================
+Held half          Following half         Block written
+=================  =====================  ================================
+D D D D            D D D D                data block
+D D D D            terminate, j bytes     T(4 + j)
+S D D D            D D D D                ``0x78``
+C C C C            C C C C                ``0x1E``, characters as they are
+C C C C            O D D D                ``0x2D``
+C C C C            S D D D                ``0x33``
+O D D D            S D D D                ``0x66``
+O D D D            O D D D                ``0x55``
+O D D D            four /I/               ``0x4B``
+terminate, j       C C C C                Tj, control lanes as they are
+any other pair                            the error block
+=================  =====================  ================================
+
+Starts and ordered sets lie in lane 0 or lane 4, so every pair of halves of a
+legal stream has a block type: a start moves between ``0x78`` and ``0x33``, a
+terminate Tk becomes Tk + 4 or Tk - 4, and ordered sets move between ``0x4B``,
+``0x2D``, ``0x55`` and ``0x66``. Only a pair with no block type, such as a data
+half or an ordered-set half followed by /E/ characters, is written as the error
+block, as the encoder would write it. A written block is stored, or dropped at
+a full buffer, by the rules of section 3.6, and the error block pending after
+a drop takes the place of the next written block that is stored.
+
+A second deletion returns the port to the aligned state. The state and the
+held half belong to the written stream, so the gap and frame state of
+sections 3.5 and 3.7 follow the blocks written.
+
+The port returns to the aligned state and discards the held half at lock
+loss, in the first cycle in which the port sees ``ENABLE`` = 0, at a core
+reset, and in every cycle in which the protocol in use is not 10GBASE-R (a
+family change, or a write of ``FORCE`` or ``FORCE_PROTO``). The block that
+arrives in the cycle of lock loss or of the first disabled cycle is still
+handled in the state as it stood. A block that arrives in a cycle in which the
+protocol in use is not 10GBASE-R is written as it arrived. A frame that the
+held half belonged to is closed by the rules that close a cut frame: the
+error block at lock loss (section 3.3) and the closing error block at a
+disable (section 3.7). A frame cut by a change of the protocol in use is not
+marked. FC ports are never shifted.
+
+3.5.3 Deletion of idle blocks at 16GFC and 32GFC
+''''''''''''''''''''''''''''''''''''''''''''''''
+
+An arriving idle block of an FC port is deleted when all of these hold in the
+cycle of its arrival:
+
+- ``ADAPT`` is 1 and the protocol in use is FC;
 - the fill is at or above ``HIGH``;
 - the port is between frames;
-- for 10GBASE-R, the gap already keeps at least 4 characters (the /T/ and
-  three idles); for 16GFC and 32GFC, at least one idle block, arriving or
-  inserted, was already written in the gap.
+- at least one idle block, arriving or inserted, was already written in the
+  gap.
 
-Deletion therefore never leaves an Ethernet gap shorter than four characters
-plus the idles of the next start block, nor an FC gap without one fill block.
-At line rate with back-to-back 64-byte frames and a 12-byte gap, every second
-gap ends in a T4 block followed by one idle block, and that idle block can be
-deleted, so the buffer holds a client 200 ppm faster than the mapper.
+Deletion therefore never leaves an FC gap without one fill block.
+
+3.5.4 Insertion
+'''''''''''''''
 
 An idle block is inserted in every cycle in which ``ADAPT`` is 1, the protocol
-is known, the fill is at or below ``LOW``, the port is between frames, and no
-block arrives. It is written after the last stored block. Blocks arrive at most
-every second cycle, so a free slot comes within two cycles.
+in use is known, the fill is at or below ``LOW``, the port is between frames,
+no block arrives, and the port is aligned or holds an idle column. A shifted
+port holds the next part of the written stream, which may still end a frame,
+so it inserts only while that part is an idle column. The idle block is
+written after the last written block and keeps the state. Blocks arrive at
+most every second cycle, so a free slot comes within two cycles.
 
-The delete-or-keep decision, the write and the write pointer update take
-place in one cycle, from the pointers as they stand in that cycle.
+The deletion decision, the write and the write pointer update take place in
+one cycle, from the pointers as they stand in that cycle. Nothing is written
+in the cycle in which a deletion moves a port to the shifted state.
 
 3.6 Buffer, fill and overflow
 -----------------------------
@@ -306,16 +466,18 @@ launched at edge t + 1 or later. A read and a write never address the same
 entry in one cycle, because a read is launched only when the fill is above
 zero and a write only when it is below 256.
 
-When a block arrives at a fill of 256, it is dropped and an overflow event is
-counted, unless it is an idle block that meets the deletion rule, which is
-deleted and counted as a deletion. The next arriving block that is stored
-after a drop is replaced by the error block, so that the mapper sees the loss.
-Inserted and deleted idle blocks leave the error block pending. No stored
-block is ever overwritten.
+When a block is to be written at a fill of 256, it is dropped and an overflow
+event is counted. Idle characters that meet the deletion rule are deleted and
+counted as a deletion, also at a fill of 256, and are no drop. The next
+written block that is stored after a drop is replaced by the error block, so
+that the mapper sees the loss. Inserted blocks and deletions leave the error
+block pending. No stored block is ever overwritten.
 
 A dropped block still opens or closes a gap, and a dropped terminate block
-counts its characters. An idle block that is dropped, or stored as the error
-block, adds nothing to the kept characters of its gap. A stream with no idle
+counts its characters. At 16GFC and 32GFC an idle block that is dropped, or
+stored as the error block, adds nothing to the kept characters of its gap. At
+10GBASE-R the count takes every column that is not deleted, whether the
+block that carries it is stored or dropped. A stream with no idle
 blocks at all (a 10GBASE-R client sending only fault ordered sets, or an FC
 client in link initialization) gives the adapter nothing to delete, so a
 client faster than the mapper then overflows the buffer at its rate
@@ -351,6 +513,27 @@ disable between frames, unlocked, or after a      Nothing is stored, unless an e
 lock loss that closed the frame                   pending after a drop: the buffer keeps
                                                   exactly the blocks stored before the
                                                   disable.
+deletion with the buffer full                     The columns or the idle block are deleted,
+                                                  and nothing is dropped. Nothing is written.
+lock loss while shifted                           The lock loss block is written with the held
+                                                  half as a pair, normally the error block
+                                                  inside a frame and ``0x1E`` in a gap. Its
+                                                  upper half is discarded, and the port is
+                                                  aligned from the next cycle.
+disable while shifted                             A block arriving in the first disabled cycle
+                                                  is written as a pair, then the held half is
+                                                  discarded. A frame open in the written stream
+                                                  is closed by one error block as above; a
+                                                  start still in the held half is lost.
+core reset while shifted                          The port is aligned and holds nothing after
+                                                  the reset, with an empty buffer.
+protocol in use leaves 10GBASE-R while shifted    The held half is discarded in the first
+                                                  cycle of the new protocol, and a block
+                                                  arriving in that cycle is written as it
+                                                  arrived. A frame cut in this way is not
+                                                  marked.
+insertion due while shifted                       An idle block is inserted only while the held
+                                                  half is an idle column in a gap.
 ================================================  ==============================================
 
 A port is inside a frame while it is locked and a start block (``0x78``,
@@ -542,7 +725,7 @@ Offset    Name                  Type  Reset    Fields
 0x10      ``STATUS``            RO    0x0      [0] ``LOCK``, [2:1] ``PROTO``,
                                                [15:8] ``FILL``
 0x14      ``LOCK_LOSS_COUNT``   WC    0x0      [15:0] lock losses
-0x18      ``DELETE_COUNT``      WC    0x0      [15:0] deleted idle blocks
+0x18      ``DELETE_COUNT``      WC    0x0      [15:0] deletions (3.5)
 0x1C      ``INSERT_COUNT``      WC    0x0      [15:0] inserted idle blocks
 0x20      ``OVERFLOW_COUNT``    WC    0x0      [15:0] dropped blocks
 0x24      ``UNDERFLOW_COUNT``   WC    0x0      [15:0] reads of an empty buffer
@@ -771,7 +954,7 @@ Port                   Dir    Width  Description
 ``cfg_force_proto``    in     4      ``FORCE_PROTO`` per port
 ``sts_lock``           out    2      lock state
 ``sts_lock_loss``      out    2      one-cycle pulse per lock loss
-``sts_delete``         out    2      one-cycle pulse per deleted block
+``sts_delete``         out    2      one-cycle pulse per deletion
 ``sts_insert``         out    2      one-cycle pulse per inserted block
 ``sts_overflow``       out    2      one-cycle pulse per dropped block
 ``sts_underflow``      out    2      one-cycle pulse per empty read
@@ -791,11 +974,35 @@ cycle n + 4 (the partition input register at edge n + 1 is edge 3 of the read
 channel). The partition's ``fill`` output follows a pointer change by one
 edge. The ``sts_*`` pulses come from registers.
 
-8. Changes from Release 1.0
+8. Changes between releases
 ===========================
 
-ECO 1 changed the behaviours below. Release 1.0 stays buildable as it was
-signed off, and behaves as the left column says.
+ECO 2 changed the behaviours below at both speed grades. Release 1.2 is
+Release 1.1 at 1.5 GHz and behaves as Release 1.1. Releases 1.1 and 1.2 stay
+buildable as they were signed off, and behave as the middle column says.
+
+=====================================  ========================================  ========================================
+Behaviour                              Release 1.1 and 1.2                       Release 1.3 (ECO 2)
+=====================================  ========================================  ========================================
+deletion at 10GBASE-R                  whole idle blocks, in a gap that keeps    idle columns, in a gap that keeps at
+                                       at least four characters; a stream of     least five characters before the column;
+                                       64-byte frames offers one deletable       every gap of 64-byte frames offers one
+                                       block in every second gap                 column (section 3.5.1)
+blocks written at 10GBASE-R            the blocks as they arrived                the blocks as they arrived while
+                                                                                 aligned, re-encoded pairs of halves
+                                                                                 while shifted (section 3.5.2)
+rate windows of an FC port             counted when the port was enabled and     also only when no 64 cycles in a row
+                                       locked in all 1024 cycles; silent         pass without a client word; silent
+                                       windows read 16GFC                        windows and dropouts are not counted
+                                                                                 (section 3.4)
+adaptation of an FC port               from the first rate decision              from the family decision (section 3.5)
+``DELETE_COUNT`` and ``sts_delete``    one per deleted idle block                one per arriving block that loses one
+                                                                                 or both columns, or per deleted idle
+                                                                                 block at FC
+=====================================  ========================================  ========================================
+
+ECO 1 changed the behaviours below from Release 1.0. Release 1.0 stays
+buildable as it was signed off, and behaves as the left column says.
 
 =====================================  ========================================  ========================================
 Behaviour                              Release 1.0                               Release 1.1 (ECO 1)
@@ -811,6 +1018,6 @@ lock loss at a disable                 a block cut before the disable can still 
                                        disabled cycle
 =====================================  ========================================  ========================================
 
-The ports, pins and registers of both levels are unchanged. Register fields,
-reset values and the register map are the same; only the behaviours above
-differ.
+The ports, pins and registers of both levels are unchanged in every release.
+Register fields, reset values and the register map are the same; only the
+behaviours above differ.
