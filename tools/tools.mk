@@ -43,5 +43,7 @@ sim_option_file = -f $(1)
 # Equivalence
 # -----------------------------------------------------------------------------
 EQUIV        := eqcheck
+# DIMACS solver of the equivalence checker: exit 10 satisfiable, 20 not
+SAT_SOLVER   := eqcheck sat
 EQUIV_BUDGET_S ?= 1800
 
