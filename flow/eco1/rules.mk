@@ -9,7 +9,8 @@
 ECO1_DIR      := build/eco1
 ECO1_PART_DIR := build/cfe_part_eco1
 ECO1_TOP_DIR  := build/cfe_top_eco1
-ECO1_PATCHES  := $(sort $(wildcard eco/*.patch))
+# ECO 1's patches, named one by one so that no later patch in eco/ joins them
+ECO1_PATCHES  := eco/model.patch eco/rtl.patch eco/tb.patch
 
 ECO1_PART_RTL := $(patsubst rtl/%,$(ECO1_DIR)/rtl/%,$(PART_RTL))
 

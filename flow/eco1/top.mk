@@ -159,13 +159,19 @@ ECO1_BUS_PLAN   ?= doc/bus_plan.rst
 ECO1_BUDGETS    ?= doc/budgets.rst
 endif
 
+# ECO 2 runs these rules for its own layouts with the names below set.
+ECO1_PART_CONFIG   ?= signoff/cfe_part_eco1.toml
+ECO1_CHECK_SUFFIX  ?= _eco1
+ECO1_CHECK_TOP_RTL ?= $(patsubst rtl/%,$(ECO1_DIR)/rtl/%,$(TOP_RTL))
+ECO1_CHECK_SOURCES ?= $(ECO1_DIR)
+
 ECO1_CHECK_VARS = CHECKS_DIR=$(ECO1_CHECKS_DIR) \
                   CHECK_TOP_DIR=$(ECO1_TOP_DIR) CHECK_TOP_FINAL=9_eco \
                   CHECK_PART_DIR=$(ECO1_PART_SOURCE) CHECK_PART_FINAL=$(ECO1_PART_FINAL) \
-                  CHECK_PART_LIB_SS=$(ECO1_PART_LIB_SS) CHECK_PART_CONFIG=signoff/cfe_part_eco1.toml \
-                  CHECK_TOP_RTL="$(patsubst rtl/%,$(ECO1_DIR)/rtl/%,$(TOP_RTL))" \
-                  CHECK_PKG=$(ECO1_DIR)/rtl/cfe_pkg.sv CHECK_BENCH=$(ECO1_DIR)/tb/cfe_tb.sv \
-                  CHECK_SIGNOFF_SUFFIX=_eco1 CHECK_LAYOUT="$(ECO1_LAYOUT)" \
+                  CHECK_PART_LIB_SS=$(ECO1_PART_LIB_SS) CHECK_PART_CONFIG=$(ECO1_PART_CONFIG) \
+                  CHECK_TOP_RTL="$(ECO1_CHECK_TOP_RTL)" \
+                  CHECK_PKG=$(ECO1_CHECK_SOURCES)/rtl/cfe_pkg.sv CHECK_BENCH=$(ECO1_CHECK_SOURCES)/tb/cfe_tb.sv \
+                  CHECK_SIGNOFF_SUFFIX=$(ECO1_CHECK_SUFFIX) CHECK_LAYOUT="$(ECO1_LAYOUT)" \
                   BUS_PLAN=$(ECO1_BUS_PLAN) BUDGETS=$(ECO1_BUDGETS)
 
 .PHONY: eco1-checks $(addprefix eco1-,$(ECO1_CHECKS))
