@@ -21,6 +21,7 @@ include flow/eco1/rules.mk
 include flow/eco1/top.mk
 include flow/grade1500/rules.mk
 include tools/equivalence.mk
+include flow/eco2/rules.mk
 
 # -----------------------------------------------------------------------------
 # cfe_top synthesis, with cfe_part as a black box
