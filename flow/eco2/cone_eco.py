@@ -762,6 +762,32 @@ def write_verilog(path, routed, patched, change):
         out.write('endmodule\n')
 
 
+def match_register_names(routed, patched):
+    """Gives a patched register the routed one's name where only the
+    synthesis suffix after '$' differs (an enable that moved into the D
+    logic), so that both are one register."""
+    by_key = defaultdict(list)
+    for name in routed.insts:
+        if routed.sequential(name):
+            by_key[name.split('$')[0]].append(name)
+    renamed = 0
+    for name in list(patched.insts):
+        if name in routed.insts or not patched.sequential(name):
+            continue
+        others = [o for o in by_key.get(name.split('$')[0], []) if o not in patched.insts]
+        if len(others) != 1:
+            continue
+        other = others[0]
+        patched.insts[other] = patched.insts.pop(name)
+        for net, source in list(patched.driver.items()):
+            if source[0] == name:
+                patched.driver[net] = (other, source[1])
+        for net, loads in patched.loads.items():
+            patched.loads[net] = [(other if inst == name else inst, pin) for inst, pin in loads]
+        renamed += 1
+    return renamed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--routed', required=True)
@@ -778,6 +804,7 @@ def main():
     library = Library(args.lib)
     routed = Design(args.routed, library)
     patched = Design(args.patched, library)
+    renamed = match_register_names(routed, patched)
     change = plan(routed, patched, args.seed, args.sat.split(), args.work)
     lines = [
         f'changed ends        {len(change["changed"])}',
@@ -788,6 +815,7 @@ def main():
         f'registers gone      {len(change["gone"])}',
         f'patched cells       {len(patched.insts)}',
         f'routed cells        {len(routed.insts)}',
+        f'registers renamed   {renamed}',
     ]
     if change['new_registers']:
         lines.append(f'first new register  {change["new_registers"][0][0]}')
