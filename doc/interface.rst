@@ -296,8 +296,8 @@ after lock until the first start or data character. Lock loss ends the gap.
 Ordered sets, /E/ characters and other control characters leave the gap as it
 is. For each gap the adapter counts the kept characters: the /T/ and the
 control characters after it in its column, four for each idle column kept in
-the gap, and eight for each idle block kept or inserted in the gap. An idle or
-error block that is dropped, or written as the error block, adds nothing.
+the gap, and eight for each idle block kept or inserted in the gap. Which
+dropped blocks count is given in section 3.6.
 
 3.5.1 Deletion by column at 10GBASE-R
 '''''''''''''''''''''''''''''''''''''
