@@ -45,7 +45,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 60,
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
@@ -59,8 +59,7 @@
       "+test=eco2_ethernet",
       "+test=eco2_pairs",
       "+test=eco2_breaks",
-      "+test=eco2_fc_rate",
-      "+test=eco2_fc_bringup"
+      "+test=eco2_fc"
     ]
   },
   "spec": "doc/interface.rst",

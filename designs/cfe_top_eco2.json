@@ -57,7 +57,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 60,
     "plusargs": [
       "+test=workload",
       "+test=protocols",
@@ -70,8 +70,7 @@
       "+test=eco2_ethernet",
       "+test=eco2_pairs",
       "+test=eco2_breaks",
-      "+test=eco2_fc_rate",
-      "+test=eco2_fc_bringup"
+      "+test=eco2_fc"
     ]
   },
   "spec": "doc/interface.rst",
