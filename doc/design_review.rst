@@ -288,9 +288,88 @@ below. What the grade's trial run (R31) showed is given with each fix.
      - The grade's limits keep 15,000 and 35,000.
      - the sign-off size check of both grade configurations (``signoff run signoff/cfe_part_1500.toml``, ``signoff run signoff/cfe_top_1500.toml``). The grade's partition synthesized to 7,926 cells (R31).
 
-5. Status
+5. Review of ECO 2
+==================
+
+ECO 2 (Release 1.3, design specification, section 14) deletes idle columns
+at 10GBASE-R and realigns the stream, counts an FC rate window only with a
+steady client, and adapts an FC port from its family decision. Its plan was
+reviewed before any design work, and the findings EC1 to EC5 are listed in
+the table below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 40 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - EC1
+     - high
+     - ECO 1's rules took every ``eco/*.patch`` in sorted order. A new ``eco/eco2_rtl.patch`` sorts ahead of ECO 1's patches and fails to apply, which stops both earlier releases; named to sort later, it applies and Release 1.2 is synthesized from ECO 2's RTL.
+     - ECO 2's patches are in ``eco/eco2/`` and are applied by an explicit list to a copy under ``build/eco2``. ECO 1's rules name their three patches, and a check holds ``build/eco1/applied`` to exactly those.
+     - ``make check-eco1-applied``, and ``make check-eco1-applied-fault``, which must see the check fail on a copy patched with a fourth patch; ``scripts/check_releases.sh`` compares the final DEFs and netlists of Releases 1.1 and 1.2 with their recorded checksums in ``make signoff``
+   * - EC2
+     - high
+     - A decided 32GFC port whose client stops at cycle 614 of a window and resumes at cycle 410 of the next holds about 399 words in each window, which read 16GFC and would change the rate for two windows.
+     - A window counts only if no 64 consecutive cycles of it pass without a client word (interface specification, section 3.4).
+     - ``+test=eco2_fc``: the 820-cycle dropout across a window boundary and three silent windows, ``map_proto`` unchanged in every cycle; it fails on the Release 1.1 RTL
+   * - EC3
+     - medium
+     - Shifted, in a gap, with an idle column held, an invalid-header block wrote the error block and left /E/ characters held, and the next ``0x78`` start paired with them was also written as the error block, so the frame lost its start.
+     - Each written block is what the Clause 49 encoder makes of its eight characters. /E/ is kept in every type that carries control characters, and only a pair with no block type becomes the error block (interface specification, section 3.5.2).
+     - ``+test=eco2_pairs``: every pair of halves in the shifted state, including an error block in a gap followed by a start, with both starts kept
+   * - EC4
+     - medium
+     - A 32GFC client in link initialization sends no idle block, so adaptation from the family decision deletes nothing, and a mapper that waits for ``map_proto`` loses 66 to 389 blocks at bring-up.
+     - The benefit of adaptation by family is claimed for streams with idle blocks only, and the rule that the mapper drains a port from its lock on stays (interface specification, section 3.4).
+     - ``+test=eco2_fc``: a waiting mapper drops nothing on an idle-rich stream and 66 to 389 blocks on a link-initialization stream, and a draining mapper drops nothing on either
+   * - EC5
+     - medium
+     - The plan re-implemented the partition because the patch is large, but an ECO is a script on the frozen database, and a fresh build gains no room in the fixed outline.
+     - ECO 2 is a scripted stage on each grade's routed partition with a [frozen] table and goals derived from the stage's own cones.
+     - the frozen check of ``signoff/cfe_part_eco2.toml`` and ``signoff/cfe_part_1500_eco2.toml``
+
+The patch was then read against the interface specification while the RTL,
+model and bench were written from it. The findings of that read are listed
+in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 40 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - EC6
+     - medium
+     - The text said that a dropped idle block adds nothing to its gap, and also that at 10GBASE-R every column that is not deleted counts, dropped or not.
+     - At 10GBASE-R the count is taken per arriving column, whether its block is stored or dropped; the FC rule is unchanged (interface specification, section 3.6).
+     - ``+test=overflow`` and ``+test=eco2_ethernet`` on the ECO 2 RTL
+   * - EC7
+     - medium
+     - A shifted port that deletes one column of an arriving block at a full buffer still has a block to write (the held half and the other column), while the table of section 3.7 said that nothing is written.
+     - That block is written and dropped like any other at a full buffer (interface specification, section 3.7).
+     - ``+test=overflow`` (fill with ADAPT on) on the ECO 2 RTL
+   * - EC8
+     - low
+     - A terminate in lanes 4 to 7 followed at once by a start or an ordered set leaves a pair with no block type, so a shifted port writes the error block there. No legal gap is that short, since it keeps fewer than five characters.
+     - Stated with the pair table (interface specification, section 3.5.2).
+     - not run; the bench's streams keep gaps of five characters or more
+   * - EC9
+     - medium
+     - The plan expected 500 to 800 cells a port. The patched RTL synthesizes to more, and the partition's utilization after the ECO is well above the plan's 75% to 78%.
+     - The figures are given as measured (design specification, section 14.2), and the placement of the stage is sized for them.
+     - the stage's own report and the utilization target of both ECO 2 configurations
+
+6. Status
 =========
 
-One weakness of R1 is left. After deletion the shortest Ethernet gap is four
-characters, below the five that some receivers expect. A four-character
-deletion with realignment by half a block would avoid it, and is not built.
+The weakness of R1, a shortest Ethernet gap of four characters after
+deletion, is removed by ECO 2 in Release 1.3, which deletes by column and
+realigns by half a block (``FIGURE bench_eth_gap_min_chars`` is 5). Releases
+1.1 and 1.2 keep it.

@@ -78,6 +78,9 @@ step() {
 # run before the groups.
 step lock           signoff lock
 step eco1_sources   make eco1-sources
+step eco1_applied   make check-eco1-applied
+step eco1_applied_fault make check-eco1-applied-fault
+step eco2_sources   make eco2-sources
 step part_flow      make part
 
 # ----------------------------------------------------------------------------
@@ -134,6 +137,10 @@ group_function() {
     step eco1_bench_top   signoff run signoff/cfe_top_eco1.toml  "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_eco1_function
     step g1500_bench_part signoff run signoff/cfe_part_1500.toml "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_1500_function
     step g1500_bench_top  signoff run signoff/cfe_top_1500.toml  "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_1500_function
+    step eco2_bench_part  signoff run signoff/cfe_part_eco2.toml "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_eco2_function
+    step eco2_bench_top   signoff run signoff/cfe_top_eco2.toml  "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_eco2_function
+    step eco2_1500_bench_part signoff run signoff/cfe_part_1500_eco2.toml "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_1500_eco2_function
+    step eco2_1500_bench_top  signoff run signoff/cfe_top_1500_eco2.toml  "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_1500_eco2_function
 }
 
 # Groups side by side
@@ -157,6 +164,27 @@ done
 # date; a layout that a group failed to build is built again here or fails.
 group=serial
 step g1500_same make eco1-part eco1-top top-1500 check-same-1500
+
+# ----------------------------------------------------------------------------
+# ECO 2 at both grades
+# ----------------------------------------------------------------------------
+# Each grade's ECO starts from the layouts that the groups above built, so
+# these steps come last. They hold the make lock one at a time.
+group_eco2() {
+    local suffix=$1
+    local grade=$2
+    step eco2${suffix}_part           make eco2-part${grade}
+    step eco2${suffix}_floorplan      make check-floorplan-eco2-part${grade}
+    step eco2${suffix}_plain_flop     make check-floorplan-eco2-part${grade}-fault
+    step eco2${suffix}_top            make eco2-top${grade}
+    step eco2${suffix}_same           make check-same-eco2${grade}
+    step eco2${suffix}_equiv          make equivalence-eco2-part${grade}
+    step eco2${suffix}_early_part     make early-eco2-part${grade}
+    step eco2${suffix}_early_top      make early-eco2-top${grade}
+}
+group=eco2
+group_eco2 "" ""
+group_eco2 _1500 -1500
 
 # Summary
 passed=$(cat "$logs"/results_*.txt | grep -c '^PASS ')

@@ -8,13 +8,15 @@ cd "$(dirname "$0")/.."
 jobs=${SIGNOFF_JOBS:-8}
 record=${SIGNOFF_RECORD:-}
 
-# Release 1.2 is Release 1.1's sequence followed by the 1.5 GHz grade's.
-# Release 1.1 signs off ECO 1 on the release layout, and Release 1.0 repeats
-# the sign-off of the release layout.
-release=${SIGNOFF_RELEASE:-1.2}
+# Release 1.3 builds Releases 1.1 and 1.2, compares them with their
+# checksums, and signs off ECO 2 at both grades. Release 1.2 is Release 1.1's
+# sequence followed by the 1.5 GHz grade's. Release 1.1 signs off ECO 1 on
+# the release layout, and Release 1.0 repeats the sign-off of the release
+# layout.
+release=${SIGNOFF_RELEASE:-1.3}
 case $release in
-    1.0|1.1|1.2) ;;
-    *) echo "signoff.sh: SIGNOFF_RELEASE is $release, not 1.0, 1.1 or 1.2" >&2; exit 2 ;;
+    1.0|1.1|1.2|1.3) ;;
+    *) echo "signoff.sh: SIGNOFF_RELEASE is $release, not 1.0, 1.1, 1.2 or 1.3" >&2; exit 2 ;;
 esac
 
 logs=build/signoff/steps
@@ -43,7 +45,38 @@ step() {
 # Layout of both levels
 step build          make part top top-gds
 
-if [ "$release" = 1.0 ]; then
+if [ "$release" = 1.3 ]; then
+    # Releases 1.1 and 1.2, from which ECO 2 starts
+    step eco1_sources     make eco1-sources
+    step eco1_applied     make check-eco1-applied
+    step eco1_layout      make eco1-part eco1-top
+    step grade_layout     make top-1500
+    step releases_same    scripts/check_releases.sh
+
+    # ECO 2 at each grade: layout, own checks, sign-off, hand-off
+    step eco2_sources     make eco2-sources
+    for grade in "" -1500; do
+        suffix=${grade/-/_}
+        config=${grade:+_1500}
+        step eco2${suffix}_part        make eco2-part${grade}
+        step eco2${suffix}_floorplan   make check-floorplan-eco2-part${grade}
+        step eco2${suffix}_plain_flop  make check-floorplan-eco2-part${grade}-fault
+        step eco2${suffix}_top         make eco2-top${grade} eco2-top${grade}-start
+        step eco2${suffix}_same        make check-same-eco2${grade}
+        step eco2${suffix}_equiv       make equivalence-eco2-part${grade}
+
+        # Partition first, since the top's levels check reads its run
+        step signoff_part${suffix}_eco2 signoff run signoff/cfe_part${config}_eco2.toml -j "$jobs" $record
+        step signoff_top${suffix}_eco2  signoff run signoff/cfe_top${config}_eco2.toml  -j "$jobs" $record
+
+        for target in flat-timing scan-sim xprop-sim gate-latency targets gds-notch; do
+            step "eco2${suffix}-$target" make "eco2${grade}-$target"
+        done
+        step eco2${suffix}_early_part  make early-eco2-part${grade}
+        step eco2${suffix}_early_top   make early-eco2-top${grade}
+        step eco2${suffix}_handoff     make eco2-handoff${grade}
+    done
+elif [ "$release" = 1.0 ]; then
     # Release 1.0 as signed off
     # The partition is signed off first because the top's levels check reads
     # its run.

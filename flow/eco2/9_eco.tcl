@@ -6,7 +6,7 @@ source flow/common/flow.tcl
 source $::env(PART_SETTINGS)
 source flow/eco1/eco.tcl
 source flow/eco2/eco.tcl
-source flow/eco2/settings.tcl
+source [expr {[info exists ::env(ECO2_SETTINGS)] ? $::env(ECO2_SETTINGS) : "flow/eco2/settings.tcl"}]
 set start   $::env(ECO2_START)
 set out     $::env(ECO2_PART_DIR)
 set reports $out/reports
@@ -44,7 +44,7 @@ set added [concat $eco2_new_cells $eco2_new_flops]
 # release's cells within a box around them may move to make room; all
 # others are held where they stand.
 eco1_seed_places $added
-set margin [expr {3 * [$block getDbUnitsPerMicron]}]
+set margin [expr {round($eco_box_margin * [$block getDbUnitsPerMicron])}]
 set boxes [eco2_boxes $block $added $margin]
 lassign [eco2_hold_outside $block $boxes $added] held released
 puts "eco: [llength $released] release cells free to move in [llength $boxes] boxes, [llength $held] held"
@@ -64,21 +64,21 @@ check_placement
 # =============================================================================
 # Clock and scan of the new registers
 # =============================================================================
-puts "eco: new registers on [eco2_clock_flops $block $eco2_new_flops $eco_leaf_room] clock leaves"
+set clock_buffers [eco2_clock_flops $block $eco2_new_flops $eco_leaf_size]
+puts "eco: new registers on [llength $clock_buffers] new clock leaves"
+eco1_legalize $block $clock_buffers
 eco1_stitch $block $eco2_new_flops $scan_chains
 
 set rerouted [eco1_reroute_changed $block $before]
 puts "eco: $rerouted nets to route"
 global_route -end_incremental -congestion_report_file $reports/9_eco_congestion_patch.rpt
-detailed_route -bottom_routing_layer $route_min_layer -top_routing_layer $route_max_layer \
-    -output_drc $reports/9_eco_drc_patch.rpt
 
 # =============================================================================
-# Repair on extracted wires
+# Repair on global routes
 # =============================================================================
-extract_parasitics -ext_model_file $rc_rules
-write_spef $out/9_eco_patch.spef
-foreach corner $cts_corners { read_spef -corner $corner $out/9_eco_patch.spef }
+# The patch is timed on its global routes, repaired, and routed in detail
+# once, with the release's wires kept where their nets did not change.
+estimate_parasitics -global_routing
 report_worst_slack -max  > $reports/9_eco_patch.rpt
 report_worst_slack -min >> $reports/9_eco_patch.rpt
 report_checks -path_delay max -group_path_count 10 -digits 1 >> $reports/9_eco_patch.rpt
@@ -89,7 +89,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports $scan_controls]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports $scan_controls]
-repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
 
 # Cells that repair added or resized are legalized; the rest stay.

@@ -107,6 +107,16 @@ proc eco2_hold_outside {block boxes movable} {
         if {[dict exists $free [$inst getName]]} continue
         if {[$inst getPlacementStatus] ni {PLACED}} continue
         if {[[$inst getMaster] getType] ne "CORE"} continue
+        # Clock buffers stay where the tree put them.
+        set clock_cell 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_cell 1 }
+        }
+        if {$clock_cell} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+            continue
+        }
         lassign [$inst getLocation] x y
         set inside 0
         foreach box $boxes {
@@ -175,39 +185,99 @@ proc eco2_ungated {net} {
     return $result
 }
 
-# Each new flop takes the clock leaf and scan enable of the nearest release
-# flop on the same clock whose leaf has room, so that no leaf gains more
-# than leaf_room sinks.
-proc eco2_clock_flops {block flops leaf_room} {
-    set sinks {}
+# New registers are clocked by leaf buffers of their own, one for every
+# group of up to leaf_size new registers that lie close together. Each new
+# buffer copies the release leaf buffer nearest to its group and hangs on that
+# buffer's input net, so it sits at the same depth of the tree as its
+# neighbours. Each register takes the scan enable of the nearest release flop.
+proc eco2_clock_flops {block flops leaf_size} {
+    set leaves {}
+    set enables {}
     set new [dict create]
     foreach flop $flops { dict set new [$flop getName] 1 }
+    set seen [dict create]
     foreach inst [$block getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} continue
         if {[dict exists $new [$inst getName]]} continue
+        lappend enables $inst
         set clk [[$inst findITerm CLK] getNet]
-        if {$clk eq "NULL" || ![eco2_ungated $clk]} continue
-        lappend sinks [list $inst $clk]
+        if {$clk eq "NULL" || ![eco2_ungated $clk] || [dict exists $seen [$clk getName]]} continue
+        dict set seen [$clk getName] 1
+        foreach iterm [$clk getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend leaves [list $driver [$input getNet]] }
+            }
+        }
     }
-    set added [dict create]
+    if {[llength $leaves] == 0} { error "eco2: no ungated leaf buffer found" }
+
+    set left $flops
+    set buffers {}
+    set count 0
+    while {[llength $left]} {
+        set first [lindex $left 0]
+        lassign [$first getLocation] fx fy
+        set ranked {}
+        foreach flop $left {
+            lassign [$flop getLocation] x y
+            lappend ranked [list [expr {abs($x - $fx) + abs($y - $fy)}] $flop]
+        }
+        set ranked [lsort -integer -index 0 $ranked]
+        set group {}
+        foreach entry [lrange $ranked 0 [expr {$leaf_size - 1}]] { lappend group [lindex $entry 1] }
+        set rest {}
+        foreach entry [lrange $ranked $leaf_size end] { lappend rest [lindex $entry 1] }
+        set left $rest
+
+        set sx 0
+        set sy 0
+        foreach flop $group {
+            lassign [$flop getLocation] x y
+            incr sx $x
+            incr sy $y
+        }
+        set cx [expr {$sx / [llength $group]}]
+        set cy [expr {$sy / [llength $group]}]
+        set best ""
+        set best_distance 0
+        foreach leaf $leaves {
+            lassign [[lindex $leaf 0] getLocation] x y
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        lassign $best model parent
+        incr count
+        set buffer [eco2_new_inst [[$model getMaster] getName] "eco2_clock_leaf_$count"]
+        set net [odb::dbNet_create $block "eco2_clock_leaf_net_$count"]
+        $net setSigType CLOCK
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} { $iterm connect $parent }
+            if {[$iterm isOutputSignal]} { $iterm connect $net }
+        }
+        $buffer setLocation $cx $cy
+        $buffer setPlacementStatus PLACED
+        lappend buffers $buffer
+        foreach flop $group { [$flop findITerm CLK] connect $net }
+    }
+
     foreach flop $flops {
         lassign [$flop getLocation] fx fy
         set best ""
         set best_distance 0
-        foreach entry $sinks {
-            lassign $entry inst clk
-            if {[dict exists $added [$clk getName]] && [dict get $added [$clk getName]] >= $leaf_room} continue
+        foreach inst $enables {
             lassign [$inst getLocation] x y
             set distance [expr {abs($x - $fx) + abs($y - $fy)}]
             if {$best eq "" || $distance < $best_distance} {
-                set best $entry
+                set best $inst
                 set best_distance $distance
             }
         }
-        lassign $best inst clk
-        [$flop findITerm CLK] connect $clk
-        [$flop findITerm SE] connect [[$inst findITerm SE] getNet]
-        dict incr added [$clk getName]
+        [$flop findITerm SE] connect [[$best findITerm SE] getNet]
     }
-    return [dict size $added]
+    return $buffers
 }

@@ -205,3 +205,47 @@ check-eco1-applied: $(ECO1_DIR)/applied
 
 check-eco1-applied-fault:
 	scripts/check_applied_fault.sh
+
+# -----------------------------------------------------------------------------
+# Start databases of the tops' frozen checks
+# -----------------------------------------------------------------------------
+# As for ECO 1: the release top's routed DEF read into a database of the
+# timer's schema, since the ECO's DEF can equal it byte for byte.
+.PHONY: eco2-top-start eco2-top-1500-start
+eco2-top-start: $(ECO2_TOP_DIR)/start/8_final.odb
+eco2-top-1500-start: $(ECO2_TOP_1500_DIR)/start/8_final.odb
+
+# $(call eco2_start,DEF,PART_LEF,FOLDER)
+define eco2_start
+	@mkdir -p $(3)/start $(3)/logs
+	START_DEF=$(1) START_DB=$(3)/start/8_final.odb PART_LEF=$(2) \
+	  $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(3)/logs/start_db.log \
+	  flow/eco1/start_db.tcl > /dev/null || { tail -30 $(3)/logs/start_db.log; exit 1; }
+endef
+
+$(ECO2_TOP_DIR)/start/8_final.odb: build/cfe_top_eco1/9_eco.def build/cfe_part_eco1/cfe_part.lef flow/eco1/start_db.tcl
+	$(call eco2_start,build/cfe_top_eco1/9_eco.def,build/cfe_part_eco1/cfe_part.lef,$(ECO2_TOP_DIR))
+
+$(ECO2_TOP_1500_DIR)/start/8_final.odb: build/cfe_top_1500/8_final.def build/cfe_part_1500/cfe_part.lef flow/eco1/start_db.tcl
+	$(call eco2_start,build/cfe_top_1500/8_final.def,build/cfe_part_1500/cfe_part.lef,$(ECO2_TOP_1500_DIR))
+
+# -----------------------------------------------------------------------------
+# Drop-in checks
+# -----------------------------------------------------------------------------
+# Each grade's ECO 2 partition and top must keep the abstracts of the same
+# grade's release, and the banks and partitions their places. g1500_same
+# compares the filtered lines of two files and fails on any difference.
+.PHONY: check-same-eco2 check-same-eco2-1500
+check-same-eco2:
+	@mkdir -p $(G1500_SAME_DIR)/eco2
+	$(call g1500_same,eco2/part_lef,build/cfe_part_eco1/cfe_part.lef,$(ECO2_PART_DIR)/cfe_part.lef,$(g1500_lef_lines))
+	$(call g1500_same,eco2/top_lef,build/cfe_top_eco1/cfe_top.lef,$(ECO2_TOP_DIR)/cfe_top.lef,$(g1500_lef_lines))
+	$(call g1500_same,eco2/banks,build/cfe_part_eco1/9_eco.def,$(ECO2_PART_DIR)/9_eco.def,$(g1500_macro_lines))
+	$(call g1500_same,eco2/partitions,build/cfe_top_eco1/9_eco.def,$(ECO2_TOP_DIR)/9_eco.def,$(g1500_macro_lines))
+
+check-same-eco2-1500:
+	@mkdir -p $(G1500_SAME_DIR)/eco2_1500
+	$(call g1500_same,eco2_1500/part_lef,build/cfe_part_1500/cfe_part.lef,$(ECO2_PART_1500_DIR)/cfe_part.lef,$(g1500_lef_lines))
+	$(call g1500_same,eco2_1500/top_lef,build/cfe_top_1500/cfe_top.lef,$(ECO2_TOP_1500_DIR)/cfe_top.lef,$(g1500_lef_lines))
+	$(call g1500_same,eco2_1500/banks,build/cfe_part_1500/8_final.def,$(ECO2_PART_1500_DIR)/9_eco.def,$(g1500_macro_lines))
+	$(call g1500_same,eco2_1500/partitions,build/cfe_top_1500/8_final.def,$(ECO2_TOP_1500_DIR)/9_eco.def,$(g1500_macro_lines))
