@@ -5,7 +5,7 @@
 # Placement of the new cells
 set eco_density       0.80
 # Release cells within this distance of the new cells' seeds may move.
-set eco_box_margin    200.0
+set eco_box_margin    3.0
 
 # Clock
 # A new leaf buffer drives up to 12 new registers, about half of a release
