@@ -38,8 +38,11 @@ foreach inst [$block getInsts] {
 set core_area   [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 set aspect      [expr {double([$core dy]) / [$core dx]}]
-verdict [expr {$utilization >= $core_utilization && $utilization <= $core_utilization + 0.15}] \
-    [format "utilization %.3f within %.2f to %.2f" $utilization $core_utilization [expr {$core_utilization + 0.15}]]
+# The ceiling is 15 points above the floorplan's utilization, unless the
+# settings set one of their own (the ECO 2 databases).
+set utilization_top [expr {[info exists utilization_ceiling] ? $utilization_ceiling : $core_utilization + 0.15}]
+verdict [expr {$utilization >= $core_utilization && $utilization <= $utilization_top}] \
+    [format "utilization %.3f within %.2f to %.2f" $utilization $core_utilization $utilization_top]
 verdict [expr {abs($aspect - $core_aspect) <= 0.02 * $core_aspect}] \
     [format "core aspect %.3f against %.3f" $aspect $core_aspect]
 

@@ -32,7 +32,7 @@ $(ECO2_DIR)/applied $(ECO2_PART_RTL) $(ECO2_DIR)/tb/cfe_tb.sv &: $(ECO2_DIR)/sta
 # -----------------------------------------------------------------------------
 # One grade's partition
 # -----------------------------------------------------------------------------
-# $(call eco2_part_rules,FOLDER,START,SETTINGS,SDC_FUNC,GOAL,CONFIG,EQ_STAGES)
+# $(call eco2_part_rules,FOLDER,START,SETTINGS,SDC_FUNC,GOAL,CONFIG,EQ_STAGES,CHECK_SETTINGS)
 define eco2_part_rules
 
 # Synthesis of the patched RTL at the grade's clock
@@ -99,7 +99,7 @@ $(5): $(1)/cfe_part.lef $(1)/cfe_part_ss.lib $(1)/cfe_part_tt.lib $(1)/cfe_part_
 # Floorplan and scan check, and the same check on a copy of the database
 # with one new register left a plain flop, which must fail
 check-floorplan-$(5): $(1)/9_eco.odb
-	CHECK_DB=$(1)/9_eco.odb CHECK_SETTINGS=$(3) \
+	CHECK_DB=$(1)/9_eco.odb CHECK_SETTINGS=$(8) \
 	  $$(call pnr,$(PART_FLOW)/check_floorplan.tcl,$(1)/logs/check_floorplan.log)
 
 check-floorplan-$(5)-fault: $(1)/9_eco.odb
@@ -108,7 +108,7 @@ check-floorplan-$(5)-fault: $(1)/9_eco.odb
 	  PLAIN_FLOP_NAME="$$$$(sed -n 's/^first new register *//p' $(1)/patch/cones.rpt)" \
 	  $$(call pnr,flow/eco2/plain_flop.tcl,$(1)/logs/plain_flop.log) > /dev/null \
 	  || { tail -20 $(1)/logs/plain_flop.log; exit 1; }
-	@if CHECK_DB=$(1)/fault/plain_flop.odb CHECK_SETTINGS=$(3) \
+	@if CHECK_DB=$(1)/fault/plain_flop.odb CHECK_SETTINGS=$(8) \
 	    $$(call pnr,$(PART_FLOW)/check_floorplan.tcl,$(1)/logs/check_plain_flop.log) > /dev/null; then \
 	  echo "check-floorplan-$(5)-fault: the check passed a database with a plain flop" >&2; exit 1; \
 	else \
@@ -129,8 +129,8 @@ endef
 ECO2_PART_DIR      := build/cfe_part_eco2
 ECO2_PART_1500_DIR := build/cfe_part_1500_eco2
 
-$(eval $(call eco2_part_rules,$(ECO2_PART_DIR),build/cfe_part_eco1/9_eco,flow/cfe_part/settings.tcl,constraints/cfe_part_func.sdc,eco2-part,signoff/cfe_part_eco2.toml,$(PART_DIR)/synth/stages))
-$(eval $(call eco2_part_rules,$(ECO2_PART_1500_DIR),build/cfe_part_1500/8_final,flow/cfe_part/settings_1500.tcl,constraints/cfe_part_1500_func.sdc,eco2-part-1500,signoff/cfe_part_1500_eco2.toml,build/cfe_part_1500/synth/stages))
+$(eval $(call eco2_part_rules,$(ECO2_PART_DIR),build/cfe_part_eco1/9_eco,flow/cfe_part/settings.tcl,constraints/cfe_part_func.sdc,eco2-part,signoff/cfe_part_eco2.toml,$(PART_DIR)/synth/stages,flow/eco2/check_settings.tcl))
+$(eval $(call eco2_part_rules,$(ECO2_PART_1500_DIR),build/cfe_part_1500/8_final,flow/cfe_part/settings_1500.tcl,constraints/cfe_part_1500_func.sdc,eco2-part-1500,signoff/cfe_part_1500_eco2.toml,build/cfe_part_1500/synth/stages,flow/eco2/check_settings_1500.tcl))
 
 # -----------------------------------------------------------------------------
 # Tops
