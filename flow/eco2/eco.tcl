@@ -44,10 +44,12 @@ proc eco2_pin {inst pin net_name} {
 }
 set ::eco2_ties 0
 
+# Brackets in a register's name are escaped in the database, as the
+# release's are, so that the DEF and the netlist name it alike.
 proc eco2_new_inst {master_name name} {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} { error "eco2: no master $master_name" }
-    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    set inst [odb::dbInst_create [ord::get_db_block] $master [string map {[ \\[ ] \\]} $name]]
     if {$inst eq "NULL"} { error "eco2: instance $name exists already" }
     set ::eco2_insts($name) $inst
     return $inst

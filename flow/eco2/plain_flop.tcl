@@ -9,7 +9,8 @@ set block [ord::get_db_block]
 
 # The named register goes back to a plain flop at the same place, and the
 # chain skips it.
-set flop [$block findInst $::env(PLAIN_FLOP_NAME)]
+set name [string map {[ \\[ ] \\]} $::env(PLAIN_FLOP_NAME)]
+set flop [$block findInst $name]
 if {$flop eq "NULL"} { error "plain_flop: no register $::env(PLAIN_FLOP_NAME)" }
 set pins {}
 foreach pin {CLK D QN} { lappend pins $pin [[$flop findITerm $pin] getNet] }
@@ -18,7 +19,7 @@ set orient [$flop getOrient]
 set chain_in [[$flop findITerm SI] getNet]
 
 odb::dbInst_destroy $flop
-set plain [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L] $::env(PLAIN_FLOP_NAME)]
+set plain [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L] $name]
 foreach {pin net} $pins { [$plain findITerm $pin] connect $net }
 $plain setOrient $orient
 $plain setLocation {*}$location
