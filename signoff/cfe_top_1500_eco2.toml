@@ -118,9 +118,9 @@ reason = "APB4 protection is accepted and ignored, since every register is open 
 # whole L except the notch, with 40 for VDD and 35 for VSS. The sources are
 # points on the M9 straps under each pad, as bumps.tcl in the top's flow
 # writes them from the final database. Each partition counts with the power
-# of the grade partition's own sign-off run.
+# of the grade's ECO 2 partition's own sign-off run, which the sign-off
+# command takes by default.
 [power]
-macro_mw.cfe_part = 48.47
 sources.VDD = [
     ["M9", 16.200, 3.806], ["M9", 16.200, 10.206], ["M9", 16.200, 16.606], ["M9", 10.800, 3.806], ["M9", 10.800, 10.206], ["M9", 10.800, 16.606], ["M9", 5.400, 3.806], ["M9", 5.400, 10.206], ["M9", 5.400, 16.606],
     ["M9", 16.200, 44.630], ["M9", 16.200, 51.030], ["M9", 16.200, 57.430], ["M9", 10.800, 44.630], ["M9", 10.800, 51.030], ["M9", 10.800, 57.430], ["M9", 5.400, 44.630], ["M9", 5.400, 51.030], ["M9", 5.400, 57.430],
