@@ -79,13 +79,13 @@ top: synth-top
 # -----------------------------------------------------------------------------
 early-part: $(PART_DIR)/5_place.def
 	@test -f signoff/cfe_part.toml || { echo "early-part: signoff/cfe_part.toml is missing" >&2; exit 1; }
-	signoff run signoff/cfe_part.toml --early $(PART_DIR)/5_place.def
+	signoff run signoff/cfe_part.toml --early $(PART_DIR)/5_place.def --out build/signoff/early_cfe_part
 
 # -----------------------------------------------------------------------------
 # Early sign-off of the placed top
 # -----------------------------------------------------------------------------
 early-top: build/cfe_top/5_place.def
-	signoff run signoff/cfe_top.toml --early build/cfe_top/5_place.def
+	signoff run signoff/cfe_top.toml --early build/cfe_top/5_place.def --out build/signoff/early_cfe_top
 
 # -----------------------------------------------------------------------------
 # Landing checks

@@ -224,11 +224,11 @@ eco1-handoff: $(ECO1_TOP_DIR)/9_eco.gds $(ECO1_TOP_DIR)/cfe_top.lef $(ECO1_TOP_D
 .PHONY: eco1-early-part eco1-early-top
 eco1-early-part:
 	@$(call eco1_require,$(ECO1_PART_DIR)/9_eco.def)
-	signoff run signoff/cfe_part_eco1.toml --early $(ECO1_PART_DIR)/9_eco.def
+	signoff run signoff/cfe_part_eco1.toml --early $(ECO1_PART_DIR)/9_eco.def --out build/signoff/early_cfe_part_eco1
 
 eco1-early-top:
 	@$(call eco1_require,$(ECO1_TOP_DIR)/9_eco.def)
-	signoff run signoff/cfe_top_eco1.toml --early $(ECO1_TOP_DIR)/9_eco.def
+	signoff run signoff/cfe_top_eco1.toml --early $(ECO1_TOP_DIR)/9_eco.def --out build/signoff/early_cfe_top_eco1
 
 # -----------------------------------------------------------------------------
 # Start database of the top's frozen check
