@@ -911,6 +911,12 @@ names (``flow/grade1500/rules.mk``). The grade's settings
 are read after the release's, and the grade's constraints stand beside the
 release's in ``constraints/``. The grade builds into ``build/cfe_part_1500``
 and ``build/cfe_top_1500`` and never writes the release's folders.
+The top's grade settings file sets nothing: the release's top settings
+closed the grade (run R31), because the top's paths are station-to-station
+hops whose delays keep their length in picoseconds and the grade's
+constraints carry the shorter period. The file is kept because it is a
+content input of every stage of the grade's top, so that removing it would
+rebuild Release 1.2's top.
 
 13.7 Results
 ------------
