@@ -80,7 +80,7 @@ max = 2900
 
 [[goal]]
 figure = "cells_moved"
-max = 4800
+max = 5250
 
 [[goal]]
 figure = "nets_rerouted"

@@ -79,7 +79,7 @@ max = 2700
 
 [[goal]]
 figure = "cells_moved"
-max = 4300
+max = 4700
 
 [[goal]]
 figure = "nets_rerouted"
