@@ -17,8 +17,8 @@ equivalence-part: $(EQ_DIR)/cfe_part/pass
 equivalence-top: $(EQ_DIR)/cfe_top/pass
 equivalence-eco1: $(EQ_DIR)/cfe_part_eco1/pass
 
-# $(call equivalence,TOP,RTL,NETLIST,STAGES,BLACKBOXES,FOLDER) runs in
-# $(EQ_DIR)/FOLDER.
+# $(call equivalence,TOP,RTL,NETLIST,STAGES,BLACKBOXES,FOLDER[,JOB]) runs in
+# $(EQ_DIR)/FOLDER, with tools/eqcheck/JOB.yaml (TOP.yaml by default).
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs in in/.
 define equivalence
@@ -31,7 +31,7 @@ define equivalence
 	python3 tools/eqcheck/remove_ports.py $(1) scan_out < $(3) > $(EQ_DIR)/$(6)/in/net.v
 	cp -r $(4) $(EQ_DIR)/$(6)/in/stages
 	sed -e "s|@LIBS@|'$(subst $(space),'$(comma) ',$(LIBS_SS))'|" -e 's|@THREADS@|$(THREADS)|' \
-	    -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' tools/eqcheck/$(1).yaml > $(EQ_DIR)/$(6)/job.yaml
+	    -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' tools/eqcheck/$(or $(7),$(1)).yaml > $(EQ_DIR)/$(6)/job.yaml
 	cd $$(realpath $(EQ_DIR)/$(6)) && $(EQUIV) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; \
 	  if [ $$status -ne 0 ]; then echo "eqcheck $(1): exit $$status, not a pass" >&2; exit 1; fi
