@@ -118,8 +118,8 @@ check-floorplan-$(5)-fault: $(1)/9_eco.odb
 # Equivalence of the ECO netlist with the patched RTL
 equivalence-$(5): $(EQ_DIR)/$(notdir $(1))/pass
 
-$(EQ_DIR)/$(notdir $(1))/pass: $(1)/9_eco.v $(ECO2_PART_RTL) tools/eqcheck/cfe_part.yaml tools/eqcheck/remove_ports.py
-	$$(call equivalence,cfe_part,$(ECO2_PART_RTL),$(1)/9_eco.v,$(7),,$(notdir $(1)))
+$(EQ_DIR)/$(notdir $(1))/pass: $(1)/9_eco.v $(ECO2_PART_RTL) tools/eqcheck/cfe_part_eco2.yaml tools/eqcheck/remove_ports.py
+	$$(call equivalence,cfe_part,$(ECO2_PART_RTL),$(1)/9_eco.v,$(7),,$(notdir $(1)),cfe_part_eco2)
 
 # Early sign-off of the ECO database, in a folder of its own
 early-$(5): $(1)/9_eco.def
