@@ -62,6 +62,30 @@ cfe_part_eco1,setup_slack_ns,0.031213
 cfe_part_eco1,synth_cells,7641
 cfe_part_eco1,timed_endpoints,8118
 cfe_part_eco1,wire_length_um,53843.8
+cfe_part_eco2,bench_adapt_deletions_b2b,33
+cfe_part_eco2,bench_bench_eth_gap_min_chars,5
+cfe_part_eco2,bench_channel_blocks_per_kcycle,1000
+cfe_part_eco2,bench_cycles,18581
+cfe_part_eco2,bench_fc_bringup_dropped_max_blocks,265
+cfe_part_eco2,bench_fc_bringup_dropped_min_blocks,265
+cfe_part_eco2,bench_fill_overdraw_m0,6
+cfe_part_eco2,bench_fill_overdraw_m23,29
+cfe_part_eco2,bench_fill_overdraw_m7,13
+cfe_part_eco2,bench_overflow_dropped_blocks,77
+cfe_part_eco2,bench_read_latency_max_cycles,8
+cfe_part_eco2,bench_read_latency_spread_cycles,0
+cfe_part_eco2,cell_area_um2,1675.15
+cfe_part_eco2,core_area_um2,3639.17
+cfe_part_eco2,die_area_um2,3906.86
+cfe_part_eco2,excepted_endpoints,0
+cfe_part_eco2,exceptions,2
+cfe_part_eco2,hold_slack_ns,0.007827
+cfe_part_eco2,period_ns,0.74
+cfe_part_eco2,power_mw,44.5058
+cfe_part_eco2,setup_slack_ns,0.03799
+cfe_part_eco2,synth_cells,9504
+cfe_part_eco2,timed_endpoints,8926
+cfe_part_eco2,wire_length_um,58917
 cfe_top,bench_adapt_deletions_b2b,17
 cfe_top,bench_channel_blocks_per_kcycle,1000
 cfe_top,bench_cycles,18581
