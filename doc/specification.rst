@@ -947,3 +947,252 @@ read latency                            8 on all 16 ports     8 on all 16 ports
 The synthesized partition of the 1.35 GHz grade is the release netlist with
 the patch of ECO 1. A fresh synthesis of the same RTL against 740 ps gives
 7,222 cells (section 12.2).
+
+14. ECO 2 (Release 1.3)
+=======================
+
+Release 1.3 is Release 1.2 with ECO 2 applied to both speed grades. ECO 2
+changes three behaviours of the port's write side (interface specification,
+section 8): a 10GBASE-R port deletes idle columns and realigns the stream by
+half a block, an FC rate window counts only with a steady client, and an FC
+port adapts from its family decision. The outline, pins, pin order, bump
+plan, partition placements, spine, stations, registers and fields, the read
+latency of 8 cycles and the fill loop are kept, so each grade of Release 1.3
+is a drop-in for the same grade of Release 1.2. The RTL, testbench and model
+patches are in ``eco/eco2/``, which make applies after ECO 1's to a copy of
+the sources under ``build/eco2``. Releases 1.1 and 1.2 rebuild bit-identical
+(``scripts/check_releases.sh``).
+
+14.1 Logic
+----------
+
+All three behaviours are inside the port, so only the partition changes. The
+changes are listed in the table below.
+
+==========  =====================  ==========================================================
+Behaviour   Unit                   Change
+==========  =====================  ==========================================================
+E1          realigner (new)        ``cfe_realigner`` in the rate adapter: halves of the next
+                                   block decoded, the header and type of each candidate pair
+                                   encoded, the aligned or shifted state, the held half and
+                                   the gap's character count
+E1          rate adapter           deletion by idle column, write of the selected block, gap
+                                   and frame state on the written stream, insertion while
+                                   shifted only with an idle column held
+E2          classifier             count of cycles since the last client word (held at 63)
+                                   and ``window_steady``; a window counts only if it stays
+                                   steady
+E3          classifier, adapter    ``adapt_proto``, registered like ``proto`` from
+                                   ``FORCE_PROTO`` or the family decision, is the protocol in
+                                   use of the adapter; ``proto`` is unchanged
+==========  =====================  ==========================================================
+
+The realigner keeps the adapter's one-cycle decision. The descrambler gives
+the block that its output register loads at the next edge (``next_block``).
+In that cycle the realigner decodes the kind of each half (data, control,
+start, ordered set or terminate with its position), whether each is an idle
+column, and the sync header and block type of the two candidate pairs, the
+held half with the lower half and the held half with the upper half,
+encoded by the Clause 49 rules. These are registered with the arriving
+block. In the arrival cycle the decision only selects: the block as it
+arrived, or a candidate pair whose payload is taken lane by lane from the
+arriving block and the held half under the registered kinds. The paths to
+the write pointer and fill do not pass through the payload selection, which
+drives only the banks' write data. A pair with no block type is written
+through the adapter's existing error path. Blocks arrive at most every
+second cycle, so the held half is settled in the cycle before the next
+arrival.
+
+A first version registered the two candidate pairs as whole encoded blocks
+(132 flops a port). It added 1,419 cells and 281 registers a port, the
+routed partition reached 82% utilization, and the stage's detailed route did
+not close (run R35). The version above registers headers, kinds and
+positions only.
+
+14.2 Size
+---------
+
+The size of the change from synthesis is listed in the table below. Each
+grade's patched RTL is synthesized at its own clock by the release's script;
+the stage takes its cones from that netlist (``resynth/cfe_part.v`` in each
+grade's folder).
+
+=====================================  ================  ================
+Figure                                 1.35 GHz grade    1.5 GHz grade
+=====================================  ================  ================
+full synthesis, Release 1.1 RTL        7,222             7,926
+full synthesis, Release 1.3 RTL        9,508             9,390
+added by the patched RTL, a port       1,143             732
+registers added, a port                101               101
+=====================================  ================  ================
+
+At 666.6 ps the patch adds 730 cells a port, inside the 500 to 800 that the
+plan expected. At 740 ps the synthesis spends fewer cells on the release's
+logic, so the difference of two full syntheses overstates the patch there;
+the cones of section 14.3 measure the change itself.
+
+14.3 Partition ECO stage
+------------------------
+
+A full synthesis of the patched RTL restructures logic far from the change,
+so the stage does not take that netlist whole. ``flow/eco2/cone_eco.py``
+finds what differs and takes only that:
+
+1. The start netlist (the routed partition of the grade's release) and the
+   patched synthesis are simulated on the same random values of every
+   register and input port, in rounds of different bias, with ``scan_en``
+   and ``scan_mode`` held at 0.
+2. An end is a functional input of a register, clock gate or bank, or an
+   output port. An end whose values differ is changed. Every other end is
+   proved equal by a SAT miter of its two cones, registers and ports shared,
+   so a difference behind a rare condition (one flag of 256 written under a
+   changed write enable) is not missed. An input of a new register is a
+   changed end.
+3. The cone of each changed end is taken from the patched netlist back to
+   registers and ports, and back to any net of the start netlist that a
+   miter proves equal, which is used instead. Start cells left without
+   loads are removed. Registers keep their names; where only the synthesis
+   suffix differs (an enable moved into the D logic), both are one register.
+
+The edited netlist is written as database edits and as Verilog, and the
+equivalence checker proves the stage's final netlist equal to the patched
+RTL (``make equivalence-eco2-part``). The method was first tried on ECO 1:
+from the Release 1.0 database it found the 566 ends that ECO 1 changes, and
+the edited netlist was proved equal to ECO 1's RTL.
+
+The stage (``flow/eco2/9_eco.tcl``) runs on the routed database of the grade's
+release. It removes fill, applies the edits, and places each new cell at the
+mean place of the cells that it connects to. A box is drawn around the new
+cells of each half of the core (the middle 90% of their places and 3 um);
+the release's standard cells in the boxes may move, and every other cell,
+the clock tree and the banks are held. Global placement goes on from these
+places and detailed placement legalizes them. The new registers are scan
+flops from the start. They are clocked by 17 new leaf buffers, each a copy
+of the release leaf buffer nearest to its group of up to 12 registers and
+driven from that buffer's input net, so each sits at the depth of its
+neighbours. Each register joins the shortest scan chain ahead of its
+nearest flop. The changed nets are routed globally, the patch is timed and
+repaired on the global routes, and the stage then fills and routes in detail
+once, keeping the release's wires on every net whose pins did not change.
+
+The cones and the stage's outcome at each grade are listed in the table below.
+
+=====================================  ================  ================
+Figure                                 1.35 GHz grade    1.5 GHz grade
+=====================================  ================  ================
+changed ends                           1,032             1,032
+ends proved equal by SAT               426               484
+cells in the cones (registers)         4,024 (202)       3,847 (202)
+start cells removed                    2,445             2,633
+release cells free to move             4,263             4,746
+cells added beyond the cones, resized  344, 167          540, 626
+=====================================  ================  ================
+
+Most changed ends are the 512 flags and 256 bank data inputs of a
+partition, whose write enable and data change at every port.
+
+14.4 Frozen check and goals, partition
+--------------------------------------
+
+Each grade's ECO configuration compares the stage's final database with the
+grade's routed release partition and keeps ports, pins, pin order and
+outline, so the abstract is unchanged. The banks are held by the stage and
+compared with the start by ``make check-same-eco2`` (and ``-1500``). Release
+cells in the boxes move, so placement, netlist and clock tree are not kept.
+The goals come from the cones and the boxes, before the stage was judged,
+and are listed in the table below.
+
+=================  =========  =========  ======================================================
+Figure             1.35 GHz   1.5 GHz    Derivation
+=================  =========  =========  ======================================================
+``cells_added``    4,850      4,650      the cones' cells and a fifth of them for repair
+``cells_removed``  2,700      2,900      the start cells that the cones replace and a tenth
+``cells_moved``    4,700      5,250      the release cells free to move in the boxes, and a
+                                         tenth for repair and its legalization
+``nets_rerouted``  13,800     14,200     one and a half nets for each cell added or moved
+=================  =========  =========  ======================================================
+
+14.5 Top
+--------
+
+The top has no logic change. Its ECO stage is ECO 1's top stage
+(``flow/eco1/top_eco.tcl``), run from the same grade's routed release top
+with the ECO 2 partition's views. At both grades it found setup and hold met
+at SS and FF on the new views and repaired nothing, so its database is the
+release's and its frozen check keeps everything, with all four goals at 0.
+The start is the release's routed DEF read into a database of the timer's
+schema (``make eco2-top-start``, ``make eco2-top-1500-start``).
+
+Flat timing of both levels with extracted parasitics of each (``make
+eco2-flat-timing``, ``make eco2-1500-flat-timing``, build of commit 1eb2695)
+is listed in the table below against each grade's release.
+
+===================  ===============  ===========  ===============  ===========
+Figure               1.35 GHz, R1.1   1.35, ECO 2  1.5 GHz, R1.2    1.5, ECO 2
+===================  ===============  ===========  ===============  ===========
+flat setup, SS       +22.5 ps         +31.3 ps     +6.8 ps          +12.4 ps
+flat hold, SS        +22.7 ps         +22.7 ps     +15.1 ps         +14.1 ps
+flat hold, FF        +5.0 ps          +5.0 ps      +6.1 ps          +3.2 ps
+===================  ===============  ===========  ===============  ===========
+
+Setup improves at both grades, because the paths through ECO 1's patch gates
+that limited Release 1.1 are replaced by the cones, which synthesis timed as
+one. Hold at FF of the 1.5 GHz grade falls from +6.1 ps to +3.2 ps. It stays
+positive, so the top's stage adds no hold cell, and the partition's boundary
+registers are not touched by the ECO; the margin is listed as thin.
+The bus plans and budgets of both grades are regenerated from this flat
+timing (``doc/bus_plan_eco2.rst``, ``doc/budgets_eco2.rst``,
+``doc/bus_plan_1500_eco2.rst``, ``doc/budgets_1500_eco2.rst``).
+
+14.6 Utilization, power and IR drop
+-----------------------------------
+
+The partition's utilization (cell and macro area over core area) was 62%
+at the floorplan, the target set at RTL freeze of Release 1.0, and is
+measured after the ECO as listed in the table below. The plan expected 75%
+to 78% after ECO 2. The floorplan check of the ECO 2 databases holds them
+to 80% instead of the release flow's 77% (``flow/eco2/check_settings.tcl``).
+
+=======================================  ================  ================
+Figure                                   1.35 GHz grade    1.5 GHz grade
+=======================================  ================  ================
+utilization, floorplan                   61.5%             62.0%
+utilization, release routed              70.6%             70.6%
+utilization, after ECO 2                 77.6%             77.9%
+=======================================  ================  ================
+
+Power and static IR drop come from the sign-off runs of the ECO 2
+configurations, with the SRAM's assumed power, and are estimates. The
+partition's power at 1.35 GHz is 44.51 mW against 43.81 mW in Release 1.1
+(run R37), close to the plan's 0.7 mW; its IR drop is 0.34% of its 0.5%
+share.At 1.5 GHz the partition's power is 49.25 mW against 48.47 mW in Release
+1.2 (+0.78 mW, the plan expected about 0.7), and its IR drop 0.36% (R38).
+Both tops' power and IR drop were not measured by a sign-off run of Release
+1.3, so the top's VSS drop at 1.5 GHz, 2.43% of its 2.5% share in Release
+1.2, rests on the plan's estimate of about 2.46% (2.43% scaled by the
+partitions' power). No grid change was made at the top.
+
+14.7 Results
+------------
+
+The figures of both grades are listed in the table below. Sign-off figures
+come from run R38 (commit 206d916), where that run measured them; the
+others from the stage's own reports and from flat timing of a build of
+commit 1eb2695, whose layouts equal R38's.
+
+======================================  ======================  ======================
+Figure                                  1.35 GHz grade          1.5 GHz grade
+======================================  ======================  ======================
+sign-off, partition                     SIGNOFF PASS (R38)      PASS (R38)
+sign-off, top                           not signed off          not signed off
+cells, partition (synthesized, final)   9,504, 11,677           9,390, 11,761
+setup and hold, partition, sign-off     +38.0 ps, +7.8 ps       +25.3 ps, +8.5 ps
+setup and hold, partition, stage        +31.3 ps, +10.0 ps      +13.2 ps, +10.2 ps
+setup, flat, SS                         +31.3 ps                +12.4 ps
+hold, flat, SS and FF                   +22.7 ps, +5.0 ps       +14.1 ps, +3.2 ps
+power, partition                        44.51 mW                49.25 mW
+IR drop, partition, VDD and VSS         0.34%, 0.33%            0.36% (worse rail)
+partition utilization                   61.5% (77.6% final)     62.0% (77.9% final)
+read latency, routed netlists           8 on all 16 ports       8 on all 16 ports
+shortest Ethernet gap at the mapper     5 characters (bench)    5 characters (bench)
+======================================  ======================  ======================

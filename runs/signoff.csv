@@ -41,6 +41,30 @@ cfe_part_1500,setup_slack_ns,0.023721
 cfe_part_1500,synth_cells,7926
 cfe_part_1500,timed_endpoints,8118
 cfe_part_1500,wire_length_um,50004
+cfe_part_1500_eco2,bench_adapt_deletions_b2b,33
+cfe_part_1500_eco2,bench_bench_eth_gap_min_chars,5
+cfe_part_1500_eco2,bench_channel_blocks_per_kcycle,1000
+cfe_part_1500_eco2,bench_cycles,20285
+cfe_part_1500_eco2,bench_fc_bringup_dropped_max_blocks,255
+cfe_part_1500_eco2,bench_fc_bringup_dropped_min_blocks,255
+cfe_part_1500_eco2,bench_fill_overdraw_m0,6
+cfe_part_1500_eco2,bench_fill_overdraw_m23,29
+cfe_part_1500_eco2,bench_fill_overdraw_m7,13
+cfe_part_1500_eco2,bench_overflow_dropped_blocks,77
+cfe_part_1500_eco2,bench_read_latency_max_cycles,8
+cfe_part_1500_eco2,bench_read_latency_spread_cycles,0
+cfe_part_1500_eco2,cell_area_um2,1684.51
+cfe_part_1500_eco2,core_area_um2,3639.17
+cfe_part_1500_eco2,die_area_um2,3906.86
+cfe_part_1500_eco2,excepted_endpoints,0
+cfe_part_1500_eco2,exceptions,2
+cfe_part_1500_eco2,hold_slack_ns,0.008466
+cfe_part_1500_eco2,period_ns,0.6666
+cfe_part_1500_eco2,power_mw,49.2456
+cfe_part_1500_eco2,setup_slack_ns,0.025268
+cfe_part_1500_eco2,synth_cells,9386
+cfe_part_1500_eco2,timed_endpoints,8926
+cfe_part_1500_eco2,wire_length_um,60006.8
 cfe_part_eco1,bench_adapt_deletions_b2b,17
 cfe_part_eco1,bench_channel_blocks_per_kcycle,1000
 cfe_part_eco1,bench_cycles,18581
