@@ -154,6 +154,31 @@ cfe_top_1500,setup_slack_ns,0.015249
 cfe_top_1500,synth_cells,17363
 cfe_top_1500,timed_endpoints,28902
 cfe_top_1500,wire_length_um,344680
+cfe_top_1500_eco2,bench_adapt_deletions_b2b,33
+cfe_top_1500_eco2,bench_bench_eth_gap_min_chars,5
+cfe_top_1500_eco2,bench_channel_blocks_per_kcycle,1000
+cfe_top_1500_eco2,bench_cycles,20285
+cfe_top_1500_eco2,bench_fc_bringup_dropped_max_blocks,255
+cfe_top_1500_eco2,bench_fc_bringup_dropped_min_blocks,255
+cfe_top_1500_eco2,bench_fill_overdraw_m0,6
+cfe_top_1500_eco2,bench_fill_overdraw_m23,29
+cfe_top_1500_eco2,bench_fill_overdraw_m7,13
+cfe_top_1500_eco2,bench_overflow_dropped_blocks,77
+cfe_top_1500_eco2,bench_read_latency_max_cycles,8
+cfe_top_1500_eco2,bench_read_latency_spread_cycles,0
+cfe_top_1500_eco2,cell_area_um2,3931.8
+cfe_top_1500_eco2,core_area_um2,83329.9
+cfe_top_1500_eco2,die_area_um2,83329.9
+cfe_top_1500_eco2,excepted_endpoints,1816
+cfe_top_1500_eco2,exceptions,27
+cfe_top_1500_eco2,hold_slack_ns,0.004797
+cfe_top_1500_eco2,max_delays_ns,5.6666
+cfe_top_1500_eco2,period_ns,0.6666
+cfe_top_1500_eco2,power_mw,418.778
+cfe_top_1500_eco2,setup_slack_ns,0.022589
+cfe_top_1500_eco2,synth_cells,17363
+cfe_top_1500_eco2,timed_endpoints,28902
+cfe_top_1500_eco2,wire_length_um,344680
 cfe_top_eco1,bench_adapt_deletions_b2b,17
 cfe_top_eco1,bench_channel_blocks_per_kcycle,1000
 cfe_top_eco1,bench_cycles,18581
@@ -176,3 +201,28 @@ cfe_top_eco1,setup_slack_ns,0.077613
 cfe_top_eco1,synth_cells,17359
 cfe_top_eco1,timed_endpoints,28902
 cfe_top_eco1,wire_length_um,342255
+cfe_top_eco2,bench_adapt_deletions_b2b,33
+cfe_top_eco2,bench_bench_eth_gap_min_chars,5
+cfe_top_eco2,bench_channel_blocks_per_kcycle,1000
+cfe_top_eco2,bench_cycles,18581
+cfe_top_eco2,bench_fc_bringup_dropped_max_blocks,265
+cfe_top_eco2,bench_fc_bringup_dropped_min_blocks,265
+cfe_top_eco2,bench_fill_overdraw_m0,6
+cfe_top_eco2,bench_fill_overdraw_m23,29
+cfe_top_eco2,bench_fill_overdraw_m7,13
+cfe_top_eco2,bench_overflow_dropped_blocks,77
+cfe_top_eco2,bench_read_latency_max_cycles,8
+cfe_top_eco2,bench_read_latency_spread_cycles,0
+cfe_top_eco2,cell_area_um2,3928.97
+cfe_top_eco2,core_area_um2,83329.9
+cfe_top_eco2,die_area_um2,83329.9
+cfe_top_eco2,excepted_endpoints,1816
+cfe_top_eco2,exceptions,27
+cfe_top_eco2,hold_slack_ns,0.003321
+cfe_top_eco2,max_delays_ns,5.74
+cfe_top_eco2,period_ns,0.74
+cfe_top_eco2,power_mw,378.058
+cfe_top_eco2,setup_slack_ns,0.075903
+cfe_top_eco2,synth_cells,17359
+cfe_top_eco2,timed_endpoints,28902
+cfe_top_eco2,wire_length_um,342255
