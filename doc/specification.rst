@@ -1112,6 +1112,14 @@ Figure             1.35 GHz   1.5 GHz    Derivation
 ``nets_rerouted``  13,800     14,200     one and a half nets for each cell added or moved
 =================  =========  =========  ======================================================
 
+Bench goals hold at both levels of both grades: the
+shortest Ethernet gap read at the mapper is at least 5 characters, the read
+latency at most 10 cycles with a spread of 0, and every channel moves 1000
+blocks in 1000 cycles. The partition's configurations state them, since the
+partition's limits have no bench goal. The bench prints the gap as
+``bench_eth_gap_min_chars``, which the sign-off record names
+``bench_bench_eth_gap_min_chars``.
+
 14.5 Top
 --------
 

@@ -84,3 +84,23 @@ max = 4700
 [[goal]]
 figure = "nets_rerouted"
 max = 13800
+
+# Bench goals of ECO 2
+# The partition's limits set none, so the top's are repeated here, with the
+# shortest Ethernet gap at the mapper. The bench prints it as
+# bench_eth_gap_min_chars, which the record names with a second prefix.
+[[goal]]
+figure = "bench_bench_eth_gap_min_chars"
+min = 5
+
+[[goal]]
+figure = "bench_channel_blocks_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_read_latency_max_cycles"
+max = 10
+
+[[goal]]
+figure = "bench_read_latency_spread_cycles"
+max = 0

@@ -227,3 +227,10 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 0
+
+# Shortest Ethernet gap at the mapper
+# The bench prints it as bench_eth_gap_min_chars, which the record names with
+# a second prefix. Throughput and read latency are goals of the limits.
+[[goal]]
+figure = "bench_bench_eth_gap_min_chars"
+min = 5
