@@ -1112,7 +1112,7 @@ Figure             1.35 GHz   1.5 GHz    Derivation
 ``nets_rerouted``  13,800     14,200     one and a half nets for each cell added or moved
 =================  =========  =========  ======================================================
 
-Bench goals hold at both levels of both grades: the
+The ECO 2 configurations of both levels and grades also set bench goals: the
 shortest Ethernet gap read at the mapper is at least 5 characters, the read
 latency at most 10 cycles with a spread of 0, and every channel moves 1000
 blocks in 1000 cycles. The partition's configurations state them, since the
