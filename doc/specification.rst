@@ -1173,33 +1173,34 @@ Power and static IR drop come from the sign-off runs of the ECO 2
 configurations, with the SRAM's assumed power, and are estimates. The
 partition's power at 1.35 GHz is 44.51 mW against 43.81 mW in Release 1.1
 (run R37), close to the plan's 0.7 mW; its IR drop is 0.34% of its 0.5%
-share.At 1.5 GHz the partition's power is 49.25 mW against 48.47 mW in Release
-1.2 (+0.78 mW, the plan expected about 0.7), and its IR drop 0.36% (R38).
-Both tops' power and IR drop were not measured by a sign-off run of Release
-1.3, so the top's VSS drop at 1.5 GHz, 2.43% of its 2.5% share in Release
-1.2, rests on the plan's estimate of about 2.46% (2.43% scaled by the
-partitions' power). No grid change was made at the top.
+share. At 1.5 GHz the partition's power is 49.25 mW against 48.47 mW in
+Release 1.2 (+0.78 mW, the plan expected about 0.7), and its IR drop 0.36%
+(R38). The tops' sign-off runs of R39 give 378.06 mW and 418.78 mW, and a
+static drop of 1.92% (VDD) and 2.24% (VSS) at 1.35 GHz and 2.12% and 2.47%
+at 1.5 GHz. The top's VSS drop at 1.5 GHz, 2.43% of its 2.5% share in
+Release 1.2, was estimated at about 2.46% from the partitions' power, and
+came out at 2.47%. No grid change was made at the top.
 
 14.7 Results
 ------------
 
 The figures of both grades are listed in the table below. Sign-off figures
-come from run R38 (commit 206d916), where that run measured them; the
-others from the stage's own reports and from flat timing of a build of
-commit 1eb2695, whose layouts equal R38's.
+and flat timing come from run R39 (commit ecba6a8), and the stage's own
+figures from its reports in the same build.
 
 ======================================  ======================  ======================
 Figure                                  1.35 GHz grade          1.5 GHz grade
 ======================================  ======================  ======================
-sign-off, partition                     SIGNOFF PASS (R38)      PASS (R38)
-sign-off, top                           not signed off          not signed off
-cells, partition (synthesized, final)   9,504, 11,677           9,390, 11,761
+sign-off, partition and top             SIGNOFF PASS (R39)      SIGNOFF PASS (R39)
+cells, partition (synthesized, final)   9,504, 11,677           9,386, 11,757
 setup and hold, partition, sign-off     +38.0 ps, +7.8 ps       +25.3 ps, +8.5 ps
 setup and hold, partition, stage        +31.3 ps, +10.0 ps      +13.2 ps, +10.2 ps
+setup and hold, top, sign-off           +75.9 ps, +3.3 ps       +22.6 ps, +4.8 ps
 setup, flat, SS                         +31.3 ps                +12.4 ps
 hold, flat, SS and FF                   +22.7 ps, +5.0 ps       +14.1 ps, +3.2 ps
-power, partition                        44.51 mW                49.25 mW
-IR drop, partition, VDD and VSS         0.34%, 0.33%            0.36% (worse rail)
+power, partition and top                44.51 mW, 378.06 mW     49.25 mW, 418.78 mW
+IR drop, partition, VDD and VSS         0.34%, 0.33%            0.36%, 0.36%
+IR drop, top, VDD and VSS               1.92%, 2.24%            2.12%, 2.47%
 partition utilization                   61.5% (77.6% final)     62.0% (77.9% final)
 read latency, routed netlists           8 on all 16 ports       8 on all 16 ports
 shortest Ethernet gap at the mapper     5 characters (bench)    5 characters (bench)
