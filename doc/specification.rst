@@ -1186,7 +1186,9 @@ came out at 2.47%. No grid change was made at the top.
 
 The figures of both grades are listed in the table below. Sign-off figures
 and flat timing come from run R39 (commit ecba6a8), and the stage's own
-figures from its reports in the same build.
+figures from its reports in the same build. Run R40 (commit 37dae84), with
+the bench that answers the realigner's mutant survivors, gave the same
+figures.
 
 ======================================  ======================  ======================
 Figure                                  1.35 GHz grade          1.5 GHz grade
