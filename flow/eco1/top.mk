@@ -12,6 +12,9 @@ ECO1_TOP_REASON   ?=
 ECO1_TOP_MARGIN   ?=
 ECO1_RELEASE_LEF  ?= build/cfe_part/cfe_part.lef
 ECO1_RELEASE_TOP_LEF ?= build/cfe_top/cfe_top.lef
+# ECO 3 runs its own stage script, with the files that it reads as well.
+ECO1_TOP_SCRIPT   ?= flow/eco1/top_eco.tcl
+ECO1_TOP_EXTRA    ?=
 
 # ECO1_PART_FROM=release stands the release partition in for the ECO's, so
 # that the top's stage and checks can run before the partition's ECO exists.
@@ -68,7 +71,7 @@ eco1_same_lef = diff <(grep -v '^\#' $(1)) <(grep -v '^\#' $(2)) > $(ECO1_TOP_DI
 ECO1_TOP_READ     := $(ECO1_TOP_BASE) $(ECO1_PART_LEF) $(ECO1_PART_LIB_SS) $(ECO1_PART_LIB_FF) $(ECO1_RELEASE_LEF)
 ECO1_TOP_SETTINGS  = repair $(ECO1_TOP_REPAIR) margin $(ECO1_TOP_MARGIN) $(ECO1_TOP_REASON)
 
-$(ECO1_TOP_DIR)/stamps/9_eco.md5: flow/eco1/top_eco.tcl $(TOP_SETTINGS) $(TOP_COMMON_TCL) $(TOP_SDC_FUNC) FORCE
+$(ECO1_TOP_DIR)/stamps/9_eco.md5: $(ECO1_TOP_SCRIPT) $(ECO1_TOP_EXTRA) $(TOP_SETTINGS) $(TOP_COMMON_TCL) $(TOP_SDC_FUNC) FORCE
 	$(call eco1_stamp,$(ECO1_TOP_READ),ECO1_TOP_SETTINGS)
 
 $(ECO1_TOP_FINAL): THREADS = $(TOP_THREADS)
@@ -77,7 +80,7 @@ $(ECO1_TOP_FINAL) &: $(ECO1_TOP_DIR)/stamps/9_eco.md5
 	@mkdir -p $(ECO1_TOP_DIR)/logs $(ECO1_TOP_DIR)/reports
 	@$(call eco1_same_lef,$(ECO1_PART_LEF),$(ECO1_RELEASE_LEF),cfe_part)
 	$(ECO1_PART_ENV) TOP_DIR=$(ECO1_TOP_DIR) ECO_BASE_DB=$(ECO1_TOP_BASE) ECO_REPAIR=$(ECO1_TOP_REPAIR) ECO_REASON="$(ECO1_TOP_REASON)" ECO_HOLD_MARGIN=$(ECO1_TOP_MARGIN) \
-	  $(call pnr,flow/eco1/top_eco.tcl,$(ECO1_TOP_DIR)/logs/9_eco.log) > /dev/null \
+	  $(call pnr,$(ECO1_TOP_SCRIPT),$(ECO1_TOP_DIR)/logs/9_eco.log) > /dev/null \
 	  || { tail -30 $(ECO1_TOP_DIR)/logs/9_eco.log; exit 1; }
 	@sed -n 's/^decision *//p' $(ECO1_TOP_DIR)/reports/9_eco_repair.rpt
 

@@ -1,0 +1,11 @@
+# =============================================================================
+# check_settings.tcl : floorplan check settings of the ECO 3 partition
+# =============================================================================
+
+source flow/cfe_part/settings.tcl
+
+# The spare islands are added inside the fixed outline, and the design
+# specification (section 15.1) expects about 78.5% and 78.8% after ECO 3, against the
+# flow's 77% ceiling. The ECO 3 databases are held to the ECO 2 databases' 80%, met with
+# no routing overflow and no router violation.
+set utilization_ceiling 0.80
