@@ -43,9 +43,10 @@ $(TOP_SYNTH_NETLIST): $(TOP_SYNTH_DIR)/inputs.md5
 
 help:
 	@echo "make check                 landing checks of the bench, flow, equivalence and early sign-off"
-	@echo "make signoff               sign-off of Release 1.3: ECO 2 at both grades, from Releases 1.1 and 1.2"
-	@echo "                           (SIGNOFF_RELEASE=1.2, 1.1 or 1.0 signs off an earlier release alone)"
+	@echo "make signoff               sign-off of Release 1.4: ECO 3 at both grades, from Releases 1.1 to 1.3"
+	@echo "                           (SIGNOFF_RELEASE=1.3, 1.2, 1.1 or 1.0 signs off an earlier release alone)"
 	@echo "make eco2-part, eco2-part-1500, eco2-top, eco2-top-1500   ECO 2 stages of each grade"
+	@echo "make eco3-part, eco3-part-1500, eco3-top, eco3-top-1500   ECO 3 stages (spare islands) of each grade"
 	@echo "make synth                 synthesis of cfe_part and cfe_top"
 	@echo "make part                  cfe_part from synthesis to routing, GDS, abstract and timing views"
 	@echo "make top                   cfe_top flow (flow/cfe_top/rules.mk)"
@@ -97,14 +98,14 @@ check:
 # -----------------------------------------------------------------------------
 # Sign-off of both levels and the project checks
 # -----------------------------------------------------------------------------
-# By default Release 1.3 is signed off: Releases 1.1 and 1.2 are built and
-# compared with their checksums, and ECO 2 is signed off at both grades. The
-# goal fails if any step failed. SIGNOFF_RELEASE=1.2 and 1.1 give the earlier
-# sequences, and SIGNOFF_RELEASE=1.0 signs off the release layout.
+# By default Release 1.4 is signed off: Releases 1.1 to 1.3 are built and
+# compared with their checksums, and ECO 3 is signed off at both grades. The
+# goal fails if any step failed. SIGNOFF_RELEASE=1.3, 1.2 and 1.1 give the
+# earlier sequences, and SIGNOFF_RELEASE=1.0 signs off the release layout.
 # SIGNOFF_RECORD=--record adds the runs to runs/signoff.csv.
 signoff:
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) scripts/signoff.sh
 
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_RECORD  ?=
-SIGNOFF_RELEASE ?= 1.3
+SIGNOFF_RELEASE ?= 1.4

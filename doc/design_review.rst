@@ -362,11 +362,87 @@ in the table below.
      - not run; the bench's streams keep gaps of five characters or more
    * - EC9
      - medium
-     - The plan expected 500 to 800 cells a port. The patched RTL synthesizes to more, and the partition's utilization after the ECO is well above the plan's 75% to 78%.
-     - The figures are given as measured (design specification, section 14.2), and the placement of the stage is sized for them.
-     - the stage's own report and the utilization target of both ECO 2 configurations
+     - The first RTL of the realigner registered both candidate pairs as whole encoded blocks. It added 1,419 cells and 281 registers a port, the routed partition reached 82% utilization, and the stage's detailed route did not close (run R35).
+     - The realigner registers headers, kinds and positions only. The patch then adds 730 cells a port at 666.6 ps, inside the plan's 500 to 800, and utilization after ECO 2 is 77.6% and 77.9% against the plan's 75% to 78% (design specification, sections 14.1, 14.2 and 14.6). The ECO 2 databases are held to 80%.
+     - the stage's cone report and the floorplan check of both ECO 2 partitions
 
-6. Status
+6. Review of ECO 3
+==================
+
+ECO 3 (Release 1.4, design specification, section 15) adds spare islands to
+both levels at both grades. Its plan was reviewed before any design work,
+and the findings SP1 to SP5 are listed in the table below with the test or
+run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 40 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SP1
+     - high
+     - Stitching each spare flop ahead of the nearest flop of the shortest chain puts every top spare into chain 19, the ``apb_pclk`` chain, which stays shortest. A spine spare on a ``core_clk`` leaf then sits between APB flops, a tester that shifts the chain on ``apb_pclk`` loses its bit, and shift timing sees a hold check between two trees that were never balanced.
+     - A spare flop joins a chain of its own clock's domain: ``core_clk`` spares at the top go into chains 16 to 18, ``apb_pclk`` spares into chain 19.
+     - scan shift simulation through every chain with both clocks driven as a tester drives them (``make eco3-scan-sim``, ``-1500``); sign-off timing of mode ``shift`` at SS and FF; the spare check's chain-domain rule
+   * - SP2
+     - high
+     - The nearest leaf net admits the top's ``u_partk_clock_delay`` nets (one sink each, about 155 ps early by design) and gated leaves, behind which about 45% of the partition's flops sit. A spare there fails shift hold by about 100 ps, or ticks only on writes.
+     - A spare flop is clocked only from an ungated register leaf, reached from the clock port through buffers and inverters, never from a gated net, a partition clock-pin net or a macro's clock net.
+     - the spare check (leaf kind, and clock arrival within 8 ps of both chain neighbours at SS and FF); sign-off timing of mode ``shift`` at FF
+   * - SP3
+     - medium
+     - Goals of exactly the spares added and nothing resized forbid any repair, while each added sink slows its leaf by about 1.2 ps at FF against flat hold of +3.2 ps (1.5 GHz) and top hold of +3.3 ps (1.35 GHz).
+     - A spare flop goes between two chain neighbours on the leaf that clocks it. The stage is timed in both modes at SS and FF before the goals are set, and the goals carry a derived hold allowance and a derived resize figure.
+     - the frozen check and goals of the four ECO 3 configurations; flat hold at FF at both grades
+   * - SP4
+     - low
+     - Sixteen cells take 6.26 um of row (1.69 um2), so twenty islands add 34 um2 to the 3,639 um2 core, 0.93 points and not 0.6.
+     - Utilization is expected at about 78.5% and 78.8%, and the ECO 3 databases are held to 80%.
+     - the floorplan and scan check of both ECO 3 partitions
+   * - SP5
+     - low
+     - A spare check of "every spare input tied, every spare output open" fails on every spare flop, whose clock, scan enable and chain pins are joined; written to pass, it would leave the flop's own ties and chain untested.
+     - The rules are given by kind: gates, TIEHI, and the flop (D tied, ungated leaf, SE, SI and QN in one chain with one SI load).
+     - the spare check on both levels at both grades, and ``make check-spares-fault``, which plants a tie fault and a chain fault and must see the check fail on each
+
+The stage was then read while its scripts were written and first run. The
+findings of that read are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 40 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SP6
+     - high
+     - XOR2x1 and SDFHx1 have pins on M2. Legalized into empty sites under an M3 supply strap of the partition, 14 spares had no pin access, and the placement check failed after routing.
+     - While the spares are legalized, placement blockages cover the M3 straps, and they are removed afterwards.
+     - the stage's placement check after routing, and sign-off's placement and routing checks
+   * - SP7
+     - high
+     - The routed release has M2 wires and vias over the empty sites that the spares take. The router checks only the nets that it routes, so a wire already there could short to a spare's M2 pins.
+     - Every release net with an M1 via inside a spare, or an M2 shape or via inside a spare that uses M2, has its wire taken up and is routed again (69 to 156 nets a level).
+     - sign-off's routing and DRC checks of the four ECO 3 configurations
+   * - SP8
+     - medium
+     - Placed round its flop, an island followed the flop to the free run that it found, up to 11.8 um from its tile's logic, and logic cells lay up to 15.4 um from an island against the plan's 9 um.
+     - The flop takes its free run first, and the other fifteen cells are legalized round the middle of the tile's logic.
+     - the spare check's reach rule on both partitions
+   * - SP9
+     - low
+     - Where no pair of chain neighbours on one ungated leaf lies near an island, the spare flop is stitched between a farther pair, and its scan hops run up to about 31 um in a partition and 50 um at the top.
+     - Listed, not changed: the hops share their leaf, so their clock arrivals stay within 8 ps, and shift hold is timed by sign-off. Drawing spares into the shortest chain regardless of distance put flops up to 47 um from their leaf and cost the 1.35 GHz top 128 ps of setup on global routes, so a pair of the shortest chain is taken only within 8 um of the nearest pair's wire, and the partition's chains may differ by 11 flops (6 in both grades).
+     - the spare check's arrival rule; sign-off timing of mode ``shift``
+
+7. Status
 =========
 
 The weakness of R1, a shortest Ethernet gap of four characters after

@@ -2,8 +2,9 @@
 # ============================================================================
 # check_releases.sh : released layouts against their recorded checksums
 # ============================================================================
-# The final DEFs and netlists of Releases 1.1 and 1.2 must rebuild bit for
-# bit. A missing file or any difference fails.
+# The final DEFs and netlists of the earlier releases must rebuild bit for
+# bit: Releases 1.1 and 1.2 for Release 1.3, and Releases 1.1 to 1.3 for
+# Release 1.4. A missing file or any difference fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 list=${1:-runs/reports/release_checksums.md5}

@@ -8,15 +8,16 @@ cd "$(dirname "$0")/.."
 jobs=${SIGNOFF_JOBS:-8}
 record=${SIGNOFF_RECORD:-}
 
-# Release 1.3 builds Releases 1.1 and 1.2, compares them with their
-# checksums, and signs off ECO 2 at both grades. Release 1.2 is Release 1.1's
-# sequence followed by the 1.5 GHz grade's. Release 1.1 signs off ECO 1 on
-# the release layout, and Release 1.0 repeats the sign-off of the release
+# Release 1.4 builds Releases 1.1 to 1.3, compares them with their
+# checksums, and signs off ECO 3 at both grades. Release 1.3 builds Releases
+# 1.1 and 1.2 and signs off ECO 2 at both grades. Release 1.2 is Release
+# 1.1's sequence followed by the 1.5 GHz grade's. Release 1.1 signs off ECO 1
+# on the release layout, and Release 1.0 repeats the sign-off of the release
 # layout.
-release=${SIGNOFF_RELEASE:-1.3}
+release=${SIGNOFF_RELEASE:-1.4}
 case $release in
-    1.0|1.1|1.2|1.3) ;;
-    *) echo "signoff.sh: SIGNOFF_RELEASE is $release, not 1.0, 1.1, 1.2 or 1.3" >&2; exit 2 ;;
+    1.0|1.1|1.2|1.3|1.4) ;;
+    *) echo "signoff.sh: SIGNOFF_RELEASE is $release, not 1.0, 1.1, 1.2, 1.3 or 1.4" >&2; exit 2 ;;
 esac
 
 logs=build/signoff/steps
@@ -45,13 +46,49 @@ step() {
 # Layout of both levels
 step build          make part top top-gds
 
-if [ "$release" = 1.3 ]; then
+if [ "$release" = 1.4 ]; then
+    # Releases 1.1 to 1.3, from which ECO 3 starts
+    step eco1_sources     make eco1-sources
+    step eco1_applied     make check-eco1-applied
+    step eco1_layout      make eco1-part eco1-top
+    step grade_layout     make top-1500
+    step eco2_sources     make eco2-sources
+    step eco2_layout      make eco2-top eco2-top-1500
+    step releases_same    scripts/check_releases.sh runs/reports/release_checksums.md5
+
+    # ECO 3 at each grade: layout, own checks, sign-off, hand-off
+    step eco3_sources     make eco3-sources
+    for grade in "" -1500; do
+        suffix=${grade/-/_}
+        config=${grade:+_1500}
+        step eco3${suffix}_part        make eco3-part${grade}
+        step eco3${suffix}_floorplan   make check-floorplan-eco3-part${grade}
+        step eco3${suffix}_plain_flop  make check-floorplan-eco3-part${grade}-fault
+        step eco3${suffix}_spares_part make check-spares-eco3-part${grade}
+        step eco3${suffix}_top         make eco3-top${grade} eco3-top${grade}-start
+        step eco3${suffix}_spares_top  make check-spares-eco3-top${grade}
+        step eco3${suffix}_same        make check-same-eco3${grade}
+        step eco3${suffix}_equiv       make equivalence-eco3-part${grade}
+
+        # Partition first, since the top's levels check reads its run
+        step signoff_part${suffix}_eco3 signoff run signoff/cfe_part${config}_eco3.toml -j "$jobs" $record
+        step signoff_top${suffix}_eco3  signoff run signoff/cfe_top${config}_eco3.toml  -j "$jobs" $record
+
+        for target in flat-timing scan-sim xprop-sim gate-latency targets gds-notch; do
+            step "eco3${suffix}-$target" make "eco3${grade}-$target"
+        done
+        step eco3${suffix}_early_part  make early-eco3-part${grade}
+        step eco3${suffix}_early_top   make early-eco3-top${grade}
+        step eco3${suffix}_handoff     make eco3-handoff${grade} spare-inventory-eco3${grade}
+    done
+    step eco3_spares_fault make check-spares-fault
+elif [ "$release" = 1.3 ]; then
     # Releases 1.1 and 1.2, from which ECO 2 starts
     step eco1_sources     make eco1-sources
     step eco1_applied     make check-eco1-applied
     step eco1_layout      make eco1-part eco1-top
     step grade_layout     make top-1500
-    step releases_same    scripts/check_releases.sh
+    step releases_same    scripts/check_releases.sh runs/reports/release_checksums_1.2.md5
 
     # ECO 2 at each grade: layout, own checks, sign-off, hand-off
     step eco2_sources     make eco2-sources

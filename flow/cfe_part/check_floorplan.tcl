@@ -190,9 +190,11 @@ verdict [expr {[llength $lengths] == $scan_chains && $reached == [llength $flops
     "$scan_chains chains hold all [llength $flops] scan flops ($lengths)"
 
 # The chains are cut from one ordered list, and an ECO puts each new flop
-# beside a neighbour, so the lengths may differ by one flop at most.
+# beside a neighbour, so the lengths may differ by one flop at most, unless
+# the check's settings give a limit of their own.
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-verdict [expr {$spread <= 1}] "chain lengths differ by $spread, at most 1"
+set spread_limit [expr {[info exists chain_spread_limit] ? $chain_spread_limit : 1}]
+verdict [expr {$spread <= $spread_limit}] "chain lengths differ by $spread, at most $spread_limit"
 
 puts "check_floorplan: $failures failure(s)"
 if {$failures > 0} { exit 1 }

@@ -42,7 +42,7 @@ set before [eco1_net_pins $block]
 global_route -start_incremental
 
 # The island's flop, the widest spare, takes the free run nearest to the
-# middle of the tile's logic, and the island's other cells gather round it.
+# middle of the tile's logic.
 set islands {}
 set runs [eco3_free_runs $block]
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -62,10 +62,14 @@ foreach pass {flop rest} {
     foreach island $islands {
         set cells [eco3_create_island $block $island $spare_mix $pass]
         dict lappend island_cells [lindex $island 0] {*}$cells
+        # The flop stands on its free run, and the small cells gather round
+        # the middle of the tile's logic, which they serve.
+        set seed [expr {$pass eq "flop" ? [lrange $island 1 2] : [lrange $island 5 6]}]
         foreach entry $cells {
             set inst [lindex $entry 2]
+            $inst setLocation {*}$seed
             lappend created $inst
-            dict set seeds [$inst getName] [lrange $island 1 2]
+            dict set seeds [$inst getName] $seed
         }
     }
     # The flops go first, so that the small cells do not take their runs.
@@ -86,6 +90,8 @@ set pairs [eco3_pairs $block $chains]
 puts "eco3: [llength $pairs] pairs of chain neighbours on ungated leaves, largest release leaf $largest loads"
 set used [dict create]
 set loads [dict create]
+set lengths [dict create]
+foreach chain $chains { dict set lengths $chain [llength [eco3_chain_order $block $chain]] }
 set placement [open $reports/9_eco_islands.rpt w]
 puts $placement [format "%-6s %9s %9s %9s %9s %5s %6s  %-s" island x_um y_um logic_x logic_y tied chain "leaf, neighbours, mean distance"]
 foreach island $islands {
@@ -93,7 +99,7 @@ foreach island $islands {
     set cells [dict get $island_cells $name]
     set tied [eco3_tie_island $block $name $cells]
     set flop [lindex [lsearch -index 0 -inline $cells sdfh] 2]
-    lassign [eco3_stitch_flop $block $name $flop pairs used loads $largest] chain a b leaf distance
+    lassign [eco3_stitch_flop $block $name $flop pairs used loads lengths $largest [expr {round($spare_chain_slack * $units)}]] chain a b leaf distance
     puts $placement [format "%-6s %9.3f %9.3f %9.3f %9.3f %5d %6d  %s between %s and %s, %.1f um" $name \
         [expr {double([lindex $island 1]) / $units}] [expr {double([lindex $island 2]) / $units}] \
         [expr {double([lindex $island 5]) / $units}] [expr {double([lindex $island 6]) / $units}] \

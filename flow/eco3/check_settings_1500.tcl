@@ -9,3 +9,9 @@ source flow/cfe_part/settings_1500.tcl
 # flow's 77% ceiling. The ECO 3 databases are held to the ECO 2 databases' 80%, met with
 # no routing overflow and no router violation.
 set utilization_ceiling 0.80
+
+# Each spare flop joins a chain on its own leaf, so each chain grows by the
+# spares of the logic that it serves (7 and 14 of 21 in both grades). Half
+# the islands of spread, 11 flops of about 1,020, lengthens the shift by
+# about 1%.
+set chain_spread_limit 11

@@ -207,3 +207,4 @@ check-same-eco3-1500:
 	$(call g1500_same,eco3_1500/top_lef,$(ECO2_TOP_1500_DIR)/cfe_top.lef,$(ECO3_TOP_1500_DIR)/cfe_top.lef,$(g1500_lef_lines))
 	$(call g1500_same,eco3_1500/banks,$(ECO2_PART_1500_DIR)/9_eco.def,$(ECO3_PART_1500_DIR)/9_eco.def,$(g1500_macro_lines))
 	$(call g1500_same,eco3_1500/partitions,$(ECO2_TOP_1500_DIR)/9_eco.def,$(ECO3_TOP_1500_DIR)/9_eco.def,$(g1500_macro_lines))
+include flow/eco3/checks.mk

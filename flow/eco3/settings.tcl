@@ -35,6 +35,17 @@ set spare_top_grid   {17 9}
 # spares were kept off the M3 supply straps.
 set spare_radius    10.0
 
+# A spare flop joins the domain's shortest chain where a pair of neighbours
+# there lies within this much more wire (both hops together, um) than the
+# nearest pair. Balancing without a bound put flops up to 47 um from their
+# leaf and cost the 1.35 GHz top 128 ps of setup on global routes.
+set spare_chain_slack 8.0
+
 # Hold margin of the stage's repair beyond the SDC's uncertainty, in ps, as
 # the release's routed stages used.
 set spare_hold_margin 2
+
+# Spare check: a logic cell lies within this distance of a complete island,
+# from the cell's centre to the nearest spare's centre (Euclidean, um).
+set spare_reach_part  9.0
+set spare_reach_top  24.0

@@ -250,11 +250,21 @@ proc eco3_pairs {block chains} {
 # The spare flop of an island goes between the nearest free pair of its
 # domain whose leaf can take one more load. It takes the leaf, b's scan
 # enable and b's scan input net; its QN becomes b's scan input.
-proc eco3_stitch_flop {block name flop pairs_var used_var loads_var largest} {
-    upvar 1 $pairs_var pairs $used_var used $loads_var loads
+proc eco3_stitch_flop {block name flop pairs_var used_var loads_var lengths_var largest slack} {
+    upvar 1 $pairs_var pairs $used_var used $loads_var loads $lengths_var lengths
     lassign [eco3_centre $flop] fx fy
-    set best ""
-    set best_cost 0
+    # The nearest free pair is taken, unless a pair of the domain's shortest
+    # chain lies within the slack of it, which keeps the chains near one
+    # length without long hops on the clock leaf.
+    set shortest ""
+    foreach pair $pairs {
+        set length [dict get $lengths [lindex $pair 0]]
+        if {$shortest eq "" || $length < $shortest} { set shortest $length }
+    }
+    set nearest ""
+    set nearest_cost 0
+    set balanced ""
+    set balanced_cost 0
     foreach pair $pairs {
         lassign $pair chain a b leaf
         if {[dict exists $used [$b getName]] || [dict exists $used [$a getName]]} continue
@@ -264,16 +274,27 @@ proc eco3_stitch_flop {block name flop pairs_var used_var loads_var largest} {
         lassign [eco3_centre $a] ax ay
         lassign [eco3_centre $b] bx by
         set cost [expr {abs($ax - $fx) + abs($ay - $fy) + abs($bx - $fx) + abs($by - $fy)}]
-        if {$best eq "" || $cost < $best_cost} {
-            set best $pair
-            set best_cost $cost
+        if {$nearest eq "" || $cost < $nearest_cost} {
+            set nearest $pair
+            set nearest_cost $cost
         }
+        if {[dict get $lengths $chain] == $shortest && ($balanced eq "" || $cost < $balanced_cost)} {
+            set balanced $pair
+            set balanced_cost $cost
+        }
+    }
+    set best $nearest
+    set best_cost $nearest_cost
+    if {$balanced ne "" && $balanced_cost <= $nearest_cost + $slack} {
+        set best $balanced
+        set best_cost $balanced_cost
     }
     if {$best eq ""} { error "eco3: no free pair of chain neighbours on an ungated leaf for island $name" }
     lassign $best chain a b leaf
     dict set used [$a getName] 1
     dict set used [$b getName] 1
     dict incr loads [$leaf getName]
+    dict incr lengths $chain
 
     [$flop findITerm CLK] connect $leaf
     [$flop findITerm SE] connect [[$b findITerm SE] getNet]

@@ -50,7 +50,7 @@ set before [eco1_net_pins $block]
 global_route -start_incremental
 
 # The island's flop takes the free run nearest to the middle of its tile's
-# logic, and the island's other cells gather round it.
+# logic.
 set runs [eco3_free_runs $block]
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set flop_master [lindex $spare_mix [expr {[lsearch -exact $spare_mix sdfh] + 1}]]
@@ -72,10 +72,14 @@ foreach pass {flop rest} {
     foreach island $islands {
         set cells [eco3_create_island $block $island $spare_mix $pass]
         dict lappend island_cells [lindex $island 0] {*}$cells
+        # The flop stands on its free run, and the small cells gather round
+        # the middle of the tile's logic, which they serve.
+        set seed [expr {$pass eq "flop" ? [lrange $island 1 2] : [lrange $island 5 6]}]
         foreach entry $cells {
             set inst [lindex $entry 2]
+            $inst setLocation {*}$seed
             lappend created $inst
-            dict set seeds [$inst getName] [lrange $island 1 2]
+            dict set seeds [$inst getName] $seed
         }
     }
     set worst [expr {max($worst, [eco3_legalize $block $created $seeds $spare_radius])}]
@@ -108,6 +112,10 @@ puts "eco3: largest release leaf $largest loads"
 
 set used [dict create]
 set loads [dict create]
+set lengths [dict create]
+dict for {clock chains} $scan_chains {
+    foreach chain $chains { dict set lengths $chain [llength [eco3_chain_order $block $chain]] }
+}
 set placement [open $reports/9_eco_islands.rpt w]
 puts $placement [format "%-6s %9s %9s %9s %9s %5s %-9s %6s  %-s" island x_um y_um logic_x logic_y tied clock chain "leaf, neighbours, mean distance"]
 foreach island $islands {
@@ -126,7 +134,7 @@ foreach island $islands {
     set tied [eco3_tie_island $block $name $cells]
     set flop [lindex [lsearch -index 0 -inline $cells sdfh] 2]
     set domain_pairs [dict get $pairs $clock]
-    lassign [eco3_stitch_flop $block $name $flop domain_pairs used loads $largest] chain a b leaf distance
+    lassign [eco3_stitch_flop $block $name $flop domain_pairs used loads lengths $largest [expr {round($spare_chain_slack * $units)}]] chain a b leaf distance
     puts $placement [format "%-6s %9.3f %9.3f %9.3f %9.3f %5d %-9s %6d  %s between %s and %s, %.1f um" $name \
         [expr {double($x) / $units}] [expr {double($y) / $units}] [expr {double($cx) / $units}] [expr {double($cy) / $units}] \
         $tied $clock $chain $leaf $a $b $distance]
