@@ -7,24 +7,54 @@ cd "$(dirname "$0")/.."
 
 logs=build/check
 mkdir -p "$logs"
-rm -f "$logs"/results_*.txt
+rm -f "$logs"/results_*.txt "$logs"/time_*.txt
 
 # ----------------------------------------------------------------------------
 # Cores and threads
 # ----------------------------------------------------------------------------
-# The make steps take the first half of the cores, rounded up, and the
-# function runs take the rest (8 and 7 of 15). The early sign-off runs use
-# whatever cores they are given, so they share the make steps' half.
+# Each grade's chain and each of the four function groups is kept on CPUs of
+# its own. On 15 cores the function groups take two cores each, and the
+# 1.35 GHz chain takes 4 of the other 7 and the 1.5 GHz chain 3. A bench run
+# spends most of its time in one long compile, so four narrow groups finish
+# well before one wide one. With fewer than six cores every group shares
+# all of them.
 cores=$(nproc)
-function_cores=$(( cores / 2 ))
-make_cores=$(( cores - function_cores ))
-[ "$function_cores" -ge 1 ] || function_cores=1
-[ "$make_cores" -ge 1 ] || make_cores=1
-export THREADS=$(( make_cores < 8 ? make_cores : 8 ))
-export TOP_THREADS=$(( make_cores < 6 ? make_cores : 6 ))
-make_cpus=0-$(( make_cores - 1 ))
-function_cpus=$make_cores-$(( cores - 1 ))
-[ "$cores" -ge 2 ] || function_cpus=0
+
+# span FIRST COUNT prints the CPU list of COUNT cores from FIRST
+span() {
+    echo "$1-$(( $1 + $2 - 1 ))"
+}
+
+if [ "$cores" -ge 6 ]; then
+    function_width=$(( cores * 2 / 15 ))
+    [ "$function_width" -ge 1 ] || function_width=1
+    chain_cores=$(( cores - 4 * function_width ))
+    cores_1350=$(( (chain_cores + 1) / 2 ))
+    cores_1500=$(( chain_cores - cores_1350 ))
+    cpus_1350=$(span 0 "$cores_1350")
+    cpus_1500=$(span "$cores_1350" "$cores_1500")
+    chain_cpus=$(span 0 "$chain_cores")
+    function_cpus=()
+    for (( i = 0; i < 4; i++ )); do
+        function_cpus+=("$(span $(( chain_cores + i * function_width )) "$function_width")")
+    done
+else
+    function_width=$cores
+    chain_cores=$cores
+    cores_1350=$cores
+    cores_1500=$cores
+    cpus_1350=$(span 0 "$cores")
+    cpus_1500=$cpus_1350
+    chain_cpus=$cpus_1350
+    function_cpus=("$cpus_1350" "$cpus_1350" "$cpus_1350" "$cpus_1350")
+fi
+
+# threads COUNT sets the layout and top threads for COUNT cores
+threads() {
+    export THREADS=$(( $1 < 8 ? $1 : 8 ))
+    export TOP_THREADS=$(( $1 < 6 ? $1 : 6 ))
+}
+threads "$cores"
 
 # Keep a group on CPUS
 pin() {
@@ -35,58 +65,108 @@ pin() {
 # ----------------------------------------------------------------------------
 # Steps
 # ----------------------------------------------------------------------------
-# step NAME COMMAND... logs to $logs/NAME.log and records PASS or FAIL
+# step NAME COMMAND... logs to $logs/NAME.log, records PASS or FAIL and sets
+# step_status
 #
 # Every make run evaluates the content stamps of the release partition and
-# of the patched sources, so two make processes must never run at the same
-# time. A make step waits for the make lock, and its time counts from then.
+# of the patched sources. The serial steps build them before the chains
+# start, so that the chains' makes only read them. Should one of those steps
+# fail, both chains would try to build it again, so every make step then
+# waits for one make lock and the chains run their make steps in turn.
 group=serial
+make_lock=
 
 step() {
     local name=$1
     shift
-    local start status
-    if [ "$1" = make ]; then
-        exec 9>> "$logs/make.lock"
+    local start
+    if [ "$1" = make ] && [ -n "$make_lock" ]; then
+        exec 9>> "$make_lock"
         flock 9
     fi
     start=$SECONDS
     "$@" > "$logs/$name.log" 2>&1 9>&-
-    status=$?
+    step_status=$?
     exec 9>&-
     # One group prints at a time
     {
         flock 8
-        if [ $status -eq 0 ]; then
+        if [ $step_status -eq 0 ]; then
             echo "PASS  $name  ($((SECONDS - start)) s)"
         else
             echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $logs/$name.log:"
             tail -n 25 "$logs/$name.log" | sed 's/^/      /'
         fi
     } 8>> "$logs/print.lock"
-    if [ $status -eq 0 ]; then
+    if [ $step_status -eq 0 ]; then
         echo "PASS $name" >> "$logs/results_$group.txt"
     else
         echo "FAIL $name" >> "$logs/results_$group.txt"
     fi
 }
 
+# shared NAME COMMAND... is a step that builds what both chains read
+shared() {
+    step "$@"
+    [ "$step_status" -eq 0 ] || make_lock=$logs/make.lock
+}
+
 # ----------------------------------------------------------------------------
 # Lock, patched sources and release partition
 # ----------------------------------------------------------------------------
-# The grade reads the release partition and the patched sources, so these
-# run before the groups.
-step lock           signoff lock
-step eco1_sources   make eco1-sources
-step eco1_applied   make check-eco1-applied
-step eco1_applied_fault make check-eco1-applied-fault
-step eco2_sources   make eco2-sources
-step part_flow      make part
+serial_start=$SECONDS
+step   lock               signoff lock
+shared eco1_sources       make eco1-sources
+step   eco1_applied       make check-eco1-applied
+step   eco1_applied_fault make check-eco1-applied-fault
+shared eco2_sources       make eco2-sources
+step   eco3_sources       make eco3-sources
+shared part_flow          make part
+echo "$((SECONDS - serial_start))" > "$logs/time_serial.txt"
 
 # ----------------------------------------------------------------------------
-# Release and ECO 1 group
+# ECO 2 and ECO 3 of one grade
 # ----------------------------------------------------------------------------
-group_release() {
+# eco2_steps SUFFIX GRADE and eco3_steps SUFFIX GRADE, with "" "" for
+# 1.35 GHz and _1500 -1500 for 1.5 GHz
+eco2_steps() {
+    local suffix=$1
+    local grade=$2
+    step eco2${suffix}_part           make eco2-part${grade}
+    step eco2${suffix}_floorplan      make check-floorplan-eco2-part${grade}
+    step eco2${suffix}_plain_flop     make check-floorplan-eco2-part${grade}-fault
+    step eco2${suffix}_top            make eco2-top${grade}
+    step eco2${suffix}_same           make check-same-eco2${grade}
+    step eco2${suffix}_equiv          make equivalence-eco2-part${grade}
+    step eco2${suffix}_early_part     make early-eco2-part${grade}
+    step eco2${suffix}_early_top      make early-eco2-top${grade}
+}
+
+# The planted spare faults go into copies of the 1.35 GHz partition only.
+eco3_steps() {
+    local suffix=$1
+    local grade=$2
+    step eco3${suffix}_part           make eco3-part${grade}
+    step eco3${suffix}_floorplan      make check-floorplan-eco3-part${grade}
+    step eco3${suffix}_plain_flop     make check-floorplan-eco3-part${grade}-fault
+    step eco3${suffix}_spares_part    make check-spares-eco3-part${grade}
+    if [ -z "$suffix" ]; then
+        step eco3_spares_fault        make check-spares-fault
+    fi
+    step eco3${suffix}_top            make eco3-top${grade}
+    step eco3${suffix}_spares_top     make check-spares-eco3-top${grade}
+    step eco3${suffix}_same           make check-same-eco3${grade}
+    step eco3${suffix}_equiv          make equivalence-eco3-part${grade}
+    step eco3${suffix}_early_part     make early-eco3-part${grade}
+    step eco3${suffix}_early_top      make early-eco3-top${grade}
+}
+
+# ----------------------------------------------------------------------------
+# 1.35 GHz chain
+# ----------------------------------------------------------------------------
+chain_1350() {
+    threads "$cores_1350"
+
     # Release flow at both levels
     step part_floorplan make check-floorplan-part
     step part_early     make early-part
@@ -107,12 +187,19 @@ group_release() {
     step eco1_early_part make eco1-early-part
     step eco1_early_top  make eco1-early-top
     step eco1_notch      make eco1-gds-notch
+
+    # ECO 2 and ECO 3
+    eco2_steps "" ""
+    eco3_steps "" ""
 }
 
 # ----------------------------------------------------------------------------
-# 1.5 GHz grade group
+# 1.5 GHz chain
 # ----------------------------------------------------------------------------
-group_grade() {
+chain_1500() {
+    threads "$cores_1500"
+
+    # Grade flow at both levels
     step g1500_flow           make top-1500
     step g1500_part_floorplan make check-floorplan-part-1500
     step g1500_top_floorplan  make check-floorplan-top-1500
@@ -122,74 +209,115 @@ group_grade() {
     step g1500_early_part     make early-part-1500
     step g1500_early_top      make early-top-1500
     step g1500_notch          make g1500-gds-notch
+
+    # ECO 2 and ECO 3
+    eco2_steps _1500 -1500
+    eco3_steps _1500 -1500
 }
 
 # ----------------------------------------------------------------------------
-# Function group
+# Function groups
 # ----------------------------------------------------------------------------
 # These runs build nothing, so they take no make lock. A sign-off run exits
-# 0 on PASS, OPEN and PARTIAL alike.
-group_function() {
-    local jobs=(-j "$function_cores")
-    step bench_top        signoff run signoff/cfe_top.toml       "${jobs[@]}" --only lock,design,bench,mutants,coverage --out build/signoff/check_top_function
-    step bench_part       signoff run signoff/cfe_part.toml      "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_function
-    step eco1_bench_part  signoff run signoff/cfe_part_eco1.toml "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_eco1_function
-    step eco1_bench_top   signoff run signoff/cfe_top_eco1.toml  "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_eco1_function
-    step g1500_bench_part signoff run signoff/cfe_part_1500.toml "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_1500_function
-    step g1500_bench_top  signoff run signoff/cfe_top_1500.toml  "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_1500_function
-    step eco2_bench_part  signoff run signoff/cfe_part_eco2.toml "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_eco2_function
-    step eco2_bench_top   signoff run signoff/cfe_top_eco2.toml  "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_eco2_function
-    step eco2_1500_bench_part signoff run signoff/cfe_part_1500_eco2.toml "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_1500_eco2_function
-    step eco2_1500_bench_top  signoff run signoff/cfe_top_1500_eco2.toml  "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_1500_eco2_function
+# 0 on PASS, OPEN and PARTIAL alike. On two cores bench_top, with its
+# mutants, takes about 630 s, each ECO 2 or ECO 3 bench about 420 s and each
+# other run about a minute. The runs are spread over the groups by these
+# times so that the groups end close together.
+function_1() {
+    local jobs=(-j "$function_width")
+    step bench_top            signoff run signoff/cfe_top.toml            "${jobs[@]}" --only lock,design,bench,mutants,coverage --out build/signoff/check_top_function
+    step eco3_1500_bench_top  signoff run signoff/cfe_top_1500_eco3.toml  "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_1500_eco3_function
+    step bench_part           signoff run signoff/cfe_part.toml           "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_function
+    step eco1_bench_part      signoff run signoff/cfe_part_eco1.toml      "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_eco1_function
 }
 
+function_2() {
+    local jobs=(-j "$function_width")
+    step eco2_bench_part      signoff run signoff/cfe_part_eco2.toml      "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_eco2_function
+    step eco2_bench_top       signoff run signoff/cfe_top_eco2.toml       "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_eco2_function
+    step eco1_bench_top       signoff run signoff/cfe_top_eco1.toml       "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_eco1_function
+    step g1500_bench_part     signoff run signoff/cfe_part_1500.toml      "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_1500_function
+}
+
+function_3() {
+    local jobs=(-j "$function_width")
+    step eco2_1500_bench_part signoff run signoff/cfe_part_1500_eco2.toml "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_1500_eco2_function
+    step eco2_1500_bench_top  signoff run signoff/cfe_top_1500_eco2.toml  "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_1500_eco2_function
+    step g1500_bench_top      signoff run signoff/cfe_top_1500.toml       "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_1500_function
+}
+
+function_4() {
+    local jobs=(-j "$function_width")
+    step eco3_bench_part      signoff run signoff/cfe_part_eco3.toml      "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_eco3_function
+    step eco3_bench_top       signoff run signoff/cfe_top_eco3.toml       "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_eco3_function
+    step eco3_1500_bench_part signoff run signoff/cfe_part_1500_eco3.toml "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_1500_eco3_function
+}
+
+# ----------------------------------------------------------------------------
 # Groups side by side
-pids=()
-names=()
-( group=release;  pin "$make_cpus" && group_release )      & pids+=($!); names+=(release)
-( group=grade;    pin "$make_cpus" && group_grade )        & pids+=($!); names+=(grade)
-( group=function; pin "$function_cpus" && group_function ) & pids+=($!); names+=(function)
+# ----------------------------------------------------------------------------
+# start_group NAME CPUS FUNCTION runs FUNCTION in the background as group
+# NAME, kept on CPUS, and records its wall time
+declare -A group_names
+start_group() {
+    (
+        group=$1
+        start=$SECONDS
+        pin "$2" && "$3"
+        status=$?
+        echo "$((SECONDS - start))" > "$logs/time_$1.txt"
+        exit $status
+    ) &
+    group_names[$!]=$1
+}
 
 # A group that stops before its last step fails the run.
 broken=""
-for i in "${!pids[@]}"; do
-    wait "${pids[$i]}" || broken="$broken ${names[$i]}"
+wait_groups() {
+    local pid
+    for pid in "$@"; do
+        wait "$pid" || broken="$broken ${group_names[$pid]}"
+    done
+}
+
+functions=()
+for i in 1 2 3 4; do
+    start_group function_$i "${function_cpus[$((i - 1))]}" function_$i
+    functions+=($!)
 done
+
+chains=()
+start_group chain_1350 "$cpus_1350" chain_1350; chains+=($!)
+start_group chain_1500 "$cpus_1500" chain_1500; chains+=($!)
+wait_groups "${chains[@]}"
 
 # ----------------------------------------------------------------------------
 # Drop-in check of the grade
 # ----------------------------------------------------------------------------
 # It compares the grade's abstracts and placements with ECO 1's, so it runs
-# once both groups have built their layouts. Its make goals are then up to
-# date; a layout that a group failed to build is built again here or fails.
-group=serial
-step g1500_same make eco1-part eco1-top top-1500 check-same-1500
-
-# ----------------------------------------------------------------------------
-# ECO 2 at both grades
-# ----------------------------------------------------------------------------
-# Each grade's ECO starts from the layouts that the groups above built, so
-# these steps come last. They hold the make lock one at a time.
-group_eco2() {
-    local suffix=$1
-    local grade=$2
-    step eco2${suffix}_part           make eco2-part${grade}
-    step eco2${suffix}_floorplan      make check-floorplan-eco2-part${grade}
-    step eco2${suffix}_plain_flop     make check-floorplan-eco2-part${grade}-fault
-    step eco2${suffix}_top            make eco2-top${grade}
-    step eco2${suffix}_same           make check-same-eco2${grade}
-    step eco2${suffix}_equiv          make equivalence-eco2-part${grade}
-    step eco2${suffix}_early_part     make early-eco2-part${grade}
-    step eco2${suffix}_early_top      make early-eco2-top${grade}
+# once both chains have ended. Its make goals are then up to date; a layout
+# that a chain failed to build is built again here or fails.
+drop_in() {
+    threads "$chain_cores"
+    step g1500_same make eco1-part eco1-top top-1500 check-same-1500
 }
-group=eco2
-group_eco2 "" ""
-group_eco2 _1500 -1500
+start_group drop_in "$chain_cpus" drop_in
+wait_groups $!
+wait_groups "${functions[@]}"
 
+# ----------------------------------------------------------------------------
 # Summary
+# ----------------------------------------------------------------------------
 passed=$(cat "$logs"/results_*.txt | grep -c '^PASS ')
 failed=$(cat "$logs"/results_*.txt | grep -c '^FAIL ')
 failures=$(cat "$logs"/results_*.txt | sed -n 's/^FAIL / /p' | tr -d '\n')
+
+echo
+echo "group times"
+for name in serial chain_1350 chain_1500 drop_in function_1 function_2 function_3 function_4; do
+    printf '  %-20s %6s s\n' "$name" "$(cat "$logs/time_$name.txt" 2>/dev/null || echo -)"
+done
+printf '  %-20s %6s s\n' total "$SECONDS"
 
 echo
 [ -n "$broken" ] && echo "groups that did not finish:$broken"

@@ -79,7 +79,7 @@ if [ "$release" = 1.4 ]; then
         done
         step eco3${suffix}_early_part  make early-eco3-part${grade}
         step eco3${suffix}_early_top   make early-eco3-top${grade}
-        step eco3${suffix}_handoff     make eco3-handoff${grade} spare-inventory-eco3${grade}
+        step eco3${suffix}_handoff     make eco3-handoff${grade}
     done
     step eco3_spares_fault make check-spares-fault
 elif [ "$release" = 1.3 ]; then

@@ -54,11 +54,14 @@ SYNTH_DONT_USE := $(DONT_USE_CELLS)
 # Content stamps
 # -----------------------------------------------------------------------------
 # A stamp is rewritten only when the md5 of its inputs changes, so a stage
-# waits on new content and never on a new date alone.
+# waits on new content and never on a new date alone. Each make writes its
+# own temporary file and renames it over the stamp, because two makes can
+# evaluate the same stamp at once.
 define content_stamp
 	@mkdir -p $(@D)
-	@md5sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.new.$$$$; \
+	  md5sum $(filter-out FORCE,$^) > $$new || { rm -f $$new; exit 1; }; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 .PHONY: FORCE

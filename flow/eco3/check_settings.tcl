@@ -11,7 +11,7 @@ source flow/cfe_part/settings.tcl
 set utilization_ceiling 0.80
 
 # Each spare flop joins a chain on its own leaf, so each chain grows by the
-# spares of the logic that it serves (7 and 14 of 21 in both grades). Half
-# the islands of spread, 11 flops of about 1,020, lengthens the shift by
-# about 1%.
+# spares of the logic that it serves (7 and 14 of 21 at 1.35 GHz, 8 and 13
+# at 1.5 GHz). A spread of half the islands, 11 flops of about 1,020,
+# lengthens the shift by about 1%.
 set chain_spread_limit 11

@@ -25,7 +25,7 @@ ECO3_TCL := flow/eco3/spares.tcl flow/eco3/time.tcl flow/eco3/settings.tcl flow/
 # -----------------------------------------------------------------------------
 # One grade's partition
 # -----------------------------------------------------------------------------
-# $(call eco3_part_rules,FOLDER,START,SETTINGS,SDC_FUNC,GOAL,CONFIG,EQ_STAGES,CHECK_SETTINGS)
+# $(call eco3_part_rules,FOLDER,START,SETTINGS,SDC_FUNC,GOAL,CONFIG,EQ_STAGES,CHECK_SETTINGS,ECO2_FOLDER)
 define eco3_part_rules
 
 $(1)/stamps/9_eco.md5: $(2).odb $(2).spef flow/eco3/9_eco.tcl $(ECO3_TCL) $(3) $(PART_SETTINGS) $(COMMON_TCL) $(4) FORCE
@@ -69,14 +69,16 @@ $(1)/9_eco.gds: $(1)/stamps/gds.md5
 $(5): $(1)/cfe_part.lef $(1)/cfe_part_ss.lib $(1)/cfe_part_tt.lib $(1)/cfe_part_ff.lib $(1)/9_eco.gds
 
 # Floorplan and scan check, and the same check on a copy of the database
-# with the first island's spare flop left a plain flop, which must fail
+# with ECO 2's first new register left a plain flop, which must fail. The
+# spare flops are dont_touch, so none of them can stand in.
 check-floorplan-$(5): $(1)/9_eco.odb
 	CHECK_DB=$(1)/9_eco.odb CHECK_SETTINGS=$(8) \
 	  $$(call pnr,$(PART_FLOW)/check_floorplan.tcl,$(1)/logs/check_floorplan.log)
 
 check-floorplan-$(5)-fault: $(1)/9_eco.odb
 	@mkdir -p $(1)/fault
-	PLAIN_FLOP_DB=$(1)/9_eco.odb PLAIN_FLOP_OUT=$(1)/fault/plain_flop.odb PLAIN_FLOP_NAME=spare_i00_sdfh_0 \
+	PLAIN_FLOP_DB=$(1)/9_eco.odb PLAIN_FLOP_OUT=$(1)/fault/plain_flop.odb \
+	  PLAIN_FLOP_NAME="$$$$(sed -n 's/^first new register *//p' $(9)/patch/cones.rpt)" \
 	  $$(call pnr,flow/eco2/plain_flop.tcl,$(1)/logs/plain_flop.log) > /dev/null \
 	  || { tail -20 $(1)/logs/plain_flop.log; exit 1; }
 	@if CHECK_DB=$(1)/fault/plain_flop.odb CHECK_SETTINGS=$(8) \
@@ -100,8 +102,8 @@ endef
 ECO3_PART_DIR      := build/cfe_part_eco3
 ECO3_PART_1500_DIR := build/cfe_part_1500_eco3
 
-$(eval $(call eco3_part_rules,$(ECO3_PART_DIR),$(ECO2_PART_DIR)/9_eco,flow/cfe_part/settings.tcl,constraints/cfe_part_func.sdc,eco3-part,signoff/cfe_part_eco3.toml,$(PART_DIR)/synth/stages,flow/eco3/check_settings.tcl))
-$(eval $(call eco3_part_rules,$(ECO3_PART_1500_DIR),$(ECO2_PART_1500_DIR)/9_eco,flow/cfe_part/settings_1500.tcl,constraints/cfe_part_1500_func.sdc,eco3-part-1500,signoff/cfe_part_1500_eco3.toml,build/cfe_part_1500/synth/stages,flow/eco3/check_settings_1500.tcl))
+$(eval $(call eco3_part_rules,$(ECO3_PART_DIR),$(ECO2_PART_DIR)/9_eco,flow/cfe_part/settings.tcl,constraints/cfe_part_func.sdc,eco3-part,signoff/cfe_part_eco3.toml,$(PART_DIR)/synth/stages,flow/eco3/check_settings.tcl,$(ECO2_PART_DIR)))
+$(eval $(call eco3_part_rules,$(ECO3_PART_1500_DIR),$(ECO2_PART_1500_DIR)/9_eco,flow/cfe_part/settings_1500.tcl,constraints/cfe_part_1500_func.sdc,eco3-part-1500,signoff/cfe_part_1500_eco3.toml,build/cfe_part_1500/synth/stages,flow/eco3/check_settings_1500.tcl,$(ECO2_PART_1500_DIR)))
 
 # -----------------------------------------------------------------------------
 # Tops
@@ -143,11 +145,17 @@ eco3-top: eco3-part
 eco3-top-1500: eco3-part-1500
 	$(MAKE) --no-print-directory eco1-top-final eco1-top-gds $(ECO3_TOP_1500_VARS)
 
+# The hand-off views of ECO 1's rules, with each level's spare inventory
+# added before the manifest is written again.
 eco3-handoff:
 	$(MAKE) --no-print-directory eco1-handoff $(ECO3_TOP_VARS)
+	$(MAKE) --no-print-directory spare-inventory-eco3
+	cd build/handoff_eco3 && find . -type f ! -name manifest.md5 | sort | xargs md5sum > manifest.md5
 
 eco3-handoff-1500:
 	$(MAKE) --no-print-directory eco1-handoff $(ECO3_TOP_1500_VARS)
+	$(MAKE) --no-print-directory spare-inventory-eco3-1500
+	cd build/handoff_1500_eco3 && find . -type f ! -name manifest.md5 | sort | xargs md5sum > manifest.md5
 
 ECO3_CHECKS := flat-timing scan-sim xprop-sim gate-latency targets gds-notch
 .PHONY: $(addprefix eco3-,$(ECO3_CHECKS)) $(addprefix eco3-1500-,$(ECO3_CHECKS))
