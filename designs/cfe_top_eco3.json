@@ -61,14 +61,14 @@
     "plusargs": [
       "+test=workload",
       "+test=protocols",
-      "+test=lock",
+      "+test=eco3_lock",
       "+test=adapt",
       "+test=underflow",
       "+test=overflow",
       "+test=resets",
       "+test=registers",
       "+test=eco2_ethernet",
-      "+test=eco2_pairs",
+      "+test=eco3_pairs",
       "+test=eco2_breaks",
       "+test=eco2_fc"
     ]
