@@ -423,3 +423,45 @@ SPEF SS, top           ``cfe_top/cfe_top_ss.spef``       b03b32ada20780b335b15ee
 SDC func, top          ``cfe_top/cfe_top_func.sdc``      783764efb2bc53e9655522c2fd17bd7a  c90ae81cfe04b4004a6238b085a2c916
 SDC shift, top         ``cfe_top/cfe_top_shift.sdc``     c5b6324140a085d44613aa5d21bdb489  f7dd0ed46c98605918d00882ffbc23ea
 =====================  ================================  ================================  ================================
+
+13. Release 1.4, spare islands
+==============================
+
+Release 1.4 is the base-layer release of Release 1.3 for production. Its
+function, registers and fields, read latency of 8 cycles, fill loop, LEF
+abstracts, pins, pin order, GDS outline, bump plan and partition and bank
+places are those of Release 1.3 at each grade (``make check-same-eco3`` and
+``-1500`` compare them), so each grade is a drop-in for the same grade of
+Release 1.3. Both levels carry spare islands of 16 LVT cells for later
+metal-only fixes: 21 in each partition and 80 in the top (design
+specification, section 15). The partition's netlist, SPEF, Liberty and GDS
+are new, and so are the top's netlist, SPEFs, Liberty and GDS.
+
+The spare flops are in the scan chains, so the chains are longer than in
+Release 1.3. Their lengths are listed in the table below, and since every
+stage inverts, the polarity at ``scan_out`` follows them.
+
+==============================  ===============  ===============
+Chains                          1.35 GHz grade   1.5 GHz grade
+==============================  ===============  ===============
+0, 2, ..., 14 (partition 0)     1,016            1,016
+1, 3, ..., 15 (partition 1)     1,022            1,022
+16, 17, 18 (``core_clk``)       2,100, 2,100,    2,098, 2,102,
+                                2,103            2,102
+19 (``apb_pclk``)               129              130
+==============================  ===============  ===============
+
+In Release 1.3 the partition chains held 1,009 and 1,008 flops at 1.35 GHz
+and 1,008 and 1,009 at 1.5 GHz, chains 16 to 18 held 2,076, 2,076 and 2,074,
+and chain 19 held 126. Each spare flop loads 0 at every capture in
+functional mode, since its D is tied low.
+
+``make eco3-handoff`` and ``make eco3-handoff-1500`` build the views into
+``build/handoff_eco3`` and ``build/handoff_1500_eco3``, with the bus plan
+and budgets from flat timing of that layout (``doc/bus_plan_eco3.rst``,
+``doc/budgets_eco3.rst`` and the ``_1500_eco3`` pair), these notes, a spare
+inventory of each level (``spares_part.txt`` and ``spares_top.txt``: island,
+instance, kind, master and place of every spare, and the leaf, chain and
+neighbours of each spare flop, written from the database by
+``flow/eco3/inventory.tcl``) and an MD5 manifest. A metal-only fix takes
+its spares from the inventory of its level and grade.

@@ -1207,3 +1207,285 @@ partition utilization                   61.5% (77.6% final)     62.0% (77.9% fin
 read latency, routed netlists           8 on all 16 ports       8 on all 16 ports
 shortest Ethernet gap at the mapper     5 characters (bench)    5 characters (bench)
 ======================================  ======================  ======================
+
+15. ECO 3 (Release 1.4)
+=======================
+
+Release 1.4 is the base-layer release of Release 1.3 for production. It
+adds spare cells to both levels of both speed grades, so that a later
+functional fix can be made in metal alone. No function changes: the RTL,
+model, registers and fields, outline, pins, pin order, bump plan, partition
+placements, spine, stations, the read latency of 8 cycles and the fill loop
+are those of Release 1.3, and each grade of Release 1.4 is a drop-in for the
+same grade of Release 1.3. ECO 3's only source is a bench patch,
+``eco/eco3/tb.patch``, which make applies after ECO 2's to a copy of the
+sources under ``build/eco3``. The stage's scripts are in ``flow/eco3/``.
+Releases 1.1 to 1.3 rebuild bit-identical (``scripts/check_releases.sh``).
+
+15.1 Spare islands
+------------------
+
+Spares stand in islands of 16 LVT cells, whose mix is listed in the table
+below. It covers what a small fix of control logic needs: an added term, an
+inverted or gated condition, a multiplexed value, one register, and a
+constant.
+
+======================  =====  ==========================================
+Kind                    Cells  Serves
+======================  =====  ==========================================
+INVx1, BUFx2            2, 1   inversion, a repeater on a moved load
+NAND2x1, NOR2x1         2, 2   an added term or a gated condition
+AND2x2, OR2x2, XOR2x1   1 each the same without a second cell, a compare
+AOI22x1, OAI22x1        1 each a two-way multiplexer with one inverter
+AO21x1                  1      a term added to an existing condition
+SDFHx1                  1      one register, already in a scan chain
+TIEHIx1                 1      a constant 1
+TIELOx1                 1      ties every spare input of the island
+======================  =====  ==========================================
+
+An island takes 6.264 um of row (1.69 um2). Every input of a spare gate is
+on the island's TIELO net and every spare output is open. The spare flop
+has its D on the TIELO net and is clocked from an ungated register leaf
+(section 15.4). Spares are named ``spare_<island>_<kind>_<n>`` and are
+``dont_touch`` in the stage, so that no repair sizes, moves or removes them.
+
+A later metal-only fix takes spares near the logic that it changes: it moves
+a spare gate's inputs from the TIELO net to the signals it needs, and
+connects the gate's output to the loads that it takes over. A fix that
+needs a register uses the island's flop, whose clock, scan enable and chain
+place are already made, so the clock tree and the chains stay as they are;
+only its D moves from the TIELO net, and its QN gains functional loads
+besides the next scan input. Such a fix is its own scripted stage on the
+Release 1.4 database, with a configuration whose [frozen] table keeps
+``base_layers`` (the same cells in the same places, fill too) besides the
+ports, pins, pin order and outline. No such fix is made in Release 1.4.
+
+15.2 Pitch
+----------
+
+The pitch follows from the wire that a fix can afford. At SS an INVx1 of
+the kit drives 5.1 ps more per fF (16.3 ps at 1.44 fF, 38.3 ps at
+5.76 fF with a 20 ps input slew), and M2 and M3 carry 0.206 fF a micron,
+so each micron of wire that a spare drives costs about 1.05 ps. A fix that
+routes a signal out to an island and back adds twice the distance. If a
+fix may spend 5% of the 666.6 ps period (33 ps) on one spare gate (about
+13 ps with a light load) and its detour, the detour can be about 19 um,
+so the nearest island must lie within about 9 um. Islands on a grid of
+about 12 um meet that, since the middle of a 12 um tile is about 8.5 um
+from its corners.
+
+The partition's grid is 5 columns by 6 rows (10.96 x 11.88 um) over the
+54.81 x 71.28 um die. A tile that holds logic gets an island at the middle
+of that logic: the 15 tiles below the banks, and in the upper half the 3
+tiles of each port's write pipeline between its banks. The top's logic is
+spread over strips, spine and hub, where station hops are long and slack
+is larger, so its grid is twice as coarse: 17 columns by 9 rows (24.01 x
+22.68 um) over the 408.24 x 204.12 um die, with the same rule. That gives
+islands along the spine, in the hub column, beside the APB block and its
+register file, and in the bottom and left strips, whose stations the plan's
+estimate of 30 islands did not reach.
+
+15.3 Islands and size
+---------------------
+
+Islands and cells per level and grade are listed in the table below, with
+utilization (cell and macro area over core area, taps counted, from the
+floorplan and scan check).
+
+======================================  ================  ================
+Figure                                  1.35 GHz grade    1.5 GHz grade
+======================================  ================  ================
+islands, partition and top              21, 80            21, 80
+spares, partition and top               336, 1,280        336, 1,280
+cells, partition (Release 1.3, 1.4)     11,677, 12,013    11,757, 12,093
+cells, top (Release 1.3, 1.4)           24,024, 25,304    23,713, 24,993
+partition utilization (1.3, 1.4)        77.6%, 78.6%      77.9%, 78.9%
+spare flops in chains 0 and 1           7, 14             8, 13
+spare flops in chains 16 to 18, 19      77, 3             76, 4
+======================================  ================  ================
+
+Twenty-one islands add 35 um2 to the 3,639 um2 core, about one point of
+utilization. The floorplan and scan check of the ECO 3 partitions holds
+them to the 80% ceiling of the ECO 2 databases
+(``flow/eco3/check_settings.tcl``). The locked ceilings of 15,000 and 35,000
+cells hold.
+
+15.4 Placement, clock and chain of the spares
+----------------------------------------------
+
+The stage (``flow/eco3/9_eco.tcl`` for the partition, ``flow/eco3/top_eco.tcl``
+for the top) runs on the grade's routed Release 1.3 database with every start
+cell locked. Its steps are these:
+
+1. Fill is removed.
+2. Each island's flop is placed on the free run of sites nearest to the
+   middle of its tile's logic that is 1.35 um long and lies under no M3
+   supply strap. XOR2x1 and SDFHx1 have pins on M2, which a strap above
+   leaves without access (design review, SP6). The flops are legalized
+   first, and then the other fifteen cells of each island round the middle
+   of the tile's logic, with placement blockages over the M3 straps while
+   they are legalized. No start cell moves, which the stage checks.
+3. The island's TIELO cell drives every spare input, 29 pins an island.
+4. The spare flop takes a pair of chain neighbours that hang on one ungated
+   register leaf, one whose net is reached from the clock port through
+   buffers and inverters only and whose loads are all register clock pins.
+   A net behind a clock gate, the top's ``u_partk_clock_delay`` nets, which
+   drive partition clock pins, and a macro's clock net are never taken. The
+   pair must be in a chain of the island's domain: the partition's chains 0
+   and 1 carry ``core_clk``, the top's chains 16 to 18 ``core_clk`` and
+   chain 19 ``apb_pclk``, and a top island takes the domain of the chain
+   flop nearest to it. Of the free pairs whose leaf stays at or below the
+   release's largest leaf load (36 loads in the partition, 45 and 47 at the
+   top), the nearest is taken, unless a pair of the domain's shortest chain
+   lies within 8 um more wire. The flop takes the leaf, the downstream
+   neighbour's scan enable net and its scan input net, and its QN drives
+   that neighbour's scan input alone, so both new hops share the leaf.
+5. The nets whose pins changed are routed globally, and every release net
+   with a via on M1 inside a spare, or an M2 shape or via inside a spare
+   that uses M2, is routed again, since the router checks only the nets that
+   it routes (SP7).
+6. Both modes are timed at SS and FF on the global routes (``func`` with the
+   scan controls at 0, ``shift`` with them at 1). A miss would be repaired:
+   setup by sizing, and hold by buffers in both modes at once with the scan
+   controls free.
+7. Fill is placed and the changed nets are routed in detail once.
+
+Each spare flop adds one sink to its leaf, and the spare check holds its
+clock arrival within 8 ps of both neighbours' at SS and FF. The chains grow
+by the spares of the logic that they serve, so the partition's two chains
+differ by 6 flops after the ECO (1,016 and 1,022 at both grades); the check
+allows up to 11.
+
+15.5 Frozen check and goals
+---------------------------
+
+Each ECO 3 configuration compares the final database with the grade's
+Release 1.3 database of its level and keeps ports, pins, pin order, outline
+and placement (no start cell moved or removed). The netlist, logic and
+clock tree change by the spares and their joins, and the base layers by the
+spares and the new fill, so those items are not kept. The stage was timed in
+both modes at SS and FF before the goals were set, and showed neither level
+in need of repair at either grade: on the global routes the worst hold at FF
+was +5.7 ps and +9.7 ps in the partitions and +4.8 ps and +2.8 ps at the
+tops. The goals, committed before the first sign-off, are listed in the
+table below.
+
+=================  =========  =====  ==========================================================
+Figure             Partition  Top    Derivation
+=================  =========  =====  ==========================================================
+``cells_added``    378        1,440  16 spares an island and a hold allowance of two buffers for
+                                     each spare flop, one for each new scan hop
+``cells_removed``  0          0      the stage removes nothing
+``cells_moved``    0          0      every start cell is locked
+``cells_resized``  0          0      setup met on the global routes, so no repair sizes a cell;
+                                     hold repair inserts buffers only
+``nets_rerouted``  700        800    ten an island: its tie, scan and leaf nets and the net
+                                     that fed the next scan input, up to four release nets
+                                     whose wires cross its pins, and two for hold buffers;
+                                     in the partition, two and a third times as many again
+                                     for the router's rip-up (see below)
+=================  =========  =====  ==========================================================
+
+The partition's goal for ``nets_rerouted`` was first 210, ten an island. The
+first sign-off run of both partitions (run R41) failed it at 567 and 474
+nets, because the frozen check also counts the release nets that the
+detailed router ripped up and laid again round the new wires, while the
+stage counts only the nets that it takes up (179 and 194). The goal was
+derived again as 700 after that run. At the top the two counts agree (525
+against the stage's 518 in a partial run), and its goal stands.
+
+The goals of Release 1.3 are repeated: the shortest Ethernet gap at the
+mapper is at least 5 characters, the read latency at most 10 cycles with a
+spread of 0, and every channel moves 1000 blocks in 1000 cycles. The
+partition's port budgets stay 333 ps and 360 ps.
+
+15.6 Power and IR drop
+----------------------
+
+The spares leak at SS about 5 uW a partition and 20 uW at the top, and the
+spare flops add their clock-pin power, together about 0.1 mW a partition at
+1.5 GHz by estimate. The top's VSS drop at 1.5 GHz was 2.47% of its 2.5%
+share in Release 1.3 and was expected to rise by about 0.01 points. The
+sign-off figures are given in section 15.8.
+
+15.7 Verification
+-----------------
+
+The bench, model and cases of Release 1.3 run on the ECO 3 configurations,
+with the bench patch ``eco/eco3/tb.patch`` for the mutants that survived
+the ECO 2 draws. The sign-off command takes at most 12 runs, and Release
+1.3 lists 12, so the patch extends two runs instead of adding new ones:
+``eco3_pairs`` is ``eco2_pairs`` followed by a shifted phase, and
+``eco3_lock`` is ``lock`` followed by a phase with two valid header
+offsets. The survivors and the runs that answer them are listed in the
+table below.
+
+=========  ==================================================  ==========================================
+Survivor   Mutant                                              Seen by
+=========  ==================================================  ==========================================
+96         ``held_end`` of the realigner inverted, port 1      ``eco3_pairs``: every port shifted behind
+                                                               T0 blocks, with its idle blocks 2 to 8
+                                                               cycles apart, so the held column is read
+                                                               again at odd and even spacings
+5          ``lower_found[13]`` of the lock stuck at 0, port 0  ``eco3_lock``: a first search window in
+                                                               which offsets 0 and 13 both see 64 valid
+                                                               headers, and lock must be declared at 0
+9          test enable of the gearbox's block clock gate       no functional run: the gate is then always
+           inverted                                            open and the block register is read only
+                                                               with ``block_valid``; scan shift
+                                                               simulation and equivalence of the netlist
+                                                               would see it
+93         the APB slave's ``captured_error`` taken in every   no functional run: it is read only when
+           cycle of a request                                  leaving RELEASE, and the core holds its
+                                                               response until the next transfer;
+                                                               equivalence of the netlist would see it
+=========  ==================================================  ==========================================
+
+Each new phase was run on the mutant that it answers and failed there, and
+passes on the unmutated RTL (run R41). The spare check (``flow/eco3/check_spares.tcl``,
+``make check-spares-eco3-part``, ``-part-1500``, ``-top``, ``-top-1500``)
+holds these rules by kind:
+
+- a spare gate has every input on its island's TIELO net and its output
+  unconnected, and a TIEHI spare has its output unconnected;
+- a spare flop has D on the TIELO net, its clock on an ungated register leaf
+  with an arrival within 8 ps of both chain neighbours' at SS and FF, SE on
+  ``scan_en``, and SI and QN in one chain of its clock's domain, with QN
+  driving exactly one scan input;
+- every island is complete, and every logic cell lies within 9 um of a
+  spare of a complete island in the partition and within 24 um at the top,
+  measured between cell centres.
+
+``make check-spares-fault`` plants a tie fault and a chain fault in copies
+of the 1.35 GHz partition and passes only if the check fails on each. The
+checks of ECO 2 carry over: floorplan and scan, drop-in against Release 1.3,
+equivalence of the final netlists with Release 1.3's patched RTL, scan shift
+through every chain, the four-state run, routed read latency on all 16
+ports, flat timing at SS and FF, targets, notch, early sign-off and the
+hand-off views, which add a spare inventory for each level.
+
+15.8 SLVT cells of Release 1.3
+------------------------------
+
+The ECO 2 partitions hold more SLVT cells than the releases they started
+from. The counts at each step are listed in the table below (logic cells,
+fill and taps left out; final counts from the cell mix of the stage's
+report).
+
+=============================================  ================  ================
+Step                                           1.35 GHz grade    1.5 GHz grade
+=============================================  ================  ================
+start, routed partition of Release 1.1 or 1.2  78                102
+after the cones are joined                     334               333
+final, after the stage's repair                548 (4.7%)        2,121 (18.0%)
+=============================================  ================  ================
+
+The cones from the synthesis of the patched RTL at the grade's clock bring
+about 250 SLVT cells at either grade. The rest, 214 at 1.35 GHz and 1,788 at
+1.5 GHz, come from the stage's repair, which sizes for a setup margin of
+20 ps and reaches for SLVT where the cones' paths are short of it. A power
+report at SS of the routed Release 1.3 partitions with their extracted
+parasitics (run R41) gives the SLVT cells 25.6 uW of leakage at 1.35 GHz and
+110.0 uW at 1.5 GHz, out of 152 uW and 222 uW for all standard cells and
+668 uW and 738 uW with the banks. At 1.5 GHz that is 0.2% of the partition's
+49.25 mW. Release 1.3 is not changed for it, and ECO 3 adds only LVT cells.

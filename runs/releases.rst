@@ -8,13 +8,153 @@ idabel-cfe earlier releases
 
 Each earlier release stays buildable, and ``make signoff`` with
 ``SIGNOFF_RELEASE`` set to its number repeats its sign-off sequence. The
-final DEFs and netlists of Releases 1.1 and 1.2 are compared with their
+final DEFs and netlists of Releases 1.1 to 1.3 are compared with their
 recorded checksums (``runs/reports/release_checksums.md5``) by every run of
-``make signoff`` for Release 1.3. The sections below keep what the README
+``make signoff`` for Release 1.4, and those of Releases 1.1 and 1.2
+(``runs/reports/release_checksums_1.2.md5``) by Release 1.3's sequence. The sections below keep what the README
 said of each release when it was current; the runs named are in
 ``runs/index.rst``.
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 is ECO 2 applied to both grades of Release 1.2. A
+10GBASE-R port now deletes idle columns and realigns the stream by half a
+block, so every Ethernet gap read at the mapper keeps at least five
+characters; an FC rate window counts only with a steady client; and an FC
+port adapts from its family decision (interface specification, section 8).
+Outline, pins, pin order, bump plan, partition placements, registers, read
+latency and fill loop are unchanged, so each grade is a drop-in for the same
+grade of Release 1.2. ECO 2 is a scripted stage on each grade's routed
+partition (design specification, section 14).
+
+``make signoff SIGNOFF_RECORD=--record`` was run in a fresh clone of commit
+37dae84 under the work folder, with an empty build folder and the machine to
+itself (run R40 in ``runs/index.rst``; steps in
+``runs/reports/make_signoff_eco2.txt``). Every step passed, in 5,790 s, as
+in run R39 of commit ecba6a8 before the bench answered the new mutant
+survivors:
+
+- Releases 1.1 and 1.2 rebuild bit-identical: the twelve final DEFs and
+  netlists of both levels and grades equal their recorded checksums
+  (``scripts/check_releases.sh``).
+- All four ECO 2 configurations sign off (check lines in
+  ``runs/reports/cfe_*_eco2_signoff.txt``)::
+
+     SIGNOFF PASS cfe_part_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+     SIGNOFF PASS cfe_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+     SIGNOFF PASS cfe_part_1500_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+     SIGNOFF PASS cfe_top_1500_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+- Own checks pass on both grades' ECO 2 layouts: floorplan and scan (and
+  its fault on a plain flop), drop-in, equivalence of the netlist with the
+  patched RTL, scan shift, four-state run, routed-netlist read latency (8 on
+  all 16 ports), flat timing at SS and FF, targets (tops' IR drop included),
+  notch, early sign-off of both levels, and the hand-off views, whose
+  checksums are listed in the integration notes, section 12.
+- ``make check`` (the CI test command) runs the ECO 2 stages, drop-in,
+  equivalence, early sign-off and bench runs of the four ECO 2
+  configurations, besides the checks of the earlier releases. A trial of
+  ``.ci/run`` in a fresh clone of commit 37dae84 with an empty home folder
+  passed 59 steps with none failed, in 40 minutes.
+
+The figures come from R40 (commit 37dae84), whose layouts and sign-off
+figures equal R39's.
+
+The targets and figures of Release 1.3 are listed below.
+
+The targets and the measured figures of both grades are listed in the
+table below, from run R40 (commit 37dae84). Timing is at SS with 5% OCV
+and 22 ps setup uncertainty, and hold at SS and FF with 8 ps. Power and IR
+drop rest on the SRAM's typical-only view and assumed power, so they are
+estimates.
+
+======================================  ==============  =========================  =========================
+Target                                  Limit           1.35 GHz grade             1.5 GHz grade
+======================================  ==============  =========================  =========================
+core clock                              grade period    740 ps, met                666.6 ps, met
+sign-off, ``cfe_part``                  SIGNOFF PASS    PASS (R40)                 PASS (R40)
+sign-off, ``cfe_top``                   SIGNOFF PASS    PASS (R40)                 PASS (R40)
+cells, partition (synthesized, final)   at most 15,000  9,504, 11,677              9,386, 11,757
+cells, top (synthesized, final)         --              17,359, 24,024             17,363, 23,713
+SLVT share, partition and top           at most 32%     4.7%, 2.5%                 18.0%, 3.4%
+setup and hold, partition, sign-off     0 or more       +38.0 ps, +7.8 ps          +25.3 ps, +8.5 ps
+setup and hold, top, sign-off           0 or more       +75.9 ps, +3.3 ps          +22.6 ps, +4.8 ps
+setup, flat, SS                         0 or more       +31.3 ps                   +12.4 ps
+hold, flat, SS and FF                   0 or more       +22.7 ps, +5.0 ps          +14.1 ps, +3.2 ps
+power, partition and top (estimate)     --              44.51 mW, 378.06 mW        49.25 mW, 418.78 mW
+IR drop, partition, VDD and VSS         0.5% per rail   0.34%, 0.33%               0.36%, 0.36%
+IR drop, top, VDD and VSS               2.5% per rail   1.92%, 2.24%               2.12%, 2.47%
+partition utilization (floorplan, ECO)  62% at freeze   61.5%, 77.6%               62.0%, 77.9%
+read latency, routed netlists           same on all     8 on all 16 ports          8 on all 16 ports
+shortest Ethernet gap at the mapper     at least 5      5 characters (bench)       5 characters (bench)
+throughput, every channel               1 block/cycle   1000 per 1000 cycles       1000 per 1000 cycles
+ECO size: added, removed, moved         goals (14.4)    4,368, 2,454, 4,472        4,387, 2,651, 4,951
+nets rerouted                           goals (14.4)    12,446                     13,089
+mutants, partition (all, control)       26/30, 14/20    28, 19                     28, 19
+mutants, top (all, control)             26/30, 14/20    30, 19                     30, 19
+======================================  ==============  =========================  =========================
+
+Open and thin items of Release 1.3:
+
+Release 1.3 is signed off at both levels and grades (R39, R40). ``signoff/pending``
+is empty. The items below are not failures of a check, but are listed so
+that nothing rests on them unseen.
+
+- Mutant survivors. R39's draws left ten survivors in the new realigner,
+  and new checks in the ``eco2_pairs`` run catch nine of them (R40). Survivor
+  96 (``held_end`` inverted) still survives: it reads right whenever the
+  next block comes an odd number of cycles after the load, and no run yet
+  spaces blocks otherwise there. The older survivors 5, 9 and 93 are
+  discussed in R22 and R30.
+- Bench weaknesses. The bench fails any block read back that is not in the
+  encoder's canonical form, which an unknown control type written as it
+  arrived while aligned would not be. The realigner loads its ``held_*``
+  registers also on a change from shifted to aligned, where nothing is
+  held; no output reads them while aligned (R40).
+- Margins. The top's VSS drop at 1.5 GHz is 2.47% of 2.5%, and flat hold at
+  FF is +3.2 ps at 1.5 GHz (+6.1 ps in Release 1.2) and +5.0 ps at 1.35 GHz.
+  The top's netlist and placement are the release's at each grade.
+- Utilization. ECO 2 leaves the partition at 77.6% (1.35 GHz) and 77.9%
+  (1.5 GHz), above the 77% ceiling that the floorplan check sets for the
+  release flow; the ECO 2 databases are held to 80% (design specification,
+  section 14.6). The 62% target of the requirements is met at the floorplan.
+- Region of the ECO. The new cells spread over about half of each
+  partition, so the boxes in which release cells may move hold 4,263 and
+  4,746 cells; the rest of the partition, the clock tree and the banks keep
+  their places. The banks are compared with the start by a project check,
+  since the frozen table of the sign-off command has no item for macros
+  alone.
+- Size. The first RTL of ECO 2 added 1,419 cells a port and did not route in
+  place (R35). The second adds 730 a port at 666.6 ps, inside the plan's 500
+  to 800.
+- Bench time. The sign-off command measures 12 to 21 s of RTL simulation
+  for the twelve runs (R39, R40), under the 40 s that it asks for; R34 had
+  given about 50 s, and the designs still allow 60 s.
+- A terminate in lanes 4 to 7 followed at once by a start or ordered set
+  has no pair type and is written as the error block while shifted; no legal
+  gap is that short (design review, EC8).
+- A frame cut by a change of the protocol in use while shifted is not marked
+  (interface specification, section 3.7).
+- Bring-up of an FC client in link initialization still overflows a mapper
+  that waits for ``map_proto`` (255 to 265 blocks in the bench, within the
+  specified 66 to 389); the mapper must drain from lock on (EC4).
+- A port enabled again while its closing error block waits at a full buffer,
+  whose client never returns, leaves the drained cut frame without a mark
+  (EV6, unchanged).
+- SRAM power. The sign-off command adds the specification's SRAM power to
+  what the macro's Liberty states, so power and IR drop are estimates on the
+  high side.
+- Equivalence. The release's partition job names no reset; the ECO 2 job
+  names ``core_rst_n``, without which it ended undecided at 8 threads (R38).
+- Top frozen check. The top's ECO stage changes nothing at either grade, so
+  its start is the release's routed DEF read into a database of the timer's
+  schema (as for ECO 1).
+- Releases 1.1 and 1.2 keep their own weaknesses (``runs/releases.rst``),
+  among them the four-character Ethernet gap after deletion, which ECO 2
+  removes.
+
+2. Release 1.2
 ==============
 
 Release 1.2 is Release 1.1 (the 1.35 GHz grade, unchanged) and the
@@ -92,7 +232,7 @@ Open and thin items of the grade:
 - ``make early-part-1500`` and ``make early-top-1500`` write into the same
   default early sign-off folders as the release's early runs.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 was signed off in run R30. Both levels give SIGNOFF PASS under their ECO
