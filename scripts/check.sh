@@ -220,9 +220,10 @@ chain_1500() {
 # ----------------------------------------------------------------------------
 # These runs build nothing, so they take no make lock. A sign-off run exits
 # 0 on PASS, OPEN and PARTIAL alike. On two cores bench_top, with its
-# mutants, takes about 630 s, each ECO 2 or ECO 3 bench about 420 s and each
-# other run about a minute. The runs are spread over the groups by these
-# times so that the groups end close together.
+# mutants, took about 600 s, each ECO 2 bench about 400 s, each ECO 3 bench
+# 550 to 700 s and each other run about a minute in a trial of the whole
+# set. The runs are spread over the groups by these times so that the
+# groups end close together.
 function_1() {
     local jobs=(-j "$function_width")
     step bench_top            signoff run signoff/cfe_top.toml            "${jobs[@]}" --only lock,design,bench,mutants,coverage --out build/signoff/check_top_function
@@ -237,20 +238,20 @@ function_2() {
     step eco2_bench_top       signoff run signoff/cfe_top_eco2.toml       "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_eco2_function
     step eco1_bench_top       signoff run signoff/cfe_top_eco1.toml       "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_eco1_function
     step g1500_bench_part     signoff run signoff/cfe_part_1500.toml      "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_1500_function
+    step g1500_bench_top      signoff run signoff/cfe_top_1500.toml       "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_1500_function
 }
 
 function_3() {
     local jobs=(-j "$function_width")
     step eco2_1500_bench_part signoff run signoff/cfe_part_1500_eco2.toml "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_1500_eco2_function
     step eco2_1500_bench_top  signoff run signoff/cfe_top_1500_eco2.toml  "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_1500_eco2_function
-    step g1500_bench_top      signoff run signoff/cfe_top_1500.toml       "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_1500_function
+    step eco3_1500_bench_part signoff run signoff/cfe_part_1500_eco3.toml "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_1500_eco3_function
 }
 
 function_4() {
     local jobs=(-j "$function_width")
     step eco3_bench_part      signoff run signoff/cfe_part_eco3.toml      "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_eco3_function
     step eco3_bench_top       signoff run signoff/cfe_top_eco3.toml       "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_eco3_function
-    step eco3_1500_bench_part signoff run signoff/cfe_part_1500_eco3.toml "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_1500_eco3_function
 }
 
 # ----------------------------------------------------------------------------
