@@ -1406,7 +1406,10 @@ The spares leak at SS about 5 uW a partition and 20 uW at the top, and the
 spare flops add their clock-pin power, together about 0.1 mW a partition at
 1.5 GHz by estimate. The top's VSS drop at 1.5 GHz was 2.47% of its 2.5%
 share in Release 1.3 and was expected to rise by about 0.01 points. The
-sign-off figures are given in section 15.8.
+sign-off runs of R42 give partition power of 44.56 mW and 49.30 mW (+0.05
+mW) and top power of 378.69 mW and 419.44 mW, and the top's VSS drop at
+1.5 GHz is 2.48%, inside its share, so the top's grid is not changed. The
+partitions' drop is 0.34% and 0.36%.
 
 15.7 Verification
 -----------------
@@ -1487,5 +1490,6 @@ about 250 SLVT cells at either grade. The rest, 214 at 1.35 GHz and 1,788 at
 report at SS of the routed Release 1.3 partitions with their extracted
 parasitics (run R41) gives the SLVT cells 25.6 uW of leakage at 1.35 GHz and
 110.0 uW at 1.5 GHz, out of 152 uW and 222 uW for all standard cells and
-668 uW and 738 uW with the banks. At 1.5 GHz that is 0.2% of the partition's
-49.25 mW. Release 1.3 is not changed for it, and ECO 3 adds only LVT cells.
+668 uW and 738 uW with the banks. Even at SS, 110 uW is small beside the
+partition's 49.25 mW at the sign-off workload. Release 1.3 is not changed
+for it, and ECO 3 adds only LVT cells.

@@ -65,6 +65,30 @@ cfe_part_1500_eco2,setup_slack_ns,0.025268
 cfe_part_1500_eco2,synth_cells,9386
 cfe_part_1500_eco2,timed_endpoints,8926
 cfe_part_1500_eco2,wire_length_um,60006.8
+cfe_part_1500_eco3,bench_adapt_deletions_b2b,33
+cfe_part_1500_eco3,bench_bench_eth_gap_min_chars,5
+cfe_part_1500_eco3,bench_channel_blocks_per_kcycle,1000
+cfe_part_1500_eco3,bench_cycles,20285
+cfe_part_1500_eco3,bench_fc_bringup_dropped_max_blocks,255
+cfe_part_1500_eco3,bench_fc_bringup_dropped_min_blocks,255
+cfe_part_1500_eco3,bench_fill_overdraw_m0,6
+cfe_part_1500_eco3,bench_fill_overdraw_m23,29
+cfe_part_1500_eco3,bench_fill_overdraw_m7,13
+cfe_part_1500_eco3,bench_overflow_dropped_blocks,77
+cfe_part_1500_eco3,bench_read_latency_max_cycles,8
+cfe_part_1500_eco3,bench_read_latency_spread_cycles,0
+cfe_part_1500_eco3,cell_area_um2,1720.03
+cfe_part_1500_eco3,core_area_um2,3639.17
+cfe_part_1500_eco3,die_area_um2,3906.86
+cfe_part_1500_eco3,excepted_endpoints,0
+cfe_part_1500_eco3,exceptions,2
+cfe_part_1500_eco3,hold_slack_ns,0.00767
+cfe_part_1500_eco3,period_ns,0.6666
+cfe_part_1500_eco3,power_mw,49.2999
+cfe_part_1500_eco3,setup_slack_ns,0.025512
+cfe_part_1500_eco3,synth_cells,9386
+cfe_part_1500_eco3,timed_endpoints,8968
+cfe_part_1500_eco3,wire_length_um,60468.8
 cfe_part_eco1,bench_adapt_deletions_b2b,17
 cfe_part_eco1,bench_channel_blocks_per_kcycle,1000
 cfe_part_eco1,bench_cycles,18581
@@ -110,6 +134,30 @@ cfe_part_eco2,setup_slack_ns,0.03799
 cfe_part_eco2,synth_cells,9504
 cfe_part_eco2,timed_endpoints,8926
 cfe_part_eco2,wire_length_um,58917
+cfe_part_eco3,bench_adapt_deletions_b2b,33
+cfe_part_eco3,bench_bench_eth_gap_min_chars,5
+cfe_part_eco3,bench_channel_blocks_per_kcycle,1000
+cfe_part_eco3,bench_cycles,18581
+cfe_part_eco3,bench_fc_bringup_dropped_max_blocks,265
+cfe_part_eco3,bench_fc_bringup_dropped_min_blocks,265
+cfe_part_eco3,bench_fill_overdraw_m0,6
+cfe_part_eco3,bench_fill_overdraw_m23,29
+cfe_part_eco3,bench_fill_overdraw_m7,13
+cfe_part_eco3,bench_overflow_dropped_blocks,77
+cfe_part_eco3,bench_read_latency_max_cycles,8
+cfe_part_eco3,bench_read_latency_spread_cycles,0
+cfe_part_eco3,cell_area_um2,1710.67
+cfe_part_eco3,core_area_um2,3639.17
+cfe_part_eco3,die_area_um2,3906.86
+cfe_part_eco3,excepted_endpoints,0
+cfe_part_eco3,exceptions,2
+cfe_part_eco3,hold_slack_ns,0.008225
+cfe_part_eco3,period_ns,0.74
+cfe_part_eco3,power_mw,44.5586
+cfe_part_eco3,setup_slack_ns,0.038288
+cfe_part_eco3,synth_cells,9504
+cfe_part_eco3,timed_endpoints,8968
+cfe_part_eco3,wire_length_um,59513.3
 cfe_top,bench_adapt_deletions_b2b,17
 cfe_top,bench_channel_blocks_per_kcycle,1000
 cfe_top,bench_cycles,18581
@@ -179,6 +227,31 @@ cfe_top_1500_eco2,setup_slack_ns,0.022589
 cfe_top_1500_eco2,synth_cells,17363
 cfe_top_1500_eco2,timed_endpoints,28902
 cfe_top_1500_eco2,wire_length_um,344680
+cfe_top_1500_eco3,bench_adapt_deletions_b2b,33
+cfe_top_1500_eco3,bench_bench_eth_gap_min_chars,5
+cfe_top_1500_eco3,bench_channel_blocks_per_kcycle,1000
+cfe_top_1500_eco3,bench_cycles,20285
+cfe_top_1500_eco3,bench_fc_bringup_dropped_max_blocks,255
+cfe_top_1500_eco3,bench_fc_bringup_dropped_min_blocks,255
+cfe_top_1500_eco3,bench_fill_overdraw_m0,6
+cfe_top_1500_eco3,bench_fill_overdraw_m23,29
+cfe_top_1500_eco3,bench_fill_overdraw_m7,13
+cfe_top_1500_eco3,bench_overflow_dropped_blocks,77
+cfe_top_1500_eco3,bench_read_latency_max_cycles,8
+cfe_top_1500_eco3,bench_read_latency_spread_cycles,0
+cfe_top_1500_eco3,cell_area_um2,4067.11
+cfe_top_1500_eco3,core_area_um2,83329.9
+cfe_top_1500_eco3,die_area_um2,83329.9
+cfe_top_1500_eco3,excepted_endpoints,1816
+cfe_top_1500_eco3,exceptions,27
+cfe_top_1500_eco3,hold_slack_ns,0.004
+cfe_top_1500_eco3,max_delays_ns,5.6666
+cfe_top_1500_eco3,period_ns,0.6666
+cfe_top_1500_eco3,power_mw,419.444
+cfe_top_1500_eco3,setup_slack_ns,0.025668
+cfe_top_1500_eco3,synth_cells,17363
+cfe_top_1500_eco3,timed_endpoints,29062
+cfe_top_1500_eco3,wire_length_um,346632
 cfe_top_eco1,bench_adapt_deletions_b2b,17
 cfe_top_eco1,bench_channel_blocks_per_kcycle,1000
 cfe_top_eco1,bench_cycles,18581
@@ -226,3 +299,28 @@ cfe_top_eco2,setup_slack_ns,0.075903
 cfe_top_eco2,synth_cells,17359
 cfe_top_eco2,timed_endpoints,28902
 cfe_top_eco2,wire_length_um,342255
+cfe_top_eco3,bench_adapt_deletions_b2b,33
+cfe_top_eco3,bench_bench_eth_gap_min_chars,5
+cfe_top_eco3,bench_channel_blocks_per_kcycle,1000
+cfe_top_eco3,bench_cycles,18581
+cfe_top_eco3,bench_fc_bringup_dropped_max_blocks,265
+cfe_top_eco3,bench_fc_bringup_dropped_min_blocks,265
+cfe_top_eco3,bench_fill_overdraw_m0,6
+cfe_top_eco3,bench_fill_overdraw_m23,29
+cfe_top_eco3,bench_fill_overdraw_m7,13
+cfe_top_eco3,bench_overflow_dropped_blocks,77
+cfe_top_eco3,bench_read_latency_max_cycles,8
+cfe_top_eco3,bench_read_latency_spread_cycles,0
+cfe_top_eco3,cell_area_um2,4064.28
+cfe_top_eco3,core_area_um2,83329.9
+cfe_top_eco3,die_area_um2,83329.9
+cfe_top_eco3,excepted_endpoints,1816
+cfe_top_eco3,exceptions,27
+cfe_top_eco3,hold_slack_ns,0.003937
+cfe_top_eco3,max_delays_ns,5.74
+cfe_top_eco3,period_ns,0.74
+cfe_top_eco3,power_mw,378.688
+cfe_top_eco3,setup_slack_ns,0.077622
+cfe_top_eco3,synth_cells,17359
+cfe_top_eco3,timed_endpoints,29062
+cfe_top_eco3,wire_length_um,344216
