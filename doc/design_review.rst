@@ -442,10 +442,48 @@ findings of that read are listed in the table below.
      - Listed, not changed: the hops share their leaf, so their clock arrivals stay within 8 ps, and shift hold is timed by sign-off. Drawing spares into the shortest chain regardless of distance put flops up to 47 um from their leaf and cost the 1.35 GHz top 128 ps of setup on global routes, so a pair of the shortest chain is taken only within 8 um of the nearest pair's wire, and the partition's chains may differ by 11 flops (6 in both grades).
      - the spare check's arrival rule; sign-off timing of mode ``shift``
 
-7. Status
+7. Review of ECO 4
+==================
+
+ECO 4 (Release 1.5) is a metal-only fix of Release 1.4 made with its spare
+cells. A 10GBASE-R port that is shifted in the first cycle in which the
+protocol in use is not 10GBASE-R owes one error block when a frame is open
+in the written stream or its held half continues a frame (interface
+specification, sections 3.5.2 and 3.7). The plan and the RTL patch were
+reviewed before the stage was run, and the findings MF1 to MF3 are listed in
+the table below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 40 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - MF1
+     - high
+     - Three insertion points of the owed term compute different functions. On the write select alone, a port shifted inside a frame that sees a write of ``FORCE_PROTO`` in a cycle with no arriving block (about 88% of changes at 1.35 GHz) stores nothing, ``shifted`` clears, and the cut frame stays unmarked. On the flop's D input alone, a block arriving in the cycle of the change is stored as it arrived and the error block follows it. On both, a change in the first disabled cycle turns the arriving block into the error block through the select, while the disable branch still sees ``error_pending`` = 0 and owes a closing error block, two in all.
+     - The function is fixed in the RTL first. The port acts on ``error_pending | owed`` on every functional load: the write select, the pending logic of both fill outcomes and the idle accounting. The flop's scan hop and ``closing`` keep the flop's own output. Slack chooses only the spares and layers.
+     - bench checks of a change with and without an arriving block and in the first disabled cycle (exactly one error block); equivalence of each grade's ECO 4 netlist with the patched RTL. Open until run R43.
+   * - MF2
+     - medium
+     - After a T0 block the lower column of a ``0x33`` block is deleted, so the port is shifted holding the start half with nothing written (``in_frame`` = 0). A change of the protocol in use then discards the start, and the frame's data blocks and terminate are stored with no error block.
+     - The owed term includes ``held_end``, whether the held half continues a frame (a data or start half).
+     - a bench check of a change with a start in the held half. Open until run R43.
+   * - MF3
+     - low
+     - The plan asked that each new check fail on Release 1.4, which cannot hold for cases whose outcome the fix does not change (an aligned port inside a frame, a port shifted in a gap with no frame open).
+     - The checks are split into changed behaviour, which fails on Release 1.4 and passes on the patch, and regression, which passes on both and whose outcome the interface specification states as unchanged.
+     - the ECO 4 run record, showing each changed-behaviour check failing on Release 1.4's RTL. Open until run R43.
+
+8. Status
 =========
 
 The weakness of R1, a shortest Ethernet gap of four characters after
 deletion, is removed by ECO 2 in Release 1.3, which deletes by column and
 realigns by half a block (``FIGURE bench_eth_gap_min_chars`` is 5). Releases
 1.1 and 1.2 keep it.
+
+MF1 to MF3 of section 7 stay open until run R43 has been made and recorded.

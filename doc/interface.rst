@@ -14,13 +14,16 @@ each. This document gives everything that is seen at the ports of ``cfe_top``
 and of the partition ``cfe_part``, with the outcome wherever two requests can
 meet on one resource. It is written to be verified from.
 
-It describes Release 1.3, which is Release 1.2 with ECO 2, at both speed
-grades. ECO 2 changes three behaviours of the write side: a 10GBASE-R port
-deletes idle columns and realigns the stream (section 3.5), an FC rate window
-counts only with a steady client (section 3.4), and an FC port adapts from its
-family decision (section 3.5). ECO 1 of Release 1.1 changed the behaviour at a
-port's enable and disable (sections 3.4, 3.7 and 5.3). Section 8 lists what
-earlier releases did instead.
+It describes Release 1.5, which is Release 1.4 with ECO 4, at both speed
+grades. Release 1.4 is Release 1.3 with the spare cells of ECO 3 and behaves
+as Release 1.3. ECO 4 marks a frame that a change of the protocol in use cuts
+while a 10GBASE-R port is shifted (sections 3.5.2 and 3.7). ECO 2 of Release
+1.3 changed three behaviours of the write side: a 10GBASE-R port deletes idle
+columns and realigns the stream (section 3.5), an FC rate window counts only
+with a steady client (section 3.4), and an FC port adapts from its family
+decision (section 3.5). ECO 1 of Release 1.1 changed the behaviour at a port's
+enable and disable (sections 3.4, 3.7 and 5.3). Section 8 lists what earlier
+releases did instead.
 
 1. Conventions
 ==============
@@ -420,12 +423,27 @@ loss, in the first cycle in which the port sees ``ENABLE`` = 0, at a core
 reset, and in every cycle in which the protocol in use is not 10GBASE-R (a
 family change, or a write of ``FORCE`` or ``FORCE_PROTO``). The block that
 arrives in the cycle of lock loss or of the first disabled cycle is still
-handled in the state as it stood. A block that arrives in a cycle in which the
-protocol in use is not 10GBASE-R is written as it arrived. A frame that the
-held half belonged to is closed by the rules that close a cut frame: the
-error block at lock loss (section 3.3) and the closing error block at a
-disable (section 3.7). A frame cut by a change of the protocol in use is not
-marked. FC ports are never shifted.
+handled in the state as it stood. A frame that the held half belonged to is
+closed by the rules that close a cut frame: the error block at lock loss
+(section 3.3) and the closing error block at a disable (section 3.7). FC
+ports are never shifted.
+
+A block that arrives in a cycle in which the protocol in use is not
+10GBASE-R is handled as by an aligned port, with no column deleted. The held
+half is discarded at the end of the first such cycle. A port that is
+shifted in that cycle owes one error block when a frame is open in the
+written stream, or when the held half continues a frame (a data or start
+half, such as the start half of a ``0x33`` block whose lower column was
+deleted after a T0 block). The error block takes the place of the first
+block stored from that cycle on, the block arriving in that cycle included,
+as an error block pending after a drop does (section 3.6). A block dropped
+at a full buffer, a deleted idle block and an inserted idle block therefore
+leave it owed, and the gap and frame state follow the blocks as they
+arrived. One error block is owed at most, and no event is counted for it.
+An aligned port loses nothing at the change and stores no error block. A
+port that is shifted in a gap with no frame open, holding an idle, control
+or ordered-set half, stores none either, and its held half is lost. Where
+the change meets other events is given in section 3.7.
 
 3.5.3 Deletion of idle blocks at 16GFC and 32GFC
 ''''''''''''''''''''''''''''''''''''''''''''''''
@@ -527,11 +545,17 @@ disable while shifted                             A block arriving in the first 
                                                   start still in the held half is lost.
 core reset while shifted                          The port is aligned and holds nothing after
                                                   the reset, with an empty buffer.
-protocol in use leaves 10GBASE-R while shifted    The held half is discarded in the first
-                                                  cycle of the new protocol, and a block
-                                                  arriving in that cycle is written as it
-                                                  arrived. A frame cut in this way is not
-                                                  marked.
+protocol in use leaves 10GBASE-R while shifted,   The held half is discarded at the end of the
+inside a frame or holding a data or start half    first cycle of the new protocol. One error
+                                                  block is owed, and it takes the place of the
+                                                  first block stored from that cycle on, the
+                                                  block arriving in that cycle included
+                                                  (section 3.5.2).
+protocol in use leaves 10GBASE-R while shifted    The held half is discarded, and nothing is
+in a gap, with no frame open and an idle,         owed. A block arriving in the first cycle of
+control or ordered-set half held                  the new protocol is written as it arrived.
+protocol in use leaves 10GBASE-R while aligned    Nothing is discarded or owed. Blocks are
+                                                  written as they arrive, also inside a frame.
 insertion due while shifted                       An idle block is inserted only while the held
                                                   half is an idle column in a gap.
 ================================================  ==============================================
@@ -571,6 +595,56 @@ rises by one and it can be read. No event is counted for it.
   the disable. An enable in the cycle right after a disable cannot come from
   the register interface, whose transfers take tens of core cycles
   (section 5.1), so no case of that kind is handled.
+
+A change of the protocol in use that makes a shifted port owe an error block
+(section 3.5.2) can meet other events in its first cycle. The outcomes are
+given in the table below. Except at a core reset, exactly one error block is
+stored in every case, and no event is counted for it.
+
+================================================  ==============================================
+Event in the first cycle of the new protocol      Outcome
+================================================  ==============================================
+block arrives and is stored                       The block is stored as the error block, and
+                                                  nothing is owed after it.
+no block arrives                                  Nothing is stored. The error block stays owed
+                                                  as one pending after a drop and replaces the
+                                                  next stored block.
+block dropped at a full buffer                    The drop is counted, and one error block
+                                                  replaces the next stored block.
+error block already pending after a drop          One error block replaces the next stored
+                                                  block.
+insertion due                                     An idle block can be inserted (section 3.5.4)
+                                                  only in a gap, which here means a start half
+                                                  held with no frame open. It no longer waits
+                                                  for an idle held half, and it leaves the
+                                                  error block owed.
+lock loss                                         The lock loss block, which is the error block
+                                                  (section 3.3), is stored as it arrived, and
+                                                  nothing is owed after it. Dropped at a full
+                                                  buffer, it leaves one error block pending,
+                                                  which replaces the first block stored after
+                                                  lock is found again.
+first disabled cycle, block stored                The block is stored as the error block, and
+                                                  no closing error block follows.
+first disabled cycle, no block or a drop          The error block is stored as the closing
+                                                  error block after the last stored block, from
+                                                  the next cycle on, once the buffer holds fewer
+                                                  than 256 blocks. This holds also for a start
+                                                  half held with no frame open, which a disable
+                                                  alone leaves unmarked.
+core reset                                        The reset clears the owed error block with
+                                                  everything else. The port is aligned, owes
+                                                  nothing, and its buffer is empty.
+================================================  ==============================================
+
+A disable, lock loss and a core reset align the port at the end of their
+first cycle, so a change of the protocol in use after that cycle owes
+nothing. A disable clears the family (section 3.4), but the adapter sees the
+protocol unknown only from the second cycle after the first disabled cycle,
+so a disable alone owes nothing for it. The change can meet the first
+disabled cycle only through the family decision, because a write of
+``FORCE`` or ``FORCE_PROTO`` and a write of ``ENABLE`` are separate
+transfers, tens of core cycles apart.
 
 4. Mapper read channel
 ======================
@@ -976,6 +1050,20 @@ edge. The ``sts_*`` pulses come from registers.
 
 8. Changes between releases
 ===========================
+
+ECO 4 changed the behaviour below at both speed grades. Release 1.4 is
+Release 1.3 with the spare cells of ECO 3 and behaves as Release 1.3, as the
+middle column says.
+
+=====================================  ========================================  ========================================
+Behaviour                              Release 1.3 and 1.4                       Release 1.5 (ECO 4)
+=====================================  ========================================  ========================================
+frame cut by a change of the protocol  not marked: the held half is discarded,   closed by one error block, which takes
+in use while a 10GBASE-R port is       and a block arriving in the cycle of the  the place of the first block stored from
+shifted                                change is written as it arrived, also     the cycle of the change on, also when
+                                       when the held half is the frame's start   the held half is the frame's start
+                                                                                 (sections 3.5.2 and 3.7)
+=====================================  ========================================  ========================================
 
 ECO 2 changed the behaviours below at both speed grades. Release 1.2 is
 Release 1.1 at 1.5 GHz and behaves as Release 1.1. Releases 1.1 and 1.2 stay
