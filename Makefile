@@ -23,6 +23,7 @@ include flow/grade1500/rules.mk
 include tools/equivalence.mk
 include flow/eco2/rules.mk
 include flow/eco3/rules.mk
+include flow/eco4/rules.mk
 
 # -----------------------------------------------------------------------------
 # cfe_top synthesis, with cfe_part as a black box

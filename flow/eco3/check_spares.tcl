@@ -292,11 +292,24 @@ verdict [expr {[llength $incomplete] == 0 && [llength $strays] == 0}] \
 # =============================================================================
 # Ties
 # =============================================================================
+# A used spare is held to the file of used spares instead of the tie rules.
+set used [dict create]
+if {[info exists ::env(CHECK_USED)] && $::env(CHECK_USED) ne ""} {
+    set channel [open $::env(CHECK_USED)]
+    foreach line [split [read $channel] "\n"] {
+        if {[string trim $line] eq "" || [string match #* [string trim $line]]} continue
+        dict set used [lindex $line 0] unseen
+    }
+    close $channel
+    verdict [expr {[dict size $used] > 0}] "used spares listed: [dict size $used] in $::env(CHECK_USED)"
+}
+
 set tie_bad {}
 set tied 0
 set open_bad {}
 set tiehi_bad {}
 set flop_d_bad {}
+set used_bad {}
 dict for {island cells} $islands {
     set tielo_name spare_${island}_tielo
     set tielo [$block findNet $tielo_name]
@@ -317,6 +330,13 @@ dict for {island cells} $islands {
                 if {$d ne $tielo_name} { lappend flop_d_bad "$name D on $d" }
             }
             default {
+                if {[dict exists $used $name]} {
+                    dict set used $name seen
+                    if {[output_net $inst] eq "NULL" || [llength [loads_through [output_net $inst]]] == 0} {
+                        lappend used_bad "$name listed but drives no load"
+                    }
+                    continue
+                }
                 foreach iterm [$inst getITerms] {
                     set pin [[$iterm getMTerm] getName]
                     if {[$iterm isInputSignal]} {
@@ -328,6 +348,12 @@ dict for {island cells} $islands {
             }
         }
     }
+}
+if {[dict size $used]} {
+    dict for {name state} $used {
+        if {$state ne "seen"} { lappend used_bad "$name listed but not a spare gate" }
+    }
+    verdict [expr {[llength $used_bad] == 0}] "used spares as listed: [llength [lsearch -all [dict values $used] seen]] in use, [llength $used_bad] off" $used_bad
 }
 verdict [expr {[llength $tie_bad] == 0}] "gate inputs on their island's TIELO net: $tied tied, [llength $tie_bad] off" $tie_bad
 verdict [expr {[llength $open_bad] == 0}] "gate outputs unconnected: [llength $open_bad] connected" $open_bad

@@ -34,6 +34,17 @@ foreach chain $chains($level) {
 # =============================================================================
 # Table
 # =============================================================================
+# Spares that a later metal fix uses, by instance: port and role
+set used [dict create]
+if {[info exists ::env(INVENTORY_USED)] && $::env(INVENTORY_USED) ne ""} {
+    set channel [open $::env(INVENTORY_USED)]
+    foreach line [split [read $channel] "\n"] {
+        if {[string trim $line] eq "" || [string match #* [string trim $line]]} continue
+        dict set used [lindex $line 0] "used, [lindex $line 4] [lindex $line 5]"
+    }
+    close $channel
+}
+
 set rows {}
 foreach inst [$block getInsts] {
     if {![regexp {^spare_(i[0-9]+)_([a-z0-9]+)_([0-9]+)$} [$inst getName] -> island kind n]} continue
@@ -51,6 +62,7 @@ foreach inst [$block getInsts] {
         }
         set flop [list $leaf $chain $upstream $downstream]
     }
+    if {[dict exists $used [$inst getName]]} { set flop [list [dict get $used [$inst getName]]] }
     set key [format "%s %02d %02d" $island [lsearch -exact $spare_mix $kind] $n]
     lappend rows [list $key $island $kind [$inst getName] [[$inst getMaster] getName] $x $y $flop]
 }
@@ -63,10 +75,10 @@ puts $channel "Spare cells of $::env(INVENTORY_DB): [llength $rows] cells in $is
 puts $channel "The place is the lower left corner of the cell."
 puts $channel ""
 set format "%-6s %-24s %-6s %-20s %9s %9s  %-s"
-puts $channel [format $format island instance kind master x_um y_um "leaf, chain, upstream, downstream"]
+puts $channel [format $format island instance kind master x_um y_um "leaf, chain, upstream, downstream[expr {[dict size $used] ? ", or use" : ""}]"]
 foreach row $rows {
     lassign $row key island kind name master x y flop
-    set scan [expr {[llength $flop] ? "[lindex $flop 0], chain [lindex $flop 1], [lindex $flop 2], [lindex $flop 3]" : ""}]
+    set scan [expr {[llength $flop] == 4 ? "[lindex $flop 0], chain [lindex $flop 1], [lindex $flop 2], [lindex $flop 3]" : [lindex $flop 0]}]
     puts $channel [string trimright [format $format $island $name $kind $master [format %.3f $x] [format %.3f $y] $scan]]
 }
 close $channel
