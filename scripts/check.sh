@@ -121,6 +121,7 @@ step   eco1_applied       make check-eco1-applied
 step   eco1_applied_fault make check-eco1-applied-fault
 shared eco2_sources       make eco2-sources
 step   eco3_sources       make eco3-sources
+step   eco4_sources       make eco4-sources
 shared part_flow          make part
 echo "$((SECONDS - serial_start))" > "$logs/time_serial.txt"
 
@@ -128,7 +129,7 @@ echo "$((SECONDS - serial_start))" > "$logs/time_serial.txt"
 # ECO 2 and ECO 3 of one grade
 # ----------------------------------------------------------------------------
 # eco2_steps SUFFIX GRADE and eco3_steps SUFFIX GRADE, with "" "" for
-# 1.35 GHz and _1500 -1500 for 1.5 GHz
+# 1.35 GHz and _1500 -1500 for 1.5 GHz, and eco4_steps likewise
 eco2_steps() {
     local suffix=$1
     local grade=$2
@@ -161,6 +162,24 @@ eco3_steps() {
     step eco3${suffix}_early_top      make early-eco3-top${grade}
 }
 
+# The used-spare fault and the failing proof of the start netlist are made on
+# the 1.35 GHz partition only; the proof's fault runs in make signoff, since
+# it takes about 17 minutes to give up.
+eco4_steps() {
+    local suffix=$1
+    local grade=$2
+    step eco4${suffix}_part           make eco4-part${grade}
+    step eco4${suffix}_floorplan      make check-floorplan-eco4-part${grade}
+    step eco4${suffix}_spares_part    make check-spares-eco4-part${grade}
+    if [ -z "$suffix" ]; then
+        step eco4_spares_fault        make check-spares-eco4-fault
+    fi
+    step eco4${suffix}_equiv          make equivalence-eco4-part${grade}
+    step eco4${suffix}_top            make eco4-top${grade}
+    step eco4${suffix}_same           make check-same-eco4${grade}
+    step eco4${suffix}_early_part     make early-eco4-part${grade}
+}
+
 # ----------------------------------------------------------------------------
 # 1.35 GHz chain
 # ----------------------------------------------------------------------------
@@ -188,9 +207,10 @@ chain_1350() {
     step eco1_early_top  make eco1-early-top
     step eco1_notch      make eco1-gds-notch
 
-    # ECO 2 and ECO 3
+    # ECO 2 to ECO 4
     eco2_steps "" ""
     eco3_steps "" ""
+    eco4_steps "" ""
 }
 
 # ----------------------------------------------------------------------------
@@ -210,9 +230,10 @@ chain_1500() {
     step g1500_early_top      make early-top-1500
     step g1500_notch          make g1500-gds-notch
 
-    # ECO 2 and ECO 3
+    # ECO 2 to ECO 4
     eco2_steps _1500 -1500
     eco3_steps _1500 -1500
+    eco4_steps _1500 -1500
 }
 
 # ----------------------------------------------------------------------------
@@ -220,38 +241,35 @@ chain_1500() {
 # ----------------------------------------------------------------------------
 # These runs build nothing, so they take no make lock. A sign-off run exits
 # 0 on PASS, OPEN and PARTIAL alike. On two cores bench_top, with its
-# mutants, took about 600 s, each ECO 2 bench about 400 s, each ECO 3 bench
-# 550 to 700 s and each other run about a minute in a trial of the whole
-# set. The runs are spread over the groups by these times so that the
-# groups end close together.
+# mutants, took about 600 s, each ECO 3 bench 550 to 700 s and each other
+# release run about a minute in a trial of the whole set; the ECO 4 benches
+# are taken as the ECO 3 ones. The bench runs of Releases 1.1 to 1.3 (ECO 1
+# and ECO 2) and of Release 1.4's tops are left to the sign-off sequences of
+# those releases, whose benches are locked, to keep the run near 30 minutes.
 function_1() {
     local jobs=(-j "$function_width")
     step bench_top            signoff run signoff/cfe_top.toml            "${jobs[@]}" --only lock,design,bench,mutants,coverage --out build/signoff/check_top_function
-    step eco3_1500_bench_top  signoff run signoff/cfe_top_1500_eco3.toml  "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_1500_eco3_function
-    step bench_part           signoff run signoff/cfe_part.toml           "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_function
-    step eco1_bench_part      signoff run signoff/cfe_part_eco1.toml      "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_eco1_function
+    step eco4_1500_bench_top  signoff run signoff/cfe_top_1500_eco4.toml  "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_1500_eco4_function
 }
 
 function_2() {
     local jobs=(-j "$function_width")
-    step eco2_bench_part      signoff run signoff/cfe_part_eco2.toml      "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_eco2_function
-    step eco2_bench_top       signoff run signoff/cfe_top_eco2.toml       "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_eco2_function
-    step eco1_bench_top       signoff run signoff/cfe_top_eco1.toml       "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_eco1_function
-    step g1500_bench_part     signoff run signoff/cfe_part_1500.toml      "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_1500_function
-    step g1500_bench_top      signoff run signoff/cfe_top_1500.toml       "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_1500_function
+    step eco4_bench_part      signoff run signoff/cfe_part_eco4.toml      "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_eco4_function
+    step eco3_bench_part      signoff run signoff/cfe_part_eco3.toml      "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_eco3_function
+    step bench_part           signoff run signoff/cfe_part.toml           "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_function
 }
 
 function_3() {
     local jobs=(-j "$function_width")
-    step eco2_1500_bench_part signoff run signoff/cfe_part_1500_eco2.toml "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_1500_eco2_function
-    step eco2_1500_bench_top  signoff run signoff/cfe_top_1500_eco2.toml  "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_1500_eco2_function
+    step eco4_1500_bench_part signoff run signoff/cfe_part_1500_eco4.toml "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_1500_eco4_function
     step eco3_1500_bench_part signoff run signoff/cfe_part_1500_eco3.toml "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_1500_eco3_function
+    step g1500_bench_part     signoff run signoff/cfe_part_1500.toml      "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_1500_function
 }
 
 function_4() {
     local jobs=(-j "$function_width")
-    step eco3_bench_part      signoff run signoff/cfe_part_eco3.toml      "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_eco3_function
-    step eco3_bench_top       signoff run signoff/cfe_top_eco3.toml       "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_eco3_function
+    step eco4_bench_top       signoff run signoff/cfe_top_eco4.toml       "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_eco4_function
+    step g1500_bench_top      signoff run signoff/cfe_top_1500.toml       "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_1500_function
 }
 
 # ----------------------------------------------------------------------------

@@ -210,6 +210,27 @@ early-eco4-top-1500:
 	signoff run signoff/cfe_top_1500_eco4.toml --early $(ECO4_TOP_1500_DIR)/9_eco.def --out build/signoff/early_cfe_top_1500_eco4
 
 # -----------------------------------------------------------------------------
+# Start databases of the tops' frozen checks
+# -----------------------------------------------------------------------------
+# Release 1.4's routed top DEF read into a database of the timer's schema,
+# as for ECO 3.
+.PHONY: eco4-top-start eco4-top-1500-start
+eco4-top-start: $(ECO4_TOP_DIR)/start/9_eco.odb
+eco4-top-1500-start: $(ECO4_TOP_1500_DIR)/start/9_eco.odb
+
+$(ECO4_TOP_DIR)/start/9_eco.odb: $(ECO3_TOP_DIR)/9_eco.def $(ECO3_PART_DIR)/cfe_part.lef flow/eco1/start_db.tcl
+	@mkdir -p $(@D) $(ECO4_TOP_DIR)/logs
+	START_DEF=$(ECO3_TOP_DIR)/9_eco.def START_DB=$@ PART_LEF=$(ECO3_PART_DIR)/cfe_part.lef \
+	  $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(ECO4_TOP_DIR)/logs/start_db.log \
+	  flow/eco1/start_db.tcl > /dev/null || { tail -30 $(ECO4_TOP_DIR)/logs/start_db.log; exit 1; }
+
+$(ECO4_TOP_1500_DIR)/start/9_eco.odb: $(ECO3_TOP_1500_DIR)/9_eco.def $(ECO3_PART_1500_DIR)/cfe_part.lef flow/eco1/start_db.tcl
+	@mkdir -p $(@D) $(ECO4_TOP_1500_DIR)/logs
+	START_DEF=$(ECO3_TOP_1500_DIR)/9_eco.def START_DB=$@ PART_LEF=$(ECO3_PART_1500_DIR)/cfe_part.lef \
+	  $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(ECO4_TOP_1500_DIR)/logs/start_db.log \
+	  flow/eco1/start_db.tcl > /dev/null || { tail -30 $(ECO4_TOP_1500_DIR)/logs/start_db.log; exit 1; }
+
+# -----------------------------------------------------------------------------
 # Drop-in checks
 # -----------------------------------------------------------------------------
 # Each grade's ECO 4 partition and top must keep the abstracts of the same
@@ -229,3 +250,30 @@ check-same-eco4-1500:
 	$(call g1500_same,eco4_1500/banks,$(ECO3_PART_1500_DIR)/9_eco.def,$(ECO4_PART_1500_DIR)/9_eco.def,$(g1500_macro_lines))
 	$(call g1500_same,eco4_1500/partitions,$(ECO3_TOP_1500_DIR)/9_eco.def,$(ECO4_TOP_1500_DIR)/9_eco.def,$(g1500_macro_lines))
 include flow/eco4/checks.mk
+
+# -----------------------------------------------------------------------------
+# Layout pictures
+# -----------------------------------------------------------------------------
+# The routed 1.35 GHz top of Release 1.5, and its partition with the spare
+# islands and the spares that ECO 4 uses marked. The drawing tool reads DEF.
+ECO4_TOP_PICTURE  := doc/images/cfe_top_eco4_routed.png
+ECO4_PART_PICTURE := doc/images/cfe_part_eco4_spares.png
+
+.PHONY: eco4-pictures
+eco4-pictures: $(ECO4_TOP_PICTURE) $(ECO4_PART_PICTURE)
+
+$(ECO4_TOP_PICTURE): $(ECO4_TOP_DIR)/9_eco.def $(ECO4_PART_DIR)/cfe_part.lef flow/eco4/picture.tcl flow/eco4/picture.py
+	@mkdir -p $(@D) $(ECO4_TOP_DIR)/logs
+	PICTURE_DEF=$(ECO4_TOP_DIR)/9_eco.def PICTURE_LEF=$(ECO4_PART_DIR)/cfe_part.lef PICTURE_FULL=$(ECO4_TOP_DIR)/9_eco_full.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(ECO4_TOP_DIR)/logs/picture.log \
+	  flow/eco4/picture.tcl > /dev/null || { tail -30 $(ECO4_TOP_DIR)/logs/picture.log; exit 1; }
+	PICTURE_FULL=$(ECO4_TOP_DIR)/9_eco_full.png PICTURE_PNG=$@ PICTURE_SHRINK=5 $(PICTURE_PYTHON) flow/eco4/picture.py
+
+$(ECO4_PART_PICTURE): $(ECO4_PART_DIR)/9_eco.def $(ECO4_PART_DIR)/used_spares.txt flow/eco4/picture.tcl flow/eco4/picture.py
+	@mkdir -p $(@D) $(ECO4_PART_DIR)/logs
+	PICTURE_DEF=$(ECO4_PART_DIR)/9_eco.def PICTURE_RESOLUTION=0.025 PICTURE_MARKS=$(ECO4_PART_DIR)/picture_spares.txt \
+	  PICTURE_FULL=$(ECO4_PART_DIR)/9_eco_full.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(ECO4_PART_DIR)/logs/picture.log \
+	  flow/eco4/picture.tcl > /dev/null || { tail -30 $(ECO4_PART_DIR)/logs/picture.log; exit 1; }
+	PICTURE_FULL=$(ECO4_PART_DIR)/9_eco_full.png PICTURE_PNG=$@ PICTURE_SHRINK=3 PICTURE_MARKS=$(ECO4_PART_DIR)/picture_spares.txt \
+	  PICTURE_USED_SPARES=$(ECO4_PART_DIR)/used_spares.txt $(PICTURE_PYTHON) flow/eco4/picture.py
