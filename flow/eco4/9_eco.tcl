@@ -41,9 +41,26 @@ dict set pin_slacks start [eco4_pin_slacks $touched $scan_controls $cts_corners]
 set before [eco1_net_pins $block]
 global_route -start_incremental
 
-set used {}
+# The port whose loads have the least setup slack before the fix takes its
+# spares first, since both ports draw on the islands between their banks.
+set order {}
 dict for {port entry} $eco4_plan {
-    lappend used {*}[eco4_fix_port $block $port $entry]
+    set least 1e9
+    foreach move [dict get $entry moves] {
+        set slack [dict get $pin_slacks start [lindex $move 0]/[lindex $move 1] ss setup]
+        if {$slack ne "inf" && $slack < $least} { set least $slack }
+    }
+    lappend order [list $port $least]
+}
+# Setup slack before the fix under which a load keeps the fix's last gate
+# to itself (ps). The fix's gates and wire cost about 100 ps on the worst
+# load of the first run at 1.5 GHz.
+set eco4_alone_slack 150.0
+
+set used {}
+foreach item [lsort -real -index 1 $order] {
+    set port [lindex $item 0]
+    lappend used {*}[eco4_fix_port $block $port [dict get $eco4_plan $port] [dict get $pin_slacks start]]
 }
 puts "eco4: [llength $used] spares used"
 

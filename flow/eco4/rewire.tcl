@@ -39,38 +39,110 @@ proc eco4_centre {items} {
     return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
-# Unused spare of a kind nearest to a point (Manhattan). A spare is unused
-# while its output drives nothing.
-proc eco4_nearest_spare {block kind point} {
-    lassign $point x y
-    set best ""
-    set best_distance 0
+# Unused spares of a kind, with their centres
+proc eco4_free_spares {block kind} {
+    set free {}
     foreach inst [$block getInsts] {
         if {![regexp "^spare_i\[0-9\]+_${kind}_\[0-9\]+\$" [$inst getName]]} continue
         if {[[$inst findITerm Y] getNet] ne "NULL"} continue
-        lassign [eco4_centre [list $inst]] sx sy
-        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
+        lappend free [list $inst {*}[eco4_centre [list $inst]]]
+    }
+    return $free
+}
+
+# Half perimeter of a set of points
+proc eco4_span {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Spares for a netlist of gates. Each gate is {role kind inputs loads},
+# where an input is a release net or the role of an earlier gate, and loads
+# are the release cells that the gate drives. Every gate starts on the unused spare of its kind nearest
+# to its fixed pins, and then each in turn takes the unused spare that gives
+# the shortest wire over all the fix's nets, until no move shortens it.
+proc eco4_choose {block gates} {
+    set fixed [dict create]
+    foreach gate $gates {
+        lassign $gate role kind inputs
+        foreach {pin input} $inputs {
+            if {[string match net:* $input]} {
+                set net [string range $input 4 end]
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} { dict lappend fixed $role [eco4_centre [list [$iterm getInst]]] }
+                }
+            }
         }
     }
-    if {$best eq ""} { error "eco4: no unused $kind spare left" }
-    return $best
+    set load_points [dict create]
+    foreach gate $gates {
+        dict set load_points [lindex $gate 0] [lmap inst [lindex $gate 3] {eco4_centre [list $inst]}]
+    }
+
+    set free [dict create]
+    set place [dict create]
+    set chosen [dict create]
+    foreach gate $gates {
+        lassign $gate role kind
+        if {![dict exists $free $kind]} { dict set free $kind [eco4_free_spares $block $kind] }
+        set anchor [expr {[dict exists $fixed $role] ? [lindex [dict get $fixed $role] 0] : [lindex [concat {*}[dict values $load_points]] 0]}]
+        set best ""
+        foreach candidate [dict get $free $kind] {
+            lassign $candidate inst x y
+            if {$inst in [dict values $chosen]} continue
+            set distance [expr {abs($x - [lindex $anchor 0]) + abs($y - [lindex $anchor 1])}]
+            if {$best eq "" || $distance < $best_distance} { set best $candidate; set best_distance $distance }
+        }
+        if {$best eq ""} { error "eco4: no unused $kind spare left" }
+        dict set chosen $role [lindex $best 0]
+        dict set place $role [lrange $best 1 2]
+    }
+    for {set pass 0} {$pass < 10} {incr pass} {
+        set moved 0
+        foreach gate $gates {
+            lassign $gate role kind
+            set length [eco4_wire $gates $place $fixed $load_points]
+            foreach candidate [dict get $free $kind] {
+                lassign $candidate inst x y
+                if {$inst in [dict values $chosen]} continue
+                set trial [dict replace $place $role [list $x $y]]
+                set trial_length [eco4_wire $gates $trial $fixed $load_points]
+                if {$trial_length < $length} {
+                    set length $trial_length
+                    set place $trial
+                    dict set chosen $role $inst
+                    set moved 1
+                }
+            }
+        }
+        if {!$moved} break
+    }
+    return $chosen
+}
+
+# Wire of the fix's nets: each gate's output with the gates or loads that
+# it feeds, and each release net with the gate that it feeds
+proc eco4_wire {gates place fixed load_points} {
+    set length 0
+    foreach gate $gates {
+        set role [lindex $gate 0]
+        set points [list [dict get $place $role]]
+        foreach other $gates {
+            if {$role in [dict values [lindex $other 2]]} { lappend points [dict get $place [lindex $other 0]] }
+        }
+        lappend points {*}[dict get $load_points $role]
+        if {[llength $points] > 1} { incr length [eco4_span $points] }
+        if {[dict exists $fixed $role]} {
+            foreach point [dict get $fixed $role] { incr length [eco4_span [list $point [dict get $place $role]]] }
+        }
+    }
+    return $length
 }
 
 # One spare gate: inputs leave the island's TIELO net, and the output drives
 # a new net.
-proc eco4_gate {block port role kind inputs {beside {}}} {
-    set places {}
-    foreach net [dict values $inputs] {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { lappend places [$iterm getInst] }
-        }
-    }
-    lappend places {*}$beside
-    set spare [eco4_nearest_spare $block $kind [eco4_centre $places]]
-
+proc eco4_join {block port role spare inputs} {
     # Spares are dont_touch against repair, so the flag is lifted for the
     # rewiring only.
     $spare setDoNotTouch 0
@@ -94,7 +166,7 @@ proc eco4_gate {block port role kind inputs {beside {}}} {
 # The owed term and error_owed of one port, and the moved loads of the
 # error_pending flop. Register outputs are QN, so the gates work on
 # inverted inputs.
-proc eco4_fix_port {block port entry} {
+proc eco4_fix_port {block port entry start_slacks} {
     set ::eco4_used {}
     set flop [$block findInst [dict get $entry flop]]
     if {$flop eq "NULL"} { error "eco4: no flop [dict get $entry flop]" }
@@ -105,40 +177,69 @@ proc eco4_fix_port {block port entry} {
     set proto0_n   [eco4_output [eco4_register $block "$port.u_classifier.adapt_proto\[0\]"]]
     set proto1_n   [eco4_output [eco4_register $block "$port.u_classifier.adapt_proto\[1\]"]]
 
-    # Loads to move, checked against the flop's buffer tree
+    # Loads to move, checked against the flop's buffer tree, with their
+    # setup slack at SS before the fix
     set moves {}
-    set loads {}
     foreach move [dict get $entry moves] {
         lassign $move name pin sign
         set inst [$block findInst $name]
         if {$inst eq "NULL"} { error "eco4: no cell $name" }
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco4: $name/$pin is not connected" }
-        lappend moves [list $iterm $sign]
-        lappend loads $inst
+        set slack [dict get $start_slacks $name/$pin ss setup]
+        lappend moves [list $iterm $sign $inst [expr {$slack eq "inf" ? 1e9 : $slack}]]
     }
 
-    # owed = shifted & ~realign & (in_frame | held_end), with realign the
-    # protocol code 1. The adapt_proto flops launch the latest input, so
-    # they enter the last AO21, two gates before the loads.
-    set clear  [eco4_gate $block $port frame_clear ao21 [dict create A1 $in_frame_n A2 $held_end_n B $shifted_n]]
-    set proto0 [eco4_gate $block $port proto0 inv [dict create A $proto0_n]]
-    set owed_n [eco4_gate $block $port owed_n ao21 [dict create A1 $proto1_n A2 $proto0 B $clear] $loads]
-
-    # error_owed = error_pending | owed, in the polarity each load reads
-    set signs [lsort -unique [lmap move $moves {lindex $move 1}]]
-    set targets [dict create]
-    if {1 in $signs} {
-        dict set targets 1 [eco4_gate $block $port error_owed nand2 [dict create A $pending_n B $owed_n] $loads]
-    }
-    if {0 in $signs} {
-        dict set targets 0 [eco4_gate $block $port error_owed_n and2 [dict create A $pending_n B $owed_n] $loads]
-    }
+    # error_owed = error_pending | owed, owed = shifted & ~realign &
+    # (in_frame | held_end), with realign the protocol code 1 (adapt_proto
+    # 01). On the flops' QN outputs that is
+    #   error_owed = ~(pending_n & clear | pending_n & proto1_n & proto0)
+    #   clear      = shifted_n | in_frame_n & held_end_n
+    # so the adapt_proto flops, which launch latest, are two gates from the
+    # loads. Loads that read the inverse take error_owed through an inverter.
+    set gates [list \
+        [list frame_clear ao21 [list A1 net:$in_frame_n A2 net:$held_end_n B net:$shifted_n] {}] \
+        [list proto0 inv [list A net:$proto0_n] {}] \
+        [list pending_proto1 and2 [list A net:$pending_n B net:$proto1_n] {}]]
+    # A load whose setup slack before the fix is under eco4_alone_slack
+    # keeps error_owed to itself, and the port's other loads of that
+    # polarity take it through a spare BUFx2, so that the AOI22 drives one
+    # load on the critical path.
+    set targets {}
+    set loads [dict create 0 {} 1 {} buffered {}]
+    set critical [lindex [lsort -real -index 3 [lsearch -all -inline -index 1 $moves 1]] 0]
+    set alone [expr {[llength $critical] && [lindex $critical 3] < $::eco4_alone_slack
+                     && [llength [lsearch -all -index 1 $moves 1]] > 1}]
     foreach move $moves {
-        lassign $move iterm sign
+        lassign $move iterm sign inst slack
+        if {$sign && $alone && $iterm ne [lindex $critical 0]} {
+            set role error_owed_buffered
+            dict lappend loads buffered $inst
+        } else {
+            set role [expr {$sign ? "error_owed" : "error_owed_n"}]
+            dict lappend loads $sign $inst
+        }
+        lappend targets [list $iterm $role]
+    }
+    lappend gates [list error_owed aoi22 [list A1 net:$pending_n A2 frame_clear B1 pending_proto1 B2 proto0] [dict get $loads 1]]
+    if {[llength [dict get $loads buffered]]} { lappend gates [list error_owed_buffered buf [list A error_owed] [dict get $loads buffered]] }
+    if {[llength [dict get $loads 0]]} { lappend gates [list error_owed_n inv [list A error_owed] [dict get $loads 0]] }
+    set chosen [eco4_choose $block $gates]
+
+    set nets [dict create]
+    foreach gate $gates {
+        lassign $gate role kind inputs
+        set pins [dict create]
+        foreach {pin input} $inputs {
+            dict set pins $pin [expr {[string match net:* $input] ? [string range $input 4 end] : [dict get $nets $input]}]
+        }
+        dict set nets $role [eco4_join $block $port $role [dict get $chosen $role] $pins]
+    }
+    foreach target $targets {
+        lassign $target iterm role
         if {[[$iterm getInst] isDoNotTouch]} { error "eco4: [[$iterm getInst] getName] is dont_touch" }
         $iterm disconnect
-        $iterm connect [dict get $targets $sign]
+        $iterm connect [dict get $nets $role]
     }
     puts "eco4: $port moved [llength $moves] loads of [$pending_n getName]"
     return $::eco4_used
