@@ -1493,3 +1493,161 @@ parasitics (run R41) gives the SLVT cells 25.6 uW of leakage at 1.35 GHz and
 668 uW and 738 uW with the banks. Even at SS, 110 uW is small beside the
 partition's 49.25 mW at the sign-off workload. Release 1.3 is not changed
 for it, and ECO 3 adds only LVT cells.
+
+16. ECO 4 (Release 1.5)
+=======================
+
+Release 1.5 is a metal-only functional fix of Release 1.4 at both speed
+grades. A port that is shifted in the first cycle in which the protocol in
+use is not 10GBASE-R now owes one error block when a frame is open in the
+written stream or the held half continues a frame, so the mapper reads the
+cut frame as ended by an error (interface specification, sections 3.5.2 and
+3.7). No register, field or count is added. Every cell of Release 1.4, fill
+and spares included, keeps its place, size and kind, and only wires and vias
+change, so each grade of Release 1.5 is a drop-in for the same grade of
+Release 1.4. The sources are three patches in ``eco/eco4`` (RTL, model and
+bench), which make applies after ECO 3's to a copy under ``build/eco4``. The
+stage's scripts are in ``flow/eco4/``.
+
+16.1 Logic and where it joins
+-----------------------------
+
+The owed term reads registers that exist already: the realigner's
+``shifted`` and ``held_end``, the written stream's ``in_frame``, and the
+classifier's ``adapt_proto``, whose code 1 is 10GBASE-R (``realign``).
+
+   owed       = shifted & ~realign & (in_frame | held_end)
+   error_owed = error_pending | owed
+
+The port reads ``error_owed`` wherever it read ``error_pending`` for
+function: the write multiplexer's select, the pending logic of both fill
+outcomes and the idle accounting. The ``closing`` request and the scan hop
+keep the flop's own output. In the netlist that splits the flop's output
+net. The loads that move are found by ``flow/eco4/plan.py`` from the start
+netlist and the cells' Liberty functions: a load stays on the flop when its
+output, or a net further on whose cone reads only ``enable``, ``fill[8]``,
+``in_gap``, the descrambler's ``out_valid`` and ``error_pending``, computes
+``closing`` or the valid that ``closing`` joins. A buffer of the flop's tree
+whose loads all move is moved at its input. The counts are listed in the
+table below.
+
+===========================  ==================  ==================
+Loads of ``error_pending``   1.35 GHz grade      1.5 GHz grade
+===========================  ==================  ==================
+port 0: kept, moved          2 closing, 1 scan;  2 closing, 1 scan;
+                             7 moved             9 moved
+port 1: kept, moved          2 closing, 1 scan;  1 closing, 1 scan;
+                             8 moved             5 moved
+===========================  ==================  ==================
+
+16.2 Mapping onto spares
+------------------------
+
+The flops have QN outputs only, so the fix is written on inverted inputs and
+mapped as four or five spare gates a port.
+
+=====================  ======  ===============================================
+Gate                   Spare   Function
+=====================  ======  ===============================================
+``frame_clear``        AO21    ``shifted_n | in_frame_n & held_end_n``
+``proto0``             INV     ``adapt_proto[0]``
+``pending_proto1``     AND2    ``error_pending_n & adapt_proto_n[1]``
+``error_owed``         AOI22   ``~(error_pending_n & frame_clear |
+                               pending_proto1 & proto0)``
+``error_owed_n``       INV     inverse, for loads that read the flop's QN
+``error_owed_buffered``BUFx2   ``error_owed`` for the other loads of a port
+                               whose worst load has less than 150 ps of setup
+                               slack before the fix
+=====================  ======  ===============================================
+
+The ``adapt_proto`` flops launch latest, so they are two gates from the
+loads. The spares are chosen by ``flow/eco4/rewire.tcl`` from the unused
+spares of each kind: each gate starts on the spare nearest to its fixed
+pins, and then each in turn takes the spare that gives the shortest wire
+over all the fix's nets, until none is shorter. The port with the least
+slack at its loads chooses first, since both ports draw on the islands
+between their banks. The script finds every object by query and changes
+nothing but spare inputs moved off their island's TIELO net, the new nets
+of the spare outputs, and the moved loads. The used spares are written to
+``used_spares.txt`` in the stage's folder, which the spare check, the
+inventory and the partition picture read. A first mapping with NAND2, NOR2,
+INV and OR2 on the nearest spares left the 1.5 GHz grade at -58.4 ps of
+setup at SS. The spares used are listed in the table below.
+
+==========  ============================================  ============================================
+Port        1.35 GHz grade                                1.5 GHz grade
+==========  ============================================  ============================================
+port 0      island i07: AO21, INV, AND2, AOI22, INV       island i07: AO21, INV, AND2, AOI22, INV
+port 1      island i08: AO21, INV, AND2, AOI22, INV       island i08: AO21, INV, AND2, AOI22;
+                                                          island i07: BUFx2
+==========  ============================================  ============================================
+
+16.3 Slack at the touched pins
+------------------------------
+
+The stage times both modes at SS and FF at the start, on global routes and
+after routing, and records the worst setup and hold slack through every pin
+that the fix touches (the six register outputs of each port and every moved
+load) in ``reports/9_eco_pins.rpt``. The worst figures are listed in the
+table below, in picoseconds.
+
+=================================  ==========================  ==========================
+Pin, check                         1.35 GHz: start, routed     1.5 GHz: start, routed
+=================================  ==========================  ==========================
+worst setup at SS                  54.2, 32.7 (port 0 proto)   18.6 → 3.2 (port 1 proto);
+                                                               ``eco2_10441/A2`` 90.8 → 1.5
+worst hold at FF                   13.8, 15.3 (port 0          15.5, 17.1 (port 1 proto)
+                                   ``in_frame``)
+partition worst setup at SS        31.5, 31.5                  13.4, 1.5
+partition worst hold at FF         7.1, 7.0                    9.8, 9.8
+=================================  ==========================  ==========================
+
+At 1.5 GHz the fix sits on the write data path of port 1, from
+``adapt_proto`` and ``in_frame`` through the write select into the bank's
+write data, whose slack before the fix was 90.8 ps at the moved pin. The
+mapping above leaves +1.5 ps at SS on the stage's own timing. The partition
+is otherwise unchanged, and the top keeps its layout.
+
+16.4 Frozen check and goals
+---------------------------
+
+Each partition configuration compares the final DEF with the grade's
+Release 1.4 partition and keeps ``base_layers``, ports, pins, pin order,
+outline and placement. The goals are cells added, removed, moved and
+resized 0, and ``nets_rerouted`` at most 60. The stage counts rerouted nets
+from the DEFs as the frozen check does (``flow/eco4/rerouted.py``: every net
+whose wires differ from the start, new nets included). The count was taken
+before the first sign-off run and is 31 and 32 nets for the final mapping (35
+and 38 for the first), so the bound keeps about 25 nets for a repair that
+changes spares. Each top configuration keeps the netlist, clock tree,
+``base_layers``, placement, ports, pins, pin order and outline against the
+grade's Release 1.4 top, and every frozen figure has a goal of 0. The top's
+ECO 4 stage writes the Release 1.4 database as it stands, and its DEF is
+the same file as Release 1.4's.
+
+16.5 Masks
+----------
+
+``flow/eco4/masks.py`` compares the GDS of each level and grade with
+Release 1.4's, layer by layer, and lists the layers whose shapes differ. A
+base layer in that list stops the hand-off. The lists are part of the
+hand-off views (``masks_part.txt`` and ``masks_top.txt``).
+
+16.6 A fix that cannot close in metal
+-------------------------------------
+
+A miss is repaired in metal only: another spare that is nearer, a spare
+BUFx2 on a long net, or other layers for a wire. No cell is added, removed,
+moved or resized, and no base layer changes. A grade that cannot close so
+keeps its ECO 4 configurations in ``signoff/pending`` with the figure and
+cause, and is not released at that grade. A base-layer change would be a
+new release of its own, with its own frozen table.
+
+16.7 Scan chains
+----------------
+
+ECO 3 left the partition's two chains 6 flops apart (1,016 and 1,022), and
+its floorplan check allows up to 11. A tester shifts every pattern for as
+many cycles as the longest chain, so the spread costs 3 shift cycles a
+pattern against balanced chains of 1,019 (0.3%, 30 ns at the 100 MHz shift
+clock), and at most 6 cycles at the allowed spread. ECO 4 changes no chain.

@@ -4,7 +4,9 @@
 # Usage: masks.py BEFORE_GDS AFTER_GDS LAYER_PROPERTIES OUT
 #
 # Each layer is flattened from the top cell of both files and compared by
-# XOR. Layers that route no signal in this flow are marked as base layers.
+# XOR. Metal and via layers from M1 and V1 up are metal masks; the layers
+# below them (wells, fins, gates, active, selects, local interconnect and V0)
+# are base layers.
 
 import re
 import sys
@@ -18,8 +20,9 @@ for name, source in re.findall(r'<name>([^<]*)</name>\s*<source>([^<@]*)@', open
     layer, datatype = (int(value) for value in source.split('/'))
     names[(layer, datatype)] = ' '.join(name.split()[3:]) or name.strip()
 
-# Metal and via layers of the routing stack, M2 and up (LEF names)
-routing = {20, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70, 75, 80, 85, 90}
+# Base layers of the kit's layer properties: well, fin, gate, dummy, gate
+# cut, active, N and P select, LIG, LISD and V0
+base_layers = {1, 2, 7, 8, 10, 11, 12, 13, 16, 17, 18}
 
 
 def layers(path):
@@ -49,7 +52,7 @@ for key in sorted(set(before) | set(after)):
     difference = first ^ second
     if difference.is_empty():
         continue
-    kind = 'routing' if key[0] in routing else 'base'
+    kind = 'base' if key[0] in base_layers else 'metal'
     rows.append((key, names.get(key, '-'), kind, first.count(), second.count(), difference.area() * dbu * dbu))
 
 with open(out_path, 'w') as out:
