@@ -243,33 +243,52 @@ chain_1500() {
 # 0 on PASS, OPEN and PARTIAL alike. On two cores bench_top, with its
 # mutants, took about 600 s, each ECO 3 bench 550 to 700 s and each other
 # release run about a minute in a trial of the whole set; the ECO 4 benches
-# are taken as the ECO 3 ones. The bench runs of Releases 1.1 to 1.3 (ECO 1
-# and ECO 2) and of Release 1.4's tops are left to the sign-off sequences of
-# those releases, whose benches are locked, to keep the run near 30 minutes.
+# are taken as the ECO 3 ones. The bench runs of Releases 1.1 to 1.4 (ECO 1
+# to ECO 3) are left to the sign-off sequences of those releases, whose
+# benches are locked and which the ECO 4 bench extends, to keep the run near
+# 30 minutes.
+# A bench compile of the ECO 4 sources takes up to about 10 GB, so at most
+# bench_slots bench runs go at once, whatever the groups: four at once were
+# killed for memory in a trial beside other runs.
+bench_slots=3
+bench() {
+    local slot
+    while :; do
+        for (( slot = 1; slot <= bench_slots; slot++ )); do
+            exec 7>> "$logs/bench_slot_$slot.lock"
+            if flock -n 7; then
+                step "$@"
+                exec 7>&-
+                return
+            fi
+            exec 7>&-
+        done
+        sleep 5
+    done
+}
+
 function_1() {
     local jobs=(-j "$function_width")
-    step bench_top            signoff run signoff/cfe_top.toml            "${jobs[@]}" --only lock,design,bench,mutants,coverage --out build/signoff/check_top_function
-    step eco4_1500_bench_top  signoff run signoff/cfe_top_1500_eco4.toml  "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_1500_eco4_function
+    bench bench_top            signoff run signoff/cfe_top.toml            "${jobs[@]}" --only lock,design,bench,mutants,coverage --out build/signoff/check_top_function
+    bench eco4_1500_bench_top  signoff run signoff/cfe_top_1500_eco4.toml  "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_1500_eco4_function
 }
 
 function_2() {
     local jobs=(-j "$function_width")
-    step eco4_bench_part      signoff run signoff/cfe_part_eco4.toml      "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_eco4_function
-    step eco3_bench_part      signoff run signoff/cfe_part_eco3.toml      "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_eco3_function
-    step bench_part           signoff run signoff/cfe_part.toml           "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_function
+    bench eco4_bench_part      signoff run signoff/cfe_part_eco4.toml      "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_eco4_function
+    bench bench_part           signoff run signoff/cfe_part.toml           "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_function
 }
 
 function_3() {
     local jobs=(-j "$function_width")
-    step eco4_1500_bench_part signoff run signoff/cfe_part_1500_eco4.toml "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_1500_eco4_function
-    step eco3_1500_bench_part signoff run signoff/cfe_part_1500_eco3.toml "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_1500_eco3_function
-    step g1500_bench_part     signoff run signoff/cfe_part_1500.toml      "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_1500_function
+    bench eco4_1500_bench_part signoff run signoff/cfe_part_1500_eco4.toml "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_1500_eco4_function
+    bench g1500_bench_part     signoff run signoff/cfe_part_1500.toml      "${jobs[@]}" --only lock,design,bench --out build/signoff/check_part_1500_function
 }
 
 function_4() {
     local jobs=(-j "$function_width")
-    step eco4_bench_top       signoff run signoff/cfe_top_eco4.toml       "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_eco4_function
-    step g1500_bench_top      signoff run signoff/cfe_top_1500.toml       "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_1500_function
+    bench eco4_bench_top       signoff run signoff/cfe_top_eco4.toml       "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_eco4_function
+    bench g1500_bench_top      signoff run signoff/cfe_top_1500.toml       "${jobs[@]}" --only lock,design,bench --out build/signoff/check_top_1500_function
 }
 
 # ----------------------------------------------------------------------------
