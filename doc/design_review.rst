@@ -466,17 +466,32 @@ the table below with the test or run that covers each.
      - high
      - Three insertion points of the owed term compute different functions. On the write select alone, a port shifted inside a frame that sees a write of ``FORCE_PROTO`` in a cycle with no arriving block (about 88% of changes at 1.35 GHz) stores nothing, ``shifted`` clears, and the cut frame stays unmarked. On the flop's D input alone, a block arriving in the cycle of the change is stored as it arrived and the error block follows it. On both, a change in the first disabled cycle turns the arriving block into the error block through the select, while the disable branch still sees ``error_pending`` = 0 and owes a closing error block, two in all.
      - The function is fixed in the RTL first. The port acts on ``error_pending | owed`` on every functional load: the write select, the pending logic of both fill outcomes and the idle accounting. The flop's scan hop and ``closing`` keep the flop's own output. Slack chooses only the spares and layers.
-     - bench checks of a change with and without an arriving block and in the first disabled cycle (exactly one error block); equivalence of each grade's ECO 4 netlist with the patched RTL. Open until run R43.
+     - ``eco2_breaks``: family change, ``FORCE`` and ``FORCE_PROTO`` writes with and without an arriving block, and a family change in the first disabled cycle (exactly one error block), each failing on Release 1.4 (R43); equivalence of each grade's ECO 4 netlist with the patched RTL, EQUIVALENT at both grades (R43).
    * - MF2
      - medium
      - After a T0 block the lower column of a ``0x33`` block is deleted, so the port is shifted holding the start half with nothing written (``in_frame`` = 0). A change of the protocol in use then discards the start, and the frame's data blocks and terminate are stored with no error block.
      - The owed term includes ``held_end``, whether the held half continues a frame (a data or start half).
-     - a bench check of a change with a start in the held half. Open until run R43.
+     - ``eco2_breaks`` ports 12 and 13, a start held after T0, by ``FORCE`` and by ``FORCE_PROTO``, failing on Release 1.4 (R43).
    * - MF3
      - low
      - The plan asked that each new check fail on Release 1.4, which cannot hold for cases whose outcome the fix does not change (an aligned port inside a frame, a port shifted in a gap with no frame open).
      - The checks are split into changed behaviour, which fails on Release 1.4 and passes on the patch, and regression, which passes on both and whose outcome the interface specification states as unchanged.
-     - the ECO 4 run record, showing each changed-behaviour check failing on Release 1.4's RTL. Open until run R43.
+     - R43, with the 18 failing lines of Release 1.4. The regressions inside a frame while aligned and in a gap while shifted pass on both releases. The four same-cycle regressions (drop, lock loss, error block already owed, core reset) are not written, a listed miss.
+   * - MF4
+     - medium
+     - Found in the stage's own runs. The stage's environment variables had the names of make variables, so make passed its own values to the layout tool and one 1.5 GHz run wrote into the 1.35 GHz folder and timed against the 1.35 GHz clock.
+     - The stage reads ``ECO4_STAGE_START``, ``ECO4_STAGE_OUT`` and ``ECO4_STAGE_PLAN``, which no makefile sets.
+     - the stage's timing report, whose start setup at 1.5 GHz is the grade's +13.4 ps (R43).
+   * - MF5
+     - high
+     - Found in the stage's own runs. A first mapping of NAND2, NOR2, INV and OR2 on the nearest spares put five gates and about 43 um of wire between ``adapt_proto`` and the write data path of port 1 at 1.5 GHz, whose slack was 90.8 ps, and left -58.4 ps of setup at SS.
+     - The owed term is folded into one AOI22 two gates from the flops, the spares are chosen by the shortest wire over the fix's nets, and the worst load keeps the AOI22 to itself with a spare BUFx2 for the rest. The stage's routed setup at SS is +1.5 ps.
+     - the stage's touched-pin report and the sign-off of the 1.5 GHz partition (R43).
+   * - MF6
+     - low
+     - The proof of Release 1.4's netlist against the patched RTL, which must fail, ends INCONCLUSIVE (no relation between the registers, 1,719 points differ) rather than NOT EQUIVALENT, after about 17 minutes.
+     - none: it is a fail, not a pass, and the proof of each ECO 4 netlist is EQUIVALENT.
+     - ``make equivalence-eco4-part-fault`` in ``make signoff`` (R43).
 
 8. Status
 =========
@@ -486,4 +501,5 @@ deletion, is removed by ECO 2 in Release 1.3, which deletes by column and
 realigns by half a block (``FIGURE bench_eth_gap_min_chars`` is 5). Releases
 1.1 and 1.2 keep it.
 
-MF1 to MF3 of section 7 stay open until run R43 has been made and recorded.
+MF1 to MF3 of section 7 are covered by run R43, except the four same-cycle
+regressions of MF3, which are not written.

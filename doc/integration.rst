@@ -465,3 +465,23 @@ instance, kind, master and place of every spare, and the leaf, chain and
 neighbours of each spare flop, written from the database by
 ``flow/eco3/inventory.tcl``) and an MD5 manifest. A metal-only fix takes
 its spares from the inventory of its level and grade.
+
+14. Release 1.5, metal-only fix
+===============================
+
+Release 1.5 changes only metal and vias of the partitions of both grades.
+The top's layout, every cell, the abstracts of both levels, the pins, the
+bump plan, the partition placements and the scan chains are those of
+Release 1.4, so a block integrated at Release 1.4 takes Release 1.5 by a new
+GDS, netlist, Liberty and SPEF of each level. The function changes as the
+interface specification states in sections 3.5.2 and 3.7: a frame cut by a
+change of the protocol in use while a port is shifted now ends at an error
+block before any later block is read.
+
+The masks that the fix changes are listed by level in the hand-off views
+(``masks_part.txt`` and ``masks_top.txt``). At both grades and both levels
+they are M2 to M5 and V1 to V4, and no base layer. The spare inventory of
+each partition marks the spares that ECO 4 uses with their port and role;
+every other spare keeps the rules of Release 1.4 and can serve a later fix.
+``make eco4-handoff`` and ``make eco4-handoff-1500`` build the views into
+``build/handoff_eco4`` and ``build/handoff_1500_eco4``.

@@ -1592,20 +1592,21 @@ load) in ``reports/9_eco_pins.rpt``. The worst figures are listed in the
 table below, in picoseconds.
 
 =================================  ==========================  ==========================
-Pin, check                         1.35 GHz: start, routed     1.5 GHz: start, routed
+Check                              1.35 GHz: start, routed     1.5 GHz: start, routed
 =================================  ==========================  ==========================
-worst setup at SS                  54.2, 32.7 (port 0 proto)   18.6 → 3.2 (port 1 proto);
-                                                               ``eco2_10441/A2`` 90.8 → 1.5
-worst hold at FF                   13.8, 15.3 (port 0          15.5, 17.1 (port 1 proto)
-                                   ``in_frame``)
-partition worst setup at SS        31.5, 31.5                  13.4, 1.5
-partition worst hold at FF         7.1, 7.0                    9.8, 9.8
+worst setup at SS, touched pins    +54.2, +42.4                +18.6, +1.5
+worst hold at FF, touched pins     +13.8, +15.3                +15.5, +17.1
+partition worst setup at SS        +31.5, +31.5                +13.4, +1.5
+partition worst hold at FF         +7.1, +7.0                  +9.8, +9.8
 =================================  ==========================  ==========================
 
 At 1.5 GHz the fix sits on the write data path of port 1, from
 ``adapt_proto`` and ``in_frame`` through the write select into the bank's
-write data, whose slack before the fix was 90.8 ps at the moved pin. The
-mapping above leaves +1.5 ps at SS on the stage's own timing. The partition
+write data, whose slack before the fix was +90.8 ps at the moved pin
+(``eco2_10441/A2``). The worst touched pin at the start, ``adapt_proto[0]``
+at +18.6 ps, reaches the same bank's write data by another path. The
+mapping above leaves +1.5 ps at SS on the stage's own timing, from
+``in_frame`` of port 1. The partition
 is otherwise unchanged, and the top keeps its layout.
 
 16.4 Frozen check and goals
@@ -1617,9 +1618,9 @@ outline and placement. The goals are cells added, removed, moved and
 resized 0, and ``nets_rerouted`` at most 60. The stage counts rerouted nets
 from the DEFs as the frozen check does (``flow/eco4/rerouted.py``: every net
 whose wires differ from the start, new nets included). The count was taken
-before the first sign-off run and is 31 and 32 nets for the final mapping (35
-and 38 for the first), so the bound keeps about 25 nets for a repair that
-changes spares. Each top configuration keeps the netlist, clock tree,
+before the first sign-off run and is 31 at 1.35 GHz and 32 at 1.5 GHz
+for the final mapping (35 and 38 for the first), so the bound keeps about 25
+nets for a repair that changes spares. Each top configuration keeps the netlist, clock tree,
 ``base_layers``, placement, ports, pins, pin order and outline against the
 grade's Release 1.4 top, and every frozen figure has a goal of 0. The top's
 ECO 4 stage writes the Release 1.4 database as it stands, and its DEF is
