@@ -1618,7 +1618,7 @@ outline and placement. The goals are cells added, removed, moved and
 resized 0, and ``nets_rerouted`` at most 60. The stage counts rerouted nets
 from the DEFs as the frozen check does (``flow/eco4/rerouted.py``: every net
 whose wires differ from the start, new nets included). The count was taken
-before the first sign-off run and is 31 at 1.35 GHz and 32 at 1.5 GHz
+before the first sign-off run and is 32 at 1.35 GHz and 31 at 1.5 GHz
 for the final mapping (35 and 38 for the first), so the bound keeps about 25
 nets for a repair that changes spares. Each top configuration keeps the netlist, clock tree,
 ``base_layers``, placement, ports, pins, pin order and outline against the

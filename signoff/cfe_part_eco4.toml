@@ -82,9 +82,10 @@ max = 0
 
 # Derived before the first sign-off run from the stage's own count, which
 # compares the wires of every net of the final DEF with the start's as the
-# frozen check does: 35 nets at 1.35 GHz and 38 at 1.5 GHz (9 new, the rest
-# the fix's nets and the router's rip-up). The bound keeps 20 nets for a
-# change of spares in a metal repair (design specification, section 16.5).
+# frozen check does: 35 nets at 1.35 GHz and 38 at 1.5 GHz for the first
+# mapping, 32 and 31 for the final one (the fix's new nets, the nets that
+# it joins and the router's rip-up). The bound keeps about 25 nets for a
+# change of spares in a metal repair (design specification, section 16.4).
 [[goal]]
 figure = "nets_rerouted"
 max = 60
