@@ -8,14 +8,130 @@ idabel-cfe earlier releases
 
 Each earlier release stays buildable, and ``make signoff`` with
 ``SIGNOFF_RELEASE`` set to its number repeats its sign-off sequence. The
-final DEFs and netlists of Releases 1.1 to 1.3 are compared with their
+final DEFs and netlists of Releases 1.1 to 1.4 are compared with their
 recorded checksums (``runs/reports/release_checksums.md5``) by every run of
-``make signoff`` for Release 1.4, and those of Releases 1.1 and 1.2
-(``runs/reports/release_checksums_1.2.md5``) by Release 1.3's sequence. The sections below keep what the README
+``make signoff`` for Release 1.5, those of Releases 1.1 to 1.3
+(``runs/reports/release_checksums_1.3.md5``) by Release 1.4's sequence, and
+those of Releases 1.1 and 1.2 (``runs/reports/release_checksums_1.2.md5``)
+by Release 1.3's sequence. The sections below keep what the README
 said of each release when it was current; the runs named are in
 ``runs/index.rst``.
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 is the base-layer release of Release 1.3 for production.
+Both levels of both grades carry spare islands of 16 LVT cells (21 in each
+partition, 80 in the top), so that a later functional fix can be made in
+metal alone. Function, registers, outline, pins, pin order, bump plan,
+partition placements, read latency and fill loop are unchanged, so each
+grade is a drop-in for the same grade of Release 1.3. ECO 3 is a scripted
+stage on each grade's routed Release 1.3 partition and top (design
+specification, section 15).
+
+``make signoff SIGNOFF_RECORD=--record`` was run in a fresh clone of commit
+5b04b4b under the work folder, with an empty build folder (run R42 in
+``runs/index.rst``; steps in ``runs/reports/make_signoff_eco3.txt``). Every
+step passed, in 7,188 s:
+
+- Releases 1.1 to 1.3 rebuild bit-identical: the 20 final DEFs and netlists
+  of both levels and grades equal their recorded checksums.
+- All four ECO 3 configurations sign off (check lines in
+  ``runs/reports/cfe_*_eco3_signoff.txt``)::
+
+     SIGNOFF PASS cfe_part_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+     SIGNOFF PASS cfe_top_eco3: 30 passed; not applicable: antenna, rebuilt, faults, record
+     SIGNOFF PASS cfe_part_1500_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+     SIGNOFF PASS cfe_top_1500_eco3: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+- Own checks pass on both grades' ECO 3 layouts: the spare check of both
+  levels and its planted faults, floorplan and scan (and its plain-flop
+  fault), drop-in against Release 1.3, equivalence with the patched RTL,
+  scan shift, four-state run, routed read latency (8 on all 16 ports), flat
+  timing at SS and FF, targets, notch, early sign-off and the hand-off views
+  with their spare inventories.
+- ``make check`` (the CI test command) runs the ECO 3 stages, spare checks
+  and faults, drop-in, equivalence, early sign-off and bench runs besides
+  those of the earlier releases, with the two grades' chains side by side.
+  A trial of ``.ci/run`` in a fresh clone of commit 0d4b4e2 with an empty
+  home folder passed 85 steps, none failed, in 1,963 s (32.7 min), partly
+  beside other runs; its longest group was then split (commit 1b3d55e), for
+  about 25 min by the same step times.
+
+Later commits change documents, reports and the grouping of CI only.
+
+Its targets, as the README gave them:
+
+The targets and the measured figures of both grades are listed in the
+table below, from run R42 (commit 5b04b4b). Timing is at SS with 5% OCV
+and 22 ps setup uncertainty, and hold at SS and FF with 8 ps, in modes
+``func`` and ``shift``. Power and IR drop rest on the SRAM's typical-only
+view and assumed power, so they are estimates.
+
+======================================  ==============  =========================  =========================
+Target                                  Limit           1.35 GHz grade             1.5 GHz grade
+======================================  ==============  =========================  =========================
+core clock                              grade period    740 ps, met                666.6 ps, met
+sign-off, ``cfe_part`` and ``cfe_top``  SIGNOFF PASS    PASS, PASS (R42)           PASS, PASS (R42)
+cells, partition (synthesized, final)   at most 15,000  9,504, 12,013              9,386, 12,093
+cells, top (final)                      at most 35,000  25,304                     24,993
+islands and spares, partition, top      section 15.3    21 and 336, 80 and 1,280   21 and 336, 80 and 1,280
+SLVT share, partition and top           at most 32%     4.6%, 2.4%                 17.5%, 3.2%
+setup and hold, partition, sign-off     0 or more       +38.3 ps, +8.2 ps          +25.5 ps, +7.7 ps
+setup and hold, top, sign-off           0 or more       +77.6 ps, +3.9 ps          +25.7 ps, +4.0 ps
+setup, flat, SS                         0 or more       +31.5 ps                   +13.5 ps
+hold, flat, SS and FF                   0 or more       +22.8 ps, +5.3 ps          +11.5 ps, +5.3 ps
+power, partition and top (estimate)     --              44.56 mW, 378.69 mW        49.30 mW, 419.44 mW
+IR drop, partition, VDD and VSS         0.5% per rail   0.34%, 0.33%               0.36%, 0.36%
+IR drop, top, VDD and VSS               2.5% per rail   1.92%, 2.24%               2.13%, 2.48%
+partition utilization (floorplan check) 80% after ECO   78.6%                      78.9%
+read latency, routed netlists           same on all     8 on all 16 ports          8 on all 16 ports
+shortest Ethernet gap at the mapper     at least 5      5 characters (bench)       5 characters (bench)
+throughput, every channel               1 block/cycle   1000 per 1000 cycles       1000 per 1000 cycles
+ECO 3 cells moved, removed, resized     0 (15.5)        0, 0, 0                    0, 0, 0
+======================================  ==============  =========================  =========================
+
+Slack and power come from the sign-off runs of R42; flat timing, utilization
+and the stage's figures from the same build. Setup and hold are the worst of
+both modes.
+
+Its open items, as the README gave them:
+
+Release 1.4 is signed off at both levels and grades (R42). ``signoff/pending`` is empty. The items below are not
+failures of a check; each has its detail in the record or section named.
+
+- Survivors 9 (a clock gate's test enable) and 93 (``captured_error`` of the
+  APB slave) cannot be seen by a functional run (specification, 15.7).
+- The sign-off command allows 12 bench runs, all used; new checks must go
+  into existing runs (R41).
+- Spare scan hops run up to about 31 um in a partition and 50 um at the
+  top, and the partition's chains differ by 6 flops (design review, SP9).
+- The bench fails any block not in the encoder's canonical form, and the
+  realigner loads ``held_*`` on a shifted-to-aligned change (R40).
+- Margins: the top's VSS drop at 1.5 GHz is 2.48% of 2.5%, and top hold is
+  +3.9 ps and +4.0 ps (R42).
+- Utilization is 78.6% and 78.9% after ECO 3, held to 80% (specification,
+  15.3); the 62% target of the requirements is met at the floorplan.
+- SLVT share of the 1.5 GHz partition is 17.5%, chosen by ECO 2's repair,
+  and leaks 110 uW at SS (specification, 15.8).
+- Power and IR drop count the specification's SRAM power on top of the
+  macro's Liberty, so they are estimates on the high side.
+- The release's partition equivalence job names no reset; the ECO jobs name
+  ``core_rst_n`` (R38).
+- A terminate in lanes 4 to 7 followed at once by a start has no pair type
+  while shifted; no legal gap is that short (design review, EC8).
+- A frame cut by a change of the protocol in use while shifted is not marked
+  (interface specification, section 3.7).
+- An FC client in link initialization overflows a mapper that waits for
+  ``map_proto``; the mapper must drain from lock on (design review, EC4).
+- A port enabled again while its closing error block waits at a full buffer
+  leaves the drained cut frame unmarked (design review, EV6).
+- The sign-off command's lock check reports N/A and passes where no lock
+  folder is found beside the checkout; CI compares the lock only where it
+  runs beside it.
+- Releases 1.1 to 1.3 keep their own weaknesses (``runs/releases.rst``).
+
+2. Release 1.3
 ==============
 
 Release 1.3 is ECO 2 applied to both grades of Release 1.2. A
@@ -154,7 +270,7 @@ that nothing rests on them unseen.
   among them the four-character Ethernet gap after deletion, which ECO 2
   removes.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 is Release 1.1 (the 1.35 GHz grade, unchanged) and the
@@ -232,7 +348,7 @@ Open and thin items of the grade:
 - ``make early-part-1500`` and ``make early-top-1500`` write into the same
   default early sign-off folders as the release's early runs.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 was signed off in run R30. Both levels give SIGNOFF PASS under their ECO
