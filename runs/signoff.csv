@@ -158,6 +158,30 @@ cfe_part_eco3,setup_slack_ns,0.038288
 cfe_part_eco3,synth_cells,9504
 cfe_part_eco3,timed_endpoints,8968
 cfe_part_eco3,wire_length_um,59513.3
+cfe_part_eco4,bench_adapt_deletions_b2b,33
+cfe_part_eco4,bench_bench_eth_gap_min_chars,5
+cfe_part_eco4,bench_channel_blocks_per_kcycle,1000
+cfe_part_eco4,bench_cycles,18581
+cfe_part_eco4,bench_fc_bringup_dropped_max_blocks,265
+cfe_part_eco4,bench_fc_bringup_dropped_min_blocks,265
+cfe_part_eco4,bench_fill_overdraw_m0,6
+cfe_part_eco4,bench_fill_overdraw_m23,29
+cfe_part_eco4,bench_fill_overdraw_m7,13
+cfe_part_eco4,bench_overflow_dropped_blocks,77
+cfe_part_eco4,bench_read_latency_max_cycles,8
+cfe_part_eco4,bench_read_latency_spread_cycles,0
+cfe_part_eco4,cell_area_um2,1710.67
+cfe_part_eco4,core_area_um2,3639.17
+cfe_part_eco4,die_area_um2,3906.86
+cfe_part_eco4,excepted_endpoints,0
+cfe_part_eco4,exceptions,2
+cfe_part_eco4,hold_slack_ns,0.008223
+cfe_part_eco4,period_ns,0.74
+cfe_part_eco4,power_mw,44.5592
+cfe_part_eco4,setup_slack_ns,0.038288
+cfe_part_eco4,synth_cells,9628
+cfe_part_eco4,timed_endpoints,8968
+cfe_part_eco4,wire_length_um,59576.8
 cfe_top,bench_adapt_deletions_b2b,17
 cfe_top,bench_channel_blocks_per_kcycle,1000
 cfe_top,bench_cycles,18581
