@@ -14,8 +14,9 @@ each. This document gives everything that is seen at the ports of ``cfe_top``
 and of the partition ``cfe_part``, with the outcome wherever two requests can
 meet on one resource. It is written to be verified from.
 
-It describes Release 1.5, which is Release 1.4 with ECO 4, at both speed
-grades. Release 1.4 is Release 1.3 with the spare cells of ECO 3 and behaves
+It describes Release 1.6, which is Release 1.5 with ECO 5, at both speed
+grades. ECO 5 mends two outcomes of the APB crossing (sections 6.2 and 6.3).
+Release 1.5 is Release 1.4 with ECO 4. Release 1.4 is Release 1.3 with the spare cells of ECO 3 and behaves
 as Release 1.3. ECO 4 marks a frame that a change of the protocol in use cuts
 while a 10GBASE-R port is shifted (sections 3.5.2 and 3.7). ECO 2 of Release
 1.3 changed three behaviours of the write side: a 10GBASE-R port deletes idle
@@ -249,11 +250,11 @@ the pins, so a lock within a few cycles of a window's end can fall in either
 window, and the decision then comes at the end of one or the other.
 
 Lock is judged on arriving blocks, so a client that falls silent stays
-locked. Its silent windows, and every window that a dropout of 64 cycles or
-more reaches, are not counted: they neither confirm nor change a decided rate,
-and they end the row. A decided FC port whose client stops and resumes keeps
-its rate, which then follows the client from the first two counted windows in
-a row that read the other rate.
+locked. Its silent windows, and every window in which the count reaches 64,
+are not counted: they neither confirm nor change a decided rate, and they end
+the row. A decided FC port whose client stops and resumes keeps its rate,
+which then follows the client from the first two counted windows in a row that
+read the other rate.
 
 Until the first rate decision ``map_proto`` is 0 for an FC port. The adapter
 works by the FC rule from the family decision on (section 3.5), so an FC
@@ -288,28 +289,30 @@ block is two fill words.
 The adapter works by the protocol in use, which is ``FORCE_PROTO`` when
 ``FORCE`` is 1 and otherwise follows the family decision: 10GBASE-R from the
 Ethernet decision on, and the FC rule from the FC decision on, before the
-rate is decided. It neither deletes nor inserts while the family is unknown.
+rate is decided. The block that completes a family decision, and an idle block
+inserted in the cycle after it, are still handled by the protocol in use
+before it. It neither deletes nor inserts while the family is unknown.
 ``map_proto`` still shows 0 for an FC port until its first counted window
 (section 3.4).
 
 The written stream is the sequence of blocks that the adapter writes or drops,
 in order. A port is between frames from the /T/ of a terminate until the next
 start (/S/ in lane 0 or lane 4) or data character, and from the first block
-after lock until the first start or data character. Lock loss ends the gap.
-Ordered sets, /E/ characters and other control characters leave the gap as it
-is. For each gap the adapter counts the kept characters: the /T/ and the
-control characters after it in its column, four for each idle column kept in
-the gap, and eight for each idle block kept or inserted in the gap. Which
-dropped blocks count is given in section 3.6.
+passed on after lock until the first start or data character. Lock loss ends
+the gap. Ordered sets, /E/ characters and other control characters leave the
+gap as it is. For each gap the adapter counts the kept characters: the /T/
+and the control characters after it in its column, four for each idle column
+kept in the gap, and eight for each idle block kept or inserted in the gap.
+Which dropped blocks count is given in section 3.6.
 
 3.5.1 Deletion by column at 10GBASE-R
 '''''''''''''''''''''''''''''''''''''
 
 A column is lanes 0 to 3 (the lower column) or lanes 4 to 7 (the upper
 column) of a block. An idle column holds four /I/ characters. Idle columns
-lie in idle blocks (both columns), in the lower column of types ``0x2D`` and
-``0x33``, and in the upper column of ``0x4B`` and of T0 to T3. The lower
-column of an arriving block is taken first, then the upper one.
+lie in either column of a ``0x1E`` block, in the lower column of types
+``0x2D`` and ``0x33``, and in the upper column of ``0x4B`` and of T0 to T3.
+The lower column of an arriving block is taken first, then the upper one.
 
 An idle column of an arriving block is deleted when all of these hold in the
 cycle of the block's arrival:
@@ -410,9 +413,10 @@ legal stream has a block type: a start moves between ``0x78`` and ``0x33``, a
 terminate Tk becomes Tk + 4 or Tk - 4, and ordered sets move between ``0x4B``,
 ``0x2D``, ``0x55`` and ``0x66``. Only a pair with no block type, such as a data
 half or an ordered-set half followed by /E/ characters, is written as the error
-block, as the encoder would write it. A written block is stored, or dropped at
-a full buffer, by the rules of section 3.6, and the error block pending after
-a drop takes the place of the next written block that is stored.
+block, as the encoder would write it. After such a pair, deletion and insertion
+are free until the next /T/, /S/ or data character. A written block is stored,
+or dropped at a full buffer, by the rules of section 3.6, and the error block
+pending after a drop takes the place of the next written block that is stored.
 
 A second deletion returns the port to the aligned state. The state and the
 held half belong to the written stream, so the gap and frame state of
@@ -438,8 +442,10 @@ deleted after a T0 block). The error block takes the place of the first
 block stored from that cycle on, the block arriving in that cycle included,
 as an error block pending after a drop does (section 3.6). A block dropped
 at a full buffer, a deleted idle block and an inserted idle block therefore
-leave it owed, and the gap and frame state follow the blocks as they
-arrived. One error block is owed at most, and no event is counted for it.
+leave it owed. The discarded half opens or closes nothing: the gap and frame
+state stay those of the written stream, and each block from that cycle on sets
+them as it arrived, also one that the error block replaces. One error block is
+owed at most, and no event is counted for it.
 An aligned port loses nothing at the change and stores no error block. A
 port that is shifted in a gap with no frame open, holding an idle, control
 or ordered-set half, stores none either, and its held half is lost. Where
@@ -532,7 +538,11 @@ lock loss that closed the frame                   pending after a drop: the buff
                                                   exactly the blocks stored before the
                                                   disable.
 deletion with the buffer full                     The columns or the idle block are deleted,
-                                                  and nothing is dropped. Nothing is written.
+                                                  which counts no drop. A shifted port
+                                                  that deletes one column still writes a pair
+                                                  (section 3.5.2), which at a fill of 256 is
+                                                  dropped and counted. Otherwise nothing is
+                                                  written.
 lock loss while shifted                           The lock loss block is written with the held
                                                   half as a pair, normally the error block
                                                   inside a frame and ``0x1E`` in a gap. Its
@@ -770,14 +780,15 @@ A transfer ends with ``apb_pslverr`` = 1, and no effect, when:
 
 - the address is outside the register map, or not 4-byte aligned;
 - it is a write to a read-only register;
-- the core is in reset, or was reset while the transfer was in flight.
+- the core is in reset, or was reset while the transfer was in flight
+  (section 6.1).
 
 A transfer that ends with ``apb_pslverr`` = 1 because of a core reset ends
 within 8 cycles of ``apb_pclk`` of the later of its setup phase and the
 core reset's assertion. ``apb_prdata`` is 0 except in the last cycle of a
 read that ends without error.
 
-A core reset asserted less than about two ``apb_pclk`` cycles before the last
+A core reset asserted less than three ``apb_pclk`` cycles before the last
 cycle of a transfer can come after the core has completed it. That transfer
 ends without error, its write took effect before the reset, and the reset
 then returns the register to its reset value like every other.
@@ -944,15 +955,19 @@ counters stay in reset four cycles longer than the rest of the top, so that a
 reset of any length also covers the blocks and events still in the spine
 stations, and every counter reads 0 after it.
 
-An APB transfer during a core reset, or one that a core reset cuts, ends with
-``apb_pslverr`` = 1 and has no effect. The APB side learns of every core
-reset, however short, because the core holds a reset notice from its reset
-until the APB side has acknowledged it. Until then no transfer completes
-without error. A transfer whose setup phase comes at least 8 ``apb_pclk``
-cycles after ``core_rst_n`` falls and at least 8 after it rises completes
-normally, because the notice has then been raised, seen, acknowledged and
-cleared. One that comes earlier may end with ``apb_pslverr`` = 1. Error
-transfers, like all others, keep ``apb_pready`` low for at least 6 cycles.
+An APB transfer whose setup phase comes while ``core_rst_n`` is low, or that a
+core reset cuts three or more ``apb_pclk`` cycles before its last cycle, ends
+with ``apb_pslverr`` = 1 and has no effect. Where that reset falls less than 8
+``apb_pclk`` cycles after an earlier one rises, the transfer may instead
+complete normally after it. The core holds a reset notice from its reset until
+it sees the acknowledge of the APB side (section 6.3), and until then no
+transfer completes without error. A transfer whose setup phase comes at least
+8 ``apb_pclk`` cycles after ``core_rst_n`` falls and at least 8 after it rises
+completes normally, because the notice has then been raised, seen,
+acknowledged and cleared. One set up earlier may end either way. A transfer
+that ends without error took effect after the reset, except one that a reset
+cuts in its last three cycles (section 5.1). Error transfers, like all others,
+keep ``apb_pready`` low for at least 6 cycles.
 
 6.2 APB reset alone
 -------------------
@@ -961,17 +976,20 @@ transfers, like all others, keep ``apb_pready`` low for at least 6 cycles.
 all registers are untouched, because they are in the core domain. A transfer
 in flight is abandoned by the APB side. The reset acts 3 to 4 edges of
 ``apb_pclk`` after the pin falls and is released 5 to 6 edges after it rises,
-so a transfer can still complete just after the fall. If the core had not yet
-seen the request of the abandoned transfer, it never acts on it. If the
-request had already been raised (at the earliest at the edge that ends the
-first cycle of the access phase), the core carries out the write or the read,
+so a transfer can still complete just after the fall. The request of a
+transfer is raised at the earliest at the edge that ends the first cycle of
+the access phase, and only while the access phase is present. If the request
+of the abandoned transfer had not yet been raised, the core never acts on it,
+so a transfer abandoned before its access phase is never carried out. If the
+request had already been raised, the core carries out the write or the read,
 with no completion seen on APB. No transfer is started by the reset itself. A
 transfer in the first cycle after ``apb_presetn`` rises is accepted and
 completes normally. Its setup phase can fall while the slave is still in
 reset, so the slave takes a transfer from its access phase as well
 (``apb_psel`` and ``apb_penable`` high, ``apb_pready`` low). This assumes that
 the APB master is reset by ``apb_presetn`` too, so that it starts no transfer
-while the slave can still be cut by the same reset.
+while the slave can still be cut by the same reset. ``apb_presetn`` is held
+low for at least four ``apb_pclk`` cycles.
 
 6.3 Handshake across the crossing
 ---------------------------------
@@ -987,15 +1005,18 @@ signal passes a two-register synchronizer.
 
 The core's reset notice is a level too. The APB side raises its notice
 acknowledge when it sees the notice and lowers it when it sees the notice
-low. The core clears the notice when it sees the acknowledge high. The APB
-side raises no request while it sees the notice or while its acknowledge is
-high, and waits one cycle after lowering the acknowledge. An acknowledge
-still high from an earlier notice may therefore clear a later one, which
-loses nothing, because no request can be in flight then. The core takes a
-request only after it has seen the request low while no notice was pending,
-so a request raised during or around a core reset is never carried out. The
-core's read data and error are held in registers without reset, so a read
-that the core completed before a core reset still returns its data.
+low. The core clears its notice when it sees the acknowledge high, also one
+still high from an earlier notice. The APB side raises no request while it
+sees the notice or while its acknowledge is high, nor in the two ``apb_pclk``
+cycles after it lowered the acknowledge. A notice that was high at the edge
+that lowered the acknowledge has passed the synchronizer by then and fails the
+transfer before a request is raised. A notice that the acknowledge of an
+earlier notice clears ends before a request is raised, so it cuts no transfer
+whose request is raised and loses nothing. The core takes a request only after
+it has seen the request low while no notice was pending, so a request that is
+high during a core reset is never carried out. The core's read data and
+error are held in registers without reset, so a read that the core completed
+before a core reset still returns its data.
 
 7. Partition cfe_part
 =====================
@@ -1050,6 +1071,18 @@ edge. The ``sts_*`` pulses come from registers.
 
 8. Changes between releases
 ===========================
+
+ECO 5 changed the behaviours below at both speed grades.
+
+=====================================  ========================================  ========================================
+Behaviour                              Release 1.0 to 1.5                        Release 1.6 (ECO 5)
+=====================================  ========================================  ========================================
+transfer abandoned by an APB reset     carried out by the core                   never carried out (section 6.2)
+before its access phase
+transfer cut by a core reset that      could end with ``apb_pslverr`` = 1 and    ends with ``apb_pslverr`` = 1 and no
+falls 4 to 5 ``apb_pclk`` cycles       still take effect                         effect (section 6.3)
+after an earlier one
+=====================================  ========================================  ========================================
 
 ECO 4 changed the behaviour below at both speed grades. Release 1.4 is
 Release 1.3 with the spare cells of ECO 3 and behaves as Release 1.3, as the
