@@ -24,6 +24,7 @@ include tools/equivalence.mk
 include flow/eco2/rules.mk
 include flow/eco3/rules.mk
 include flow/eco4/rules.mk
+include flow/eco5/rules.mk
 
 # -----------------------------------------------------------------------------
 # cfe_top synthesis, with cfe_part as a black box
@@ -44,10 +45,13 @@ $(TOP_SYNTH_NETLIST): $(TOP_SYNTH_DIR)/inputs.md5
 
 help:
 	@echo "make check                 landing checks of the bench, flow, equivalence and early sign-off"
-	@echo "make signoff               sign-off of Release 1.4: ECO 3 at both grades, from Releases 1.1 to 1.3"
-	@echo "                           (SIGNOFF_RELEASE=1.3, 1.2, 1.1 or 1.0 signs off an earlier release alone)"
+	@echo "make signoff               sign-off of the current release, Release 1.6: Releases 1.1 to 1.5 rebuilt and"
+	@echo "                           compared, ECO 4 partitions and ECO 5 tops signed off at both grades"
+	@echo "                           (SIGNOFF_RELEASE=1.5, 1.4, 1.3, 1.2, 1.1 or 1.0 signs off an earlier release)"
 	@echo "make eco2-part, eco2-part-1500, eco2-top, eco2-top-1500   ECO 2 stages of each grade"
 	@echo "make eco3-part, eco3-part-1500, eco3-top, eco3-top-1500   ECO 3 stages (spare islands) of each grade"
+	@echo "make eco4-part, eco4-part-1500, eco4-top, eco4-top-1500   ECO 4 stages (metal-only fix) of each grade"
+	@echo "make eco5-top, eco5-top-1500   ECO 5 stages (APB crossing, metal-only) of each grade's top"
 	@echo "make synth                 synthesis of cfe_part and cfe_top"
 	@echo "make part                  cfe_part from synthesis to routing, GDS, abstract and timing views"
 	@echo "make top                   cfe_top flow (flow/cfe_top/rules.mk)"
@@ -99,14 +103,17 @@ check:
 # -----------------------------------------------------------------------------
 # Sign-off of both levels and the project checks
 # -----------------------------------------------------------------------------
-# By default Release 1.4 is signed off: Releases 1.1 to 1.3 are built and
-# compared with their checksums, and ECO 3 is signed off at both grades. The
-# goal fails if any step failed. SIGNOFF_RELEASE=1.3, 1.2 and 1.1 give the
-# earlier sequences, and SIGNOFF_RELEASE=1.0 signs off the release layout.
-# SIGNOFF_RECORD=--record adds the runs to runs/signoff.csv.
+# By default the current release is signed off, as scripts/signoff.sh
+# names it: Release 1.6, for which Releases 1.1 to 1.5 are built and
+# compared with their checksums, and the ECO 4 partitions and ECO 5 tops
+# are signed off at both grades. The goal fails if any step failed.
+# SIGNOFF_RELEASE=1.5 to 1.1 give the earlier sequences, and
+# SIGNOFF_RELEASE=1.0 signs off the release layout. SIGNOFF_RECORD=--record
+# adds the runs to runs/signoff.csv. A bench compile of the ECO 4 and ECO 5
+# sources takes 11 to 15 GB, so SIGNOFF_JOBS stays at 4 on a 47 GB machine.
 signoff:
-	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) scripts/signoff.sh
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) $(if $(SIGNOFF_RELEASE),SIGNOFF_RELEASE=$(SIGNOFF_RELEASE)) scripts/signoff.sh
 
-SIGNOFF_JOBS    ?= 8
+SIGNOFF_JOBS    ?= 4
 SIGNOFF_RECORD  ?=
-SIGNOFF_RELEASE ?= 1.4
+SIGNOFF_RELEASE ?=

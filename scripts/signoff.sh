@@ -8,17 +8,19 @@ cd "$(dirname "$0")/.."
 jobs=${SIGNOFF_JOBS:-8}
 record=${SIGNOFF_RECORD:-}
 
-# Release 1.5 builds Releases 1.1 to 1.4, compares them with their
+# Release 1.6 builds Releases 1.1 to 1.5, compares them with their
+# checksums, and signs off the ECO 4 partitions and the ECO 5 tops at both
+# grades. Release 1.5 builds Releases 1.1 to 1.4, compares them with their
 # checksums, and signs off ECO 4 at both grades. Release 1.4 builds Releases
 # 1.1 to 1.3 and signs off ECO 3 at both grades. Release 1.3 builds Releases
 # 1.1 and 1.2 and signs off ECO 2 at both grades. Release 1.2 is Release
 # 1.1's sequence followed by the 1.5 GHz grade's. Release 1.1 signs off ECO 1
 # on the release layout, and Release 1.0 repeats the sign-off of the release
 # layout.
-release=${SIGNOFF_RELEASE:-1.5}
+release=${SIGNOFF_RELEASE:-1.6}
 case $release in
-    1.0|1.1|1.2|1.3|1.4|1.5) ;;
-    *) echo "signoff.sh: SIGNOFF_RELEASE is $release, not 1.0 to 1.5" >&2; exit 2 ;;
+    1.0|1.1|1.2|1.3|1.4|1.5|1.6) ;;
+    *) echo "signoff.sh: SIGNOFF_RELEASE is $release, not 1.0 to 1.6" >&2; exit 2 ;;
 esac
 
 logs=build/signoff/steps
@@ -47,7 +49,52 @@ step() {
 # Layout of both levels
 step build          make part top top-gds
 
-if [ "$release" = 1.5 ]; then
+if [ "$release" = 1.6 ]; then
+    # Releases 1.1 to 1.5, from which ECO 5 starts
+    step eco1_sources     make eco1-sources
+    step eco1_applied     make check-eco1-applied
+    step eco1_layout      make eco1-part eco1-top
+    step grade_layout     make top-1500
+    step eco2_sources     make eco2-sources
+    step eco2_layout      make eco2-top eco2-top-1500
+    step eco3_sources     make eco3-sources
+    step eco3_layout      make eco3-top eco3-top-1500
+    step eco4_sources     make eco4-sources
+    step eco4_layout      make eco4-top eco4-top-1500
+    step releases_same    scripts/check_releases.sh runs/reports/release_checksums.md5
+
+    # ECO 4 partitions and ECO 5 tops at each grade: own checks, sign-off,
+    # hand-off
+    step eco5_sources     make eco5-sources
+    for grade in "" -1500; do
+        suffix=${grade/-/_}
+        config=${grade:+_1500}
+        step eco4${suffix}_floorplan   make check-floorplan-eco4-part${grade}
+        step eco4${suffix}_plain_flop  make check-floorplan-eco4-part${grade}-fault
+        step eco4${suffix}_spares_part make check-spares-eco4-part${grade}
+        step eco4${suffix}_equiv       make equivalence-eco4-part${grade}
+        step eco5${suffix}_top         make eco5-top${grade} eco5-top${grade}-start
+        step eco5${suffix}_gate        python3 scripts/flow_gate.py cfe_top_eco5 --reports build/cfe_top${config}_eco5/reports
+        step eco5${suffix}_spares_top  make check-spares-eco5-top${grade}
+        step eco5${suffix}_same        make check-same-eco5${grade}
+        step eco5${suffix}_equiv       make equivalence-eco5-top${grade}
+
+        # Partition first, since the top's levels check reads its run
+        step signoff_part${suffix}_eco4 signoff run signoff/cfe_part${config}_eco4.toml -j "$jobs" $record
+        step signoff_top${suffix}_eco5  signoff run signoff/cfe_top${config}_eco5.toml  -j "$jobs" $record
+
+        for target in flat-timing scan-sim xprop-sim gate-latency targets gds-notch; do
+            step "eco5${suffix}-$target" make "eco5${grade}-$target"
+        done
+        step eco4${suffix}_early_part  make early-eco4-part${grade}
+        step eco5${suffix}_early_top   make early-eco5-top${grade}
+        step eco5${suffix}_handoff     make eco5-handoff${grade}
+    done
+    step eco4_spares_fault make check-spares-eco4-fault
+    step eco5_spares_fault make check-spares-eco5-fault
+    step eco5_equiv_fault  make equivalence-eco5-top-fault
+    step eco4_equiv_fault  make equivalence-eco4-part-fault
+elif [ "$release" = 1.5 ]; then
     # Releases 1.1 to 1.4, from which ECO 4 starts
     step eco1_sources     make eco1-sources
     step eco1_applied     make check-eco1-applied
@@ -57,7 +104,7 @@ if [ "$release" = 1.5 ]; then
     step eco2_layout      make eco2-top eco2-top-1500
     step eco3_sources     make eco3-sources
     step eco3_layout      make eco3-top eco3-top-1500
-    step releases_same    scripts/check_releases.sh runs/reports/release_checksums.md5
+    step releases_same    scripts/check_releases.sh runs/reports/release_checksums_1.4.md5
 
     # ECO 4 at each grade: layout, own checks, sign-off, hand-off
     step eco4_sources     make eco4-sources

@@ -327,6 +327,11 @@ dict for {island cells} $islands {
             }
             sdfh {
                 set d [net_name [[$inst findITerm D] getNet]]
+                if {[dict exists $used $name]} {
+                    dict set used $name seen
+                    if {$d eq $tielo_name || $d eq "NULL"} { lappend used_bad "$name listed but its D is on $d" }
+                    continue
+                }
                 if {$d ne $tielo_name} { lappend flop_d_bad "$name D on $d" }
             }
             default {
@@ -450,13 +455,21 @@ foreach entry $flops {
         continue
     }
     set loads [loads_through $net]
+    # A used flop's QN also drives the fix's logic besides its chain hop.
+    if {[dict exists $used $name]} {
+        set hops [lsearch -all -index 1 -exact $loads SI]
+        if {[llength $hops] != 1 || [llength $loads] < 2} {
+            lappend qn_bad "$name QN of a used flop reaches [join [lmap load $loads { format %s/%s [[lindex $load 0] getName] [lindex $load 1] }] { }]"
+        }
+        continue
+    }
     if {[llength $loads] == 0} {
         lappend qn_bad "$name QN reaches no load"
     } elseif {[llength $loads] > 1 || [lindex $loads 0 1] ne "SI"} {
         lappend qn_bad "$name QN reaches [join [lmap load $loads { format %s/%s [[lindex $load 0] getName] [lindex $load 1] }] { }]"
     }
 }
-verdict [expr {[llength $qn_bad] == 0}] "flop QN drives exactly one SI: [llength $qn_bad] off" $qn_bad
+verdict [expr {[llength $qn_bad] == 0}] "flop QN drives exactly one SI[expr {[dict size $used] ? ", and a used flop logic too" : ""}]: [llength $qn_bad] off" $qn_bad
 
 # Clock arrival against both neighbours. A flop that cannot be timed counts
 # against the rule and the rest are still timed.
