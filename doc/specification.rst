@@ -1230,18 +1230,18 @@ below. It covers what a small fix of control logic needs: an added term, an
 inverted or gated condition, a multiplexed value, one register, and a
 constant.
 
-======================  =====  ==========================================
-Kind                    Cells  Serves
-======================  =====  ==========================================
-INVx1, BUFx2            2, 1   inversion, a repeater on a moved load
-NAND2x1, NOR2x1         2, 2   an added term or a gated condition
-AND2x2, OR2x2, XOR2x1   1 each the same without a second cell, a compare
-AOI22x1, OAI22x1        1 each a two-way multiplexer with one inverter
-AO21x1                  1      a term added to an existing condition
-SDFHx1                  1      one register, already in a scan chain
-TIEHIx1                 1      a constant 1
-TIELOx1                 1      ties every spare input of the island
-======================  =====  ==========================================
+======================  ======  ==========================================
+Kind                    Cells   Serves
+======================  ======  ==========================================
+INVx1, BUFx2            2, 1    inversion, a repeater on a moved load
+NAND2x1, NOR2x1         2, 2    an added term or a gated condition
+AND2x2, OR2x2, XOR2x1   1 each  the same without a second cell, a compare
+AOI22x1, OAI22x1        1 each  a two-way multiplexer with one inverter
+AO21x1                  1       a term added to an existing condition
+SDFHx1                  1       one register, already in a scan chain
+TIEHIx1                 1       a constant 1
+TIELOx1                 1       ties every spare input of the island
+======================  ======  ==========================================
 
 An island takes 6.264 um of row (1.69 um2). Every input of a spare gate is
 on the island's TIELO net and every spare output is open. The spare flop
@@ -1546,19 +1546,19 @@ port 1: kept, moved          2 closing, 1 scan;  1 closing, 1 scan;
 The flops have QN outputs only, so the fix is written on inverted inputs and
 mapped as four or five spare gates a port.
 
-=====================  ======  ===============================================
-Gate                   Spare   Function
-=====================  ======  ===============================================
-``frame_clear``        AO21    ``shifted_n | in_frame_n & held_end_n``
-``proto0``             INV     ``adapt_proto[0]``
-``pending_proto1``     AND2    ``error_pending_n & adapt_proto_n[1]``
-``error_owed``         AOI22   ``~(error_pending_n & frame_clear |
-                               pending_proto1 & proto0)``
-``error_owed_n``       INV     inverse, for loads that read the flop's QN
-``error_owed_buffered``BUFx2   ``error_owed`` for the other loads of a port
-                               whose worst load has less than 150 ps of setup
-                               slack before the fix
-=====================  ======  ===============================================
+=======================  ======  ===============================================
+Gate                     Spare   Function
+=======================  ======  ===============================================
+``frame_clear``          AO21    ``shifted_n | in_frame_n & held_end_n``
+``proto0``               INV     ``adapt_proto[0]``
+``pending_proto1``       AND2    ``error_pending_n & adapt_proto_n[1]``
+``error_owed``           AOI22   ``~(error_pending_n & frame_clear |
+                                 pending_proto1 & proto0)``
+``error_owed_n``         INV     inverse, for loads that read the flop's QN
+``error_owed_buffered``  BUFx2   ``error_owed`` for the other loads of a port
+                                 whose worst load has less than 150 ps of setup
+                                 slack before the fix
+=======================  ======  ===============================================
 
 The ``adapt_proto`` flops launch latest, so they are two gates from the
 loads. The spares are chosen by ``flow/eco4/rewire.tcl`` from the unused
@@ -1652,3 +1652,105 @@ its floorplan check allows up to 11. A tester shifts every pattern for as
 many cycles as the longest chain, so the spread costs 3 shift cycles a
 pattern against balanced chains of 1,019 (0.3%, 30 ns at the 100 MHz shift
 clock), and at most 6 cycles at the allowed spread. ECO 4 changes no chain.
+
+17. ECO 5 (Release 1.6)
+=======================
+
+Release 1.6 mends two outcomes of the APB crossing at both speed grades in
+metal only (interface specification, sections 6.2 and 6.3). The slave
+raises its request only while the access phase is present, so a transfer
+that an APB reset abandons after its setup phase never reaches the core.
+It also raises no request in the two ``apb_pclk`` cycles after it lowers
+its notice acknowledge, so a core notice that was high at that edge has
+crossed the synchronizer and fails the transfer before a request is
+raised. Both changes lie in ``cfe_apb_slave`` in the top's hub. The
+partitions are Release 1.5's ECO 4 partitions as they stand, and every
+cell of each grade's Release 1.5 top keeps its place, size and kind, so
+each grade of Release 1.6 is a drop-in for the same grade of Release 1.5.
+The sources are two patches in ``eco/eco5`` (RTL and bench), which make
+applies after ECO 4's to a copy under ``build/eco5``. The stage's script is
+``flow/eco5/top_eco.tcl``.
+
+17.1 Logic and where it joins
+-----------------------------
+
+In state ``PENDING`` the request condition gains three terms.
+
+   request_ok = ~notice_ack & ~notice_ack_held & apb_psel & apb_penable
+
+``notice_ack_held`` is ``notice_ack`` of the cycle before, in a register
+without reset. The acknowledge register has a QN output, so the state logic
+reads ``~notice_ack`` from it. The stage moves every load of that net onto
+``request_ok`` except the scan input of the next chain flop and the
+inverter that drives the core's synchronizer, which keep the register's own
+output. Because the netlist reads the acknowledge nowhere else, the change
+of that one literal is the change of the RTL. At both grades two loads move
+(an AO21 and an AND4 of the state and request logic).
+
+17.2 Mapping onto spares
+------------------------
+
+The fix takes one spare flop and three spare gates of the top's islands,
+as listed in the table below.
+
+==================  =======  ===================================================
+Role                Spare    Function
+==================  =======  ===================================================
+``held_ack``        SDFHx1   D from ``notice_ack``; QN is ``~notice_ack_held``
+``acked``           NAND2    ``~(~notice_ack & ~notice_ack_held)``
+``idle_phase``      NAND2    ``~(apb_psel & apb_penable)``, after the input buffers
+``request_ok``      NOR2     ``~(acked | idle_phase)``
+==================  =======  ===================================================
+
+The flop is the unused ``apb_pclk`` spare nearest to the acknowledge
+register (island i78 at both grades, 3 um away). It already hangs on an
+ungated ``apb_pclk`` leaf and sits in chain 19, so only its D leaves the
+island's TIELO net, and its QN keeps its chain hop. The gates are the unused
+spares that give the shortest wire over the fix's nets
+(``flow/eco4/rewire.tcl``): the acknowledge gates in island i78, and
+``idle_phase`` in island i77, beside the APB input buffers. The stage routes
+the 10 changed nets globally, times both modes, routes them in detail and
+records the worst slack through each of the fix's nets
+(``reports/9_eco_paths.rpt``). The figures of the stage are listed in the
+table below, in picoseconds (run R44).
+
+============================  ===============================  ===============================
+Check                         1.35 GHz: start, routed          1.5 GHz: start, routed
+============================  ===============================  ===============================
+top worst setup at SS         +74.4, +74.4                     +31.8, +31.8
+top worst hold at FF          +5.3, +5.3                       +5.5, +5.5
+worst setup, fix, routed      +629.5 at SS (``notice_ack``)    +550.9 at SS (``notice_ack``)
+worst hold, fix, routed       +18.3 at FF (flop's QN)          +16.6 at FF (flop's QN)
+router violations             0                                0
+============================  ===============================  ===============================
+
+The fix runs at 100 MHz, so its slack is large, and the top's worst paths
+stay those of Release 1.5.
+
+17.3 Frozen check and goals
+---------------------------
+
+Each top configuration compares the final DEF with the grade's Release 1.5
+top and keeps the clock tree, ``base_layers``, placement, ports, pins, pin
+order and outline. The netlist is not kept, because the fix changes its
+connections. The goals are cells added, removed, moved and resized 0, and
+``nets_rerouted`` at most 30. The stage counted 10 changed nets at each
+grade before the first sign-off run (the four new nets, the acknowledge,
+the two APB inputs, the flop's D and two TIELO nets). The partitions keep
+their Release 1.5 configurations.
+
+17.4 Verification
+-----------------
+
+The bench's new cases in the reset group (``eco/eco5/tb.patch``) fail on
+Release 1.5's RTL and pass on Release 1.6's (run R44). The spare check
+(``make check-spares-eco5-top``, ``-top-1500``) holds the four used spares to
+the stage's file of used spares. A used spare flop must have its D off the
+TIELO net and its QN on its chain hop and on logic, and every other spare
+keeps the rules of section 15.7. ``make check-spares-eco5-fault`` leaves the
+used flop off the file and passes only when the check fails on it. Each
+grade's top netlist is proved equal to the patched RTL by
+``make equivalence-eco5-top`` and ``-top-1500``, with both resets named (the
+held acknowledge has no reset of its own), and
+``make equivalence-eco5-top-fault`` passes only when the same proof fails
+on Release 1.5's top netlist.

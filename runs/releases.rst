@@ -8,16 +8,154 @@ idabel-cfe earlier releases
 
 Each earlier release stays buildable, and ``make signoff`` with
 ``SIGNOFF_RELEASE`` set to its number repeats its sign-off sequence. The
-final DEFs and netlists of Releases 1.1 to 1.4 are compared with their
+final DEFs and netlists of Releases 1.1 to 1.5 are compared with their
 recorded checksums (``runs/reports/release_checksums.md5``) by every run of
-``make signoff`` for Release 1.5, those of Releases 1.1 to 1.3
+``make signoff`` for Release 1.6, those of Releases 1.1 to 1.4
+(``runs/reports/release_checksums_1.4.md5``) by Release 1.5's sequence,
+those of Releases 1.1 to 1.3
 (``runs/reports/release_checksums_1.3.md5``) by Release 1.4's sequence, and
 those of Releases 1.1 and 1.2 (``runs/reports/release_checksums_1.2.md5``)
 by Release 1.3's sequence. The sections below keep what the README
 said of each release when it was current; the runs named are in
 ``runs/index.rst``.
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+
+This is Release 1.5, a metal-only functional fix (ECO 4) of Release 1.4 at
+both grades. A port that is shifted in the first cycle in which the
+protocol in use is not 10GBASE-R now owes one error block when a frame is
+open or its held half continues one (interface specification, sections
+3.5.2 and 3.7). The fix is made with Release 1.4's spare gates: five a port
+(AO21, INV, AND2, AOI22, and an INV or a BUFx2), 10 spares in the 1.35 GHz
+partition and 10 in the 1.5 GHz partition. No cell is added, removed, moved
+or resized, and fill stays, so each grade is a drop-in for the same grade of
+Release 1.4. The masks that change are M2 to M5 and V1 to V4 of the
+partition, and so of the top's GDS; no base layer changes, and the top's
+own layout (DEF) is Release 1.4's file. The stage is in ``flow/eco4``
+(design specification, section 16).
+
+What was run for this release (run R43 in ``runs/index.rst``) is listed
+below. It was run in the working build, step by step, and not as one
+``make signoff`` from a fresh clone, which was not run.
+
+- The sign-off runs of both ECO 4 partitions were started with
+  ``--record`` in the working build. Every group that had reported before
+  the end of the session passed (21 groups at 1.35 GHz, among them frozen,
+  equiv, rtl, slack, electrical, lvs and macros), but the runs had not
+  finished their bench, gate-level, power and IR groups, so neither
+  partition is signed off. An earlier pair of these runs, side by side, had
+  its compiles killed for memory. The tops' sign-off runs were not made.
+
+- Own checks pass on both grades' ECO 4 partitions: the spare check with
+  the file of used spares, and the same check seen to fail with a used
+  spare left off the file; floorplan and scan; equivalence of each final
+  netlist with the patched RTL (EQUIVALENT at both grades); the stage's
+  frozen figures (cells 0, nets rerouted 32 and 31 against a goal of 60);
+  the mask lists (8 metal layers a level, no base layer).
+- Not run for this release: the flat timing, scan shift, four-state run,
+  routed read latency, targets, notch and early sign-off checks on the ECO 4
+  layouts, the hand-off views, the drop-in check, the mutant draws, and the
+  rebuild of Releases 1.1 to 1.4 against their 28 checksums. They are in
+  ``make signoff`` (Release 1.5), which was not run.
+- The bench's changed-behaviour cases (inside ``eco2_breaks``) fail on
+  Release 1.4's RTL with 18 lines and pass on Release 1.5 (R43). The four
+  same-cycle regressions of the plan are not written.
+- ``make check`` (the CI test command) runs the ECO 4 stages, checks and
+  bench runs beside those of the earlier releases. A trial of ``.ci/run``
+  in a fresh clone of commit 9d2c5b5 with an empty home folder passed 95
+  steps, none failed, in 1,704 s (28.4 min). CI no longer runs the bench
+  runs of Releases 1.1 to 1.4, which their releases' sign-offs run.
+
+Targets
+-------
+
+The targets and the figures of both grades of Release 1.5 are listed in the
+table below, from run R43 (the ECO 4 stage of commit af48495, whose scripts
+are unchanged at this commit, and the partitions' sign-off
+runs in the working build). Timing is at SS with 5% OCV and 22 ps setup
+uncertainty, and hold at SS and FF with 8 ps, in modes ``func`` and
+``shift``. The top's figures are the top stage's timing with the new
+partition views, since the tops' sign-off runs were not made for this
+release; their layout is Release 1.4's, whose figures (R42) are kept in
+``runs/releases.rst``.
+
+======================================  ==============  =========================  =========================
+Target                                  Limit           1.35 GHz grade             1.5 GHz grade
+======================================  ==============  =========================  =========================
+core clock                              grade period    740 ps                     666.6 ps
+sign-off, ``cfe_part``                  SIGNOFF PASS    not finished               not finished
+sign-off, ``cfe_top``                   SIGNOFF PASS    not run                    not run
+setup and hold, partition, sign-off     0 or more       not finished               not finished
+setup and hold, partition, stage        0 or more       +31.5 ps, +7.0 ps          +1.5 ps, +9.8 ps
+setup and hold, top, stage with views   0 or more       +74.4 ps, +5.3 ps          +31.8 ps, +5.5 ps
+power, partition (estimate)             --              not finished               not finished
+IR drop, partition, VDD and VSS         0.5% per rail   not finished               not finished
+IR drop, top, VDD and VSS               2.5% per rail   not run                    not run
+spares used, partition                  --              10                         10
+cells added, removed, moved, resized    0 (16.4)        0, 0, 0, 0                 0, 0, 0, 0
+nets rerouted, partition                at most 60      32 (stage's DEF count)     31 (stage's DEF count)
+masks changed                           no base layer   M2 to M5, V1 to V4         M2 to M5, V1 to V4
+shortest Ethernet gap at the mapper     at least 5      not read                   not read
+read latency, routed netlists           same on all     not run                    not run
+======================================  ==============  =========================  =========================
+
+The top's VSS drop at 1.5 GHz was 2.48% of 2.5% in Release 1.4. The fix
+adds five LVT gates' switching to a port and no cell, so the change is
+expected to be far below the rounding of that figure, but the top's IR run
+was not made for Release 1.5.
+
+Open items
+----------
+
+Release 1.5 is not signed off as a whole. ``signoff/pending`` is empty: no
+check failed, but these were not run. The items below say what is open;
+each has its detail in the record or section named.
+
+- The tops' sign-off runs of both grades, the flat timing, scan shift,
+  four-state run, routed read latency, targets, notch, early sign-off, the
+  drop-in check, the hand-off views and the rebuild of Releases 1.1 to 1.4
+  against their 28 checksums were not run for Release 1.5. ``make signoff``
+  from a fresh clone, which runs them all, was not run (R43).
+- The 1.5 GHz partition has +1.5 ps of setup at SS on the stage's timing,
+  on the write data path of port 1 through the fix (design specification,
+  16.3).
+- The four same-cycle regressions of the bench plan (drop, lock loss, error
+  block already owed, core reset) are not written, and the mutant draws on
+  the ECO 4 configurations were not run (R43).
+- The failing proof of Release 1.4's netlist against the patched RTL ends
+  INCONCLUSIVE, not NOT EQUIVALENT (design review, MF6).
+- A bench or gate-level compile of the ECO 4 sources takes about 11 GB,
+  and one sign-off run compiles up to its job count at once, so two
+  partition sign-offs side by side were killed for memory on the 47 GB
+  machine (R43). Sign-off runs of ECO 4 configurations should run one at a
+  time with ``SIGNOFF_JOBS`` at 4 or less.
+- CI no longer runs the bench runs of Releases 1.1 to 1.4; their sign-off
+  sequences do (``make signoff SIGNOFF_RELEASE=1.4`` and earlier).
+- Survivors 9 (a clock gate's test enable) and 93 (``captured_error`` of the
+  APB slave) cannot be seen by a functional run (specification, 15.7).
+- The sign-off command allows 12 bench runs, all used; new checks go into
+  existing runs.
+- Spare scan hops run up to about 31 um in a partition and 50 um at the
+  top, and the partition's chains differ by 6 flops, 3 shift cycles a
+  pattern (specification, 16.7).
+- Margins carried from Release 1.4: the top's VSS drop at 1.5 GHz is 2.48%
+  of 2.5%, and top hold is +3.9 ps and +4.0 ps (R42).
+- The bench fails any block not in the encoder's canonical form, and the
+  realigner loads ``held_*`` on a shifted-to-aligned change (R40).
+- Power and IR drop count the specification's SRAM power on top of the
+  macro's Liberty, so they are estimates on the high side.
+- An FC client in link initialization overflows a mapper that waits for
+  ``map_proto``; the mapper must drain from lock on (design review, EC4).
+- A port enabled again while its closing error block waits at a full buffer
+  leaves the drained cut frame unmarked (design review, EV6).
+- The sign-off command's lock check reports N/A and passes where no lock
+  folder is found beside the checkout; CI compares the lock only where it
+  runs beside it.
+- Releases 1.1 to 1.4 keep their own weaknesses (``runs/releases.rst``).
+
+2. Release 1.4
 ==============
 
 Release 1.4 is the base-layer release of Release 1.3 for production.
@@ -84,7 +222,7 @@ hold, flat, SS and FF                   0 or more       +22.8 ps, +5.3 ps       
 power, partition and top (estimate)     --              44.56 mW, 378.69 mW        49.30 mW, 419.44 mW
 IR drop, partition, VDD and VSS         0.5% per rail   0.34%, 0.33%               0.36%, 0.36%
 IR drop, top, VDD and VSS               2.5% per rail   1.92%, 2.24%               2.13%, 2.48%
-partition utilization (floorplan check) 80% after ECO   78.6%                      78.9%
+partition utilization, floorplan check  80% after ECO   78.6%                      78.9%
 read latency, routed netlists           same on all     8 on all 16 ports          8 on all 16 ports
 shortest Ethernet gap at the mapper     at least 5      5 characters (bench)       5 characters (bench)
 throughput, every channel               1 block/cycle   1000 per 1000 cycles       1000 per 1000 cycles
@@ -131,7 +269,7 @@ failures of a check; each has its detail in the record or section named.
   runs beside it.
 - Releases 1.1 to 1.3 keep their own weaknesses (``runs/releases.rst``).
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 is ECO 2 applied to both grades of Release 1.2. A
@@ -270,7 +408,7 @@ that nothing rests on them unseen.
   among them the four-character Ethernet gap after deletion, which ECO 2
   removes.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 is Release 1.1 (the 1.35 GHz grade, unchanged) and the
@@ -348,7 +486,7 @@ Open and thin items of the grade:
 - ``make early-part-1500`` and ``make early-top-1500`` write into the same
   default early sign-off folders as the release's early runs.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 was signed off in run R30. Both levels give SIGNOFF PASS under their ECO
