@@ -493,7 +493,49 @@ the table below with the test or run that covers each.
      - none: it is a fail, not a pass, and the proof of each ECO 4 netlist is EQUIVALENT.
      - ``make equivalence-eco4-part-fault`` in ``make signoff`` (R43).
 
-8. Status
+8. Review of ECO 5
+==================
+
+ECO 5 (Release 1.6) mends two outcomes of the APB crossing in metal only
+(interface specification, sections 6.2 and 6.3). The findings AP1 to AP5
+are listed in the table below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 40 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - AP1
+     - high
+     - A write whose master is reset by ``apb_presetn`` just after its setup phase, so that no access phase follows, is carried out. The slave takes the setup phase into ``PENDING`` and raises its request at the next edge, three to four edges before its own reset acts. A write of 2 to ``CONFIG`` of ports 0 to 3 disabled all four ports.
+     - The slave raises its request only while ``apb_psel`` and ``apb_penable`` are both high.
+     - ``apb_reset_after_setup`` in the reset group: ``SCRATCH`` and ``CONFIG`` of ports 0 to 3, each failing on Release 1.5's RTL and passing on Release 1.6's (R44).
+   * - AP2
+     - high
+     - A write set up shortly before a second core reset that falls 4.8 to 5.8 ``apb_pclk`` cycles after the first ends with ``apb_pslverr`` = 1 and still takes effect. The core leaves the second reset while it still sees the acknowledge of the first notice and clears the new notice at once. The slave lowered its acknowledge one cycle before it raised the request, while the short notice was still inside its synchronizer, so the core took the request and the slave then saw the notice and failed the transfer.
+     - The slave raises no request in the two cycles after it lowers its acknowledge (a register holds the acknowledge of the cycle before), so a notice that was high at that edge is seen first. A notice that an earlier acknowledge clears now ends before any request is raised.
+     - ``reset_pair_near_setup``: 21 trials, 4 failing on Release 1.5's RTL at 1.35 GHz and 3 at 1.5 GHz, none on Release 1.6's (R44).
+   * - AP3
+     - medium
+     - ``make signoff`` set ``SIGNOFF_RELEASE`` to 1.4 and passed it to the sign-off script, so the goal signed off Release 1.4, not the current release.
+     - The Makefile passes ``SIGNOFF_RELEASE`` only when it is set, and the script names the current release (1.6) as its default.
+     - ``make -n signoff`` (R44).
+   * - AP4
+     - medium
+     - CI gated router violations and slack only on the release levels. Nothing read the ECO stages' routed reports, which are the delivered layouts, and CI's mutant and coverage run used Release 1.0's configuration.
+     - ``scripts/flow_gate.py`` gates every ECO stage's router report and final slack table against ``signoff/pending``, each after its stage in ``make check``, and CI's mutant and coverage run uses the ECO 5 top configuration, whose RTL is the delivered one.
+     - the gate seen failing on a planted report in ``make check`` (R44).
+   * - AP5
+     - low
+     - Found in the stage's own runs. The proof of the ECO 5 top netlist against the patched RTL with free power-up ended INCONCLUSIVE (no relation between the registers), since the held acknowledge is a spare flop without reset.
+     - The top's ECO 5 job names ``core_rst_n`` and ``apb_presetn`` as resets (``tools/eqcheck/cfe_top_eco5.yaml``). Both grades are then EQUIVALENT, and Release 1.5's top netlist against the same RTL is NOT EQUIVALENT.
+     - ``make equivalence-eco5-top``, ``-top-1500`` and ``-top-fault`` (R44).
+
+9. Status
 =========
 
 The weakness of R1, a shortest Ethernet gap of four characters after
@@ -503,3 +545,6 @@ realigns by half a block (``FIGURE bench_eth_gap_min_chars`` is 5). Releases
 
 MF1 to MF3 of section 7 are covered by run R43, except the four same-cycle
 regressions of MF3, which are not written.
+
+AP1 to AP5 of section 8 are covered by run R44. Releases 1.0 to 1.5 keep
+the faults of AP1 and AP2.

@@ -73,8 +73,9 @@ if [ "$release" = 1.6 ]; then
         step eco4${suffix}_plain_flop  make check-floorplan-eco4-part${grade}-fault
         step eco4${suffix}_spares_part make check-spares-eco4-part${grade}
         step eco4${suffix}_equiv       make equivalence-eco4-part${grade}
+        step eco4${suffix}_gate        python3 scripts/flow_gate.py cfe_part${config}_eco4
         step eco5${suffix}_top         make eco5-top${grade} eco5-top${grade}-start
-        step eco5${suffix}_gate        python3 scripts/flow_gate.py cfe_top_eco5 --reports build/cfe_top${config}_eco5/reports
+        step eco5${suffix}_gate        python3 scripts/flow_gate.py cfe_top${config}_eco5
         step eco5${suffix}_spares_top  make check-spares-eco5-top${grade}
         step eco5${suffix}_same        make check-same-eco5${grade}
         step eco5${suffix}_equiv       make equivalence-eco5-top${grade}
