@@ -119,7 +119,9 @@ either clock is required at the pins. Each passes a synchronizer and two
 further register stages, and the core reset passes two more stages on its
 way to the partitions. The bounds at the pins are given in the interface
 specification, section 6. An APB reset alone leaves traffic and registers
-untouched. In functional use ``scan_en`` and ``scan_mode`` must be held at
+untouched. ``apb_presetn`` must be held low for at least four ``apb_pclk``
+cycles, and must reset the APB master too, so that no transfer starts while
+the slave can still be cut by the same reset. In functional use ``scan_en`` and ``scan_mode`` must be held at
 0.
 
 5. Timing at the boundary
@@ -485,3 +487,24 @@ each partition marks the spares that ECO 4 uses with their port and role;
 every other spare keeps the rules of Release 1.4 and can serve a later fix.
 ``make eco4-handoff`` and ``make eco4-handoff-1500`` build the views into
 ``build/handoff_eco4`` and ``build/handoff_1500_eco4``.
+
+15. Release 1.6, APB crossing
+=============================
+
+Release 1.6 changes only metal and vias of the top of both grades. The
+partitions are those of Release 1.5, and every cell of the top, the
+abstracts of both levels, the pins, the bump plan, the partition placements
+and the scan chains are those of Release 1.5, so a block integrated at
+Release 1.5 takes Release 1.6 by a new GDS, netlist, Liberty and SPEF of the
+top. The function changes as the interface specification states in sections
+6.2 and 6.3: a transfer abandoned by an APB reset before its access phase is
+never carried out, and a transfer cut by a core reset that closely follows
+another ends with ``apb_pslverr`` = 1 and no effect.
+
+The masks that the fix changes at the top are listed in the hand-off views
+(``masks_top.txt``). The spare inventory of the top marks the four spares
+that ECO 5 uses (one ``apb_pclk`` flop and three gates of islands i77 and
+i78) with their role, and that of each partition marks ECO 4's. Every other
+spare keeps the rules of Release 1.4 and can serve a later fix.
+``make eco5-handoff`` and ``make eco5-handoff-1500`` build the views into
+``build/handoff_eco5`` and ``build/handoff_1500_eco5``.

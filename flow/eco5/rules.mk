@@ -174,3 +174,22 @@ check-same-eco5-1500:
 	$(call g1500_same,eco5_1500/top_lef,$(ECO4_TOP_1500_DIR)/cfe_top.lef,$(ECO5_TOP_1500_DIR)/cfe_top.lef,$(g1500_lef_lines))
 	$(call g1500_same,eco5_1500/partitions,$(ECO4_TOP_1500_DIR)/9_eco.def,$(ECO5_TOP_1500_DIR)/9_eco.def,$(g1500_macro_lines))
 include flow/eco5/checks.mk
+
+# -----------------------------------------------------------------------------
+# Layout picture
+# -----------------------------------------------------------------------------
+# The routed 1.35 GHz top of Release 1.6 with its spare islands outlined and
+# the four spares that ECO 5 uses marked. The drawing tool reads DEF.
+ECO5_TOP_PICTURE := doc/images/cfe_top_eco5_spares.png
+
+.PHONY: eco5-pictures
+eco5-pictures: $(ECO5_TOP_PICTURE)
+
+$(ECO5_TOP_PICTURE): $(ECO5_TOP_DIR)/9_eco.def $(ECO5_TOP_DIR)/used_spares.txt $(ECO4_PART_DIR)/cfe_part.lef flow/eco4/picture.tcl flow/eco4/picture.py
+	@mkdir -p $(@D) $(ECO5_TOP_DIR)/logs
+	PICTURE_DEF=$(ECO5_TOP_DIR)/9_eco.def PICTURE_LEF=$(ECO4_PART_DIR)/cfe_part.lef PICTURE_MARKS=$(ECO5_TOP_DIR)/picture_spares.txt \
+	  PICTURE_FULL=$(ECO5_TOP_DIR)/9_eco_full.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(ECO5_TOP_DIR)/logs/picture.log \
+	  flow/eco4/picture.tcl > /dev/null || { tail -30 $(ECO5_TOP_DIR)/logs/picture.log; exit 1; }
+	PICTURE_FULL=$(ECO5_TOP_DIR)/9_eco_full.png PICTURE_PNG=$@ PICTURE_SHRINK=5 PICTURE_MARKS=$(ECO5_TOP_DIR)/picture_spares.txt \
+	  PICTURE_USED_SPARES=$(ECO5_TOP_DIR)/used_spares.txt $(PICTURE_PYTHON) flow/eco4/picture.py
