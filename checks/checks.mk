@@ -234,7 +234,8 @@ targets:
 	$(CHECKS_PYTHON) checks/targets.py --part-floorplan $(TARGETS_DIR)/floorplan.txt \
 	  --part $(TARGETS_DIR)/part.txt --top $(TARGETS_DIR)/top.txt \
 	  --latency $(LATENCY_DIR)/summary.txt --signoff build/signoff --table $(TARGETS_DIR)/targets.rst \
-	  $(if $(CHECK_SIGNOFF_SUFFIX),--signoff-suffix $(CHECK_SIGNOFF_SUFFIX))
+	  $(if $(CHECK_SIGNOFF_SUFFIX),--signoff-suffix $(CHECK_SIGNOFF_SUFFIX)) \
+	  --part-run $(basename $(notdir $(CHECK_PART_CONFIG)))
 
 # =============================================================================
 # Nothing of the top in the notch

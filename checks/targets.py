@@ -44,6 +44,9 @@ def main():
     parser.add_argument("--latency", type=Path, required=True)
     parser.add_argument("--signoff", type=Path, required=True)
     parser.add_argument("--signoff-suffix", default="", help="suffix of the runs' folders, such as _eco1")
+    parser.add_argument("--part-run", default=None,
+                        help="the partition's run folder under --signoff, such as cfe_part_eco4 "
+                             "(default: cfe_part and --signoff-suffix)")
     parser.add_argument("--table", type=Path, required=True)
     options = parser.parse_args()
 
@@ -134,7 +137,10 @@ def main():
 
     # IR drop
     for name, limit in IR_LIMIT_PERCENT.items():
-        report = options.signoff / (name + options.signoff_suffix) / "report.json"
+        run = name + options.signoff_suffix
+        if name == "cfe_part" and options.part_run:
+            run = options.part_run
+        report = options.signoff / run / "report.json"
         ir = None
         if report.exists():
             ir = json.loads(report.read_text()).get("checks", {}).get("ir")
