@@ -89,6 +89,18 @@ cfe_part_1500_eco3,setup_slack_ns,0.025512
 cfe_part_1500_eco3,synth_cells,9386
 cfe_part_1500_eco3,timed_endpoints,8968
 cfe_part_1500_eco3,wire_length_um,60468.8
+cfe_part_1500_eco4,bench_adapt_deletions_b2b,33
+cfe_part_1500_eco4,bench_bench_eth_gap_min_chars,5
+cfe_part_1500_eco4,bench_channel_blocks_per_kcycle,1000
+cfe_part_1500_eco4,bench_cycles,20285
+cfe_part_1500_eco4,bench_fc_bringup_dropped_max_blocks,255
+cfe_part_1500_eco4,bench_fc_bringup_dropped_min_blocks,255
+cfe_part_1500_eco4,bench_fill_overdraw_m0,6
+cfe_part_1500_eco4,bench_fill_overdraw_m23,29
+cfe_part_1500_eco4,bench_fill_overdraw_m7,13
+cfe_part_1500_eco4,bench_overflow_dropped_blocks,77
+cfe_part_1500_eco4,bench_read_latency_max_cycles,8
+cfe_part_1500_eco4,bench_read_latency_spread_cycles,0
 cfe_part_1500_eco4,cell_area_um2,1720.03
 cfe_part_1500_eco4,core_area_um2,3639.17
 cfe_part_1500_eco4,die_area_um2,3906.86
@@ -288,6 +300,31 @@ cfe_top_1500_eco3,setup_slack_ns,0.025668
 cfe_top_1500_eco3,synth_cells,17363
 cfe_top_1500_eco3,timed_endpoints,29062
 cfe_top_1500_eco3,wire_length_um,346632
+cfe_top_1500_eco5,bench_adapt_deletions_b2b,33
+cfe_top_1500_eco5,bench_bench_eth_gap_min_chars,5
+cfe_top_1500_eco5,bench_channel_blocks_per_kcycle,1000
+cfe_top_1500_eco5,bench_cycles,20285
+cfe_top_1500_eco5,bench_fc_bringup_dropped_max_blocks,255
+cfe_top_1500_eco5,bench_fc_bringup_dropped_min_blocks,255
+cfe_top_1500_eco5,bench_fill_overdraw_m0,6
+cfe_top_1500_eco5,bench_fill_overdraw_m23,29
+cfe_top_1500_eco5,bench_fill_overdraw_m7,13
+cfe_top_1500_eco5,bench_overflow_dropped_blocks,77
+cfe_top_1500_eco5,bench_read_latency_max_cycles,8
+cfe_top_1500_eco5,bench_read_latency_spread_cycles,0
+cfe_top_1500_eco5,cell_area_um2,4067.11
+cfe_top_1500_eco5,core_area_um2,83329.9
+cfe_top_1500_eco5,die_area_um2,83329.9
+cfe_top_1500_eco5,excepted_endpoints,1816
+cfe_top_1500_eco5,exceptions,27
+cfe_top_1500_eco5,hold_slack_ns,0.004
+cfe_top_1500_eco5,max_delays_ns,5.6666
+cfe_top_1500_eco5,period_ns,0.6666
+cfe_top_1500_eco5,power_mw,419.452
+cfe_top_1500_eco5,setup_slack_ns,0.025698
+cfe_top_1500_eco5,synth_cells,17344
+cfe_top_1500_eco5,timed_endpoints,29064
+cfe_top_1500_eco5,wire_length_um,346686
 cfe_top_eco1,bench_adapt_deletions_b2b,17
 cfe_top_eco1,bench_channel_blocks_per_kcycle,1000
 cfe_top_eco1,bench_cycles,18581
