@@ -1754,3 +1754,6 @@ grade's top netlist is proved equal to the patched RTL by
 held acknowledge has no reset of its own), and
 ``make equivalence-eco5-top-fault`` passes only when the same proof fails
 on Release 1.5's top netlist.
+
+The ECO 4 partition and the ECO 5 top of each grade are signed off by the
+installed command (runs R44 at 1.35 GHz and R45 at 1.5 GHz).
