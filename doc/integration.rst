@@ -499,7 +499,7 @@ Release 1.5 takes Release 1.6 by a new GDS, netlist, Liberty and SPEF of the
 top. The function changes as the interface specification states in sections
 6.2 and 6.3: a transfer abandoned by an APB reset before its access phase is
 never carried out, and a transfer cut by a core reset that closely follows
-another ends with ``apb_pslverr`` = 1 and no effect.
+another no longer ends with ``apb_pslverr`` = 1 while taking effect.
 
 The masks that the fix changes at the top are listed in the hand-off views
 (``masks_top.txt``). The spare inventory of the top marks the four spares

@@ -1079,8 +1079,8 @@ Behaviour                              Release 1.0 to 1.5                       
 =====================================  ========================================  ========================================
 transfer abandoned by an APB reset     carried out by the core                   never carried out (section 6.2)
 before its access phase
-transfer cut by a core reset that      could end with ``apb_pslverr`` = 1 and    ends with ``apb_pslverr`` = 1 and no
-falls 4 to 5 ``apb_pclk`` cycles       still take effect                         effect (section 6.3)
+transfer cut by a core reset that      could end with ``apb_pslverr`` = 1 and    never ends with ``apb_pslverr`` = 1
+falls 4 to 5 ``apb_pclk`` cycles       still take effect                         after taking effect (section 6.1)
 after an earlier one
 =====================================  ========================================  ========================================
 
